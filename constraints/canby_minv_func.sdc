@@ -1,0 +1,140 @@
+# ============================================================================
+# canby_minv_func.sdc : functional mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+# axi_clk is clk divided by two outside the block, with rising edges aligned.
+# Both waveforms start at zero, so every crossing is timed as synchronous over
+# one core period.
+create_clock -name clk     -period 943  [get_ports clk]
+create_clock -name axi_clk -period 1886 [get_ports axi_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -setup 50 [get_clocks axi_clk]
+set_clock_uncertainty -hold  8  [get_clocks {clk axi_clk}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Hold scan_en low so that the scan muxes select functional data and every
+# clock gate follows its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Derates and limits
+# ----------------------------------------------------------------------------
+set corner_role slow
+if {[info exists ::SIGNOFF_ROLE]} {
+    set corner_role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+    set corner_role $::env(SIGNOFF_ROLE)
+}
+
+# The slow corner carries the 1.07 end-of-life factor on top of 5% OCV. The
+# SRAM views are typical only, so they get 10% OCV instead of 5%.
+if {$corner_role eq "slow"} {
+    set cell_late  1.1235
+    set macro_late 1.177
+} else {
+    set cell_late  1.05
+    set macro_late 1.10
+}
+set_timing_derate -cell_delay -late  $cell_late
+set_timing_derate -cell_delay -early 0.95
+set_timing_derate -net_delay  -late  1.05
+set_timing_derate -net_delay  -early 0.95
+set_timing_derate -cell_delay -late  $macro_late [get_lib_cells {*/fakeram7_256x34 */fakeregfile_128x64}]
+set_timing_derate -cell_delay -early 0.90        [get_lib_cells {*/fakeram7_256x34 */fakeregfile_128x64}]
+
+set_max_transition 75 [current_design]
+set_max_transition -clock_path 40 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Drive and load
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+set axi_reference  [at_mean_arrival axi_clk]
+
+# ----------------------------------------------------------------------------
+# Core clock: Gram input stream
+# ----------------------------------------------------------------------------
+set gram_inputs [get_ports {gram_data[*] gram_valid gram_last}]
+set_input_delay  {*}$core_reference -max 425 $gram_inputs
+set_input_delay  {*}$core_reference -min 0   $gram_inputs
+set_output_delay {*}$core_reference -max 425 [get_ports gram_ready]
+set_output_delay {*}$core_reference -min 0   [get_ports gram_ready]
+
+# ----------------------------------------------------------------------------
+# Core clock: inverse output stream
+# ----------------------------------------------------------------------------
+set inverse_outputs [get_ports {inv_data[*] inv_exp[*] inv_err inv_last inv_valid}]
+set_output_delay {*}$core_reference -max 380 $inverse_outputs
+set_output_delay {*}$core_reference -min 0   $inverse_outputs
+set_input_delay  {*}$core_reference -max 380 [get_ports inv_ready]
+set_input_delay  {*}$core_reference -min 0   [get_ports inv_ready]
+
+# ----------------------------------------------------------------------------
+# Core clock: sample bus
+# ----------------------------------------------------------------------------
+set sample_inputs  [get_ports {smp_in_data[*] smp_in_valid}]
+set sample_outputs [get_ports {smp_out_data[*] smp_out_valid}]
+set_input_delay  {*}$core_reference -max 520 $sample_inputs
+set_input_delay  {*}$core_reference -min 0   $sample_inputs
+set_output_delay {*}$core_reference -max 470 $sample_outputs
+set_output_delay {*}$core_reference -min 0   $sample_outputs
+
+# ----------------------------------------------------------------------------
+# AXI clock: AXI4-Lite slave
+# ----------------------------------------------------------------------------
+set axil_inputs [get_ports {
+    s_axil_awaddr[*] s_axil_awvalid
+    s_axil_wdata[*] s_axil_wstrb[*] s_axil_wvalid
+    s_axil_bready
+    s_axil_araddr[*] s_axil_arvalid
+    s_axil_rready
+}]
+set axil_outputs [get_ports {
+    s_axil_awready s_axil_wready
+    s_axil_bresp[*] s_axil_bvalid
+    s_axil_arready
+    s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid
+}]
+set_input_delay  {*}$axi_reference -max 850 $axil_inputs
+set_input_delay  {*}$axi_reference -min 0   $axil_inputs
+set_output_delay {*}$axi_reference -max 850 $axil_outputs
+set_output_delay {*}$axi_reference -min 0   $axil_outputs
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# Chain 7 holds the AXI domain, so its ends are budgeted against axi_clk.
+set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core_reference -max 283 $core_scan_inputs
+set_input_delay  {*}$core_reference -min 0   $core_scan_inputs
+set_output_delay {*}$core_reference -max 283 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0   $core_scan_outputs
+set_input_delay  {*}$axi_reference  -max 566 [get_ports {scan_in[7]}]
+set_input_delay  {*}$axi_reference  -min 0   [get_ports {scan_in[7]}]
+set_output_delay {*}$axi_reference  -max 566 [get_ports {scan_out[7]}]
+set_output_delay {*}$axi_reference  -min 0   [get_ports {scan_out[7]}]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# rst_n is asynchronous and feeds only the first stage of its two-flop
+# synchronizer. Bound its wire to one core period to keep that stage near the pin.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n changes at any time relative to clk, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n]
+
+# axi_rst_n feeds only the first stage of its own synchronizer, bounded as rst_n.
+set_max_delay 943 -ignore_clock_latency -from [get_ports axi_rst_n]
+# axi_rst_n changes at any time relative to axi_clk, so it has no hold check.
+set_false_path -hold -from [get_ports axi_rst_n]

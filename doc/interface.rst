@@ -183,10 +183,10 @@ of the row, the same on its four beats, and every element of the row is below
 
 ``inv_err`` is 1 on all 64 beats of a matrix in which at least one pivot was
 clamped, and 0 on all beats of any other matrix. A pivot is clamped when it
-falls below the larger of s and one LSB. The rounding, the choice of exponent, the clamp
-threshold and the accuracy are defined in doc/arithmetic.rst. The testbench
-compares each beat bit for bit, ``inv_exp`` and ``inv_err`` included, with the
-reference model's vectors.
+falls below the larger of s and one LSB. The rounding, the choice of
+exponent, the clamp threshold and the accuracy are defined in
+doc/arithmetic.rst. The testbench compares each beat bit for bit, ``inv_exp``
+and ``inv_err`` included, with the reference model's vectors.
 
 3.4 Framing
 -----------
@@ -221,9 +221,8 @@ The input holds two matrix slots and a short skid buffer. It takes beats back
 to back while a slot is free or being filled. Outside reset, ``gram_ready``
 falls only when both slots hold complete matrices that the engine has not
 finished loading, and it rises again after the engine has loaded the older
-one. The output holds two
-matrix slots. The engine starts the output of a matrix only into a free slot,
-and waits for one otherwise.
+one. The output holds two matrix slots. The engine starts the output of a
+matrix only into a free slot, and waits for one otherwise.
 
 Inverses leave in the order in which their frames were kept, one inverse for
 each kept frame. ``inv_last`` is 1 on beat 64 of each inverse. ``inv_valid``

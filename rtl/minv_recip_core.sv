@@ -15,11 +15,12 @@ module minv_recip_core (
   output logic        clamped
 );
 
-  localparam int PRODUCT_ROWS    = 16;
-  localparam int PRODUCT_WIDTH   = 32;
-  localparam int CORRECTED_ROWS  = 19;
-  localparam int CORRECTED_WIDTH = 33;
-  localparam int TREE_LEVELS     = 6;
+  localparam int PRODUCT_ROWS     = 16;
+  localparam int PRODUCT_WIDTH    = 23;
+  localparam int PRODUCT_LEVELS   = 4;
+  localparam int CORRECTED_ROWS   = 9;
+  localparam int CORRECTED_WIDTH  = 33;
+  localparam int CORRECTED_LEVELS = 4;
 
   // Rows left after a number of 3:2 levels
   function automatic int tree_rows(input int rows, input int level);
@@ -29,6 +30,33 @@ module minv_recip_core (
       count = count - count / 3;
     end
     return count;
+  endfunction
+
+  function automatic logic [2:0] leading_zeros8(input logic [7:0] value);
+    logic [2:0] zeros;
+    zeros = 3'd7;
+    for (int position = 0; position < 8; position++) begin
+      if (value[position]) begin
+        zeros = 3'(7 - position);
+      end
+    end
+    return zeros;
+  endfunction
+
+  // Kogge-Stone carry-propagate adder, so that synthesis does not fall back
+  // to a ripple carry on the two resolving stages.
+  function automatic logic [32:0] prefix_add(input logic [32:0] a, input logic [32:0] b);
+    logic [32:0] generate_bits;
+    logic [32:0] propagate_bits;
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int distance = 1; distance < 33; distance = distance * 2) begin
+      for (int position = 32; position >= distance; position--) begin
+        generate_bits[position]  = generate_bits[position] | (propagate_bits[position] & generate_bits[position-distance]);
+        propagate_bits[position] = propagate_bits[position] & propagate_bits[position-distance];
+      end
+    end
+    return a ^ b ^ {generate_bits[31:0], 1'b0};
   endfunction
 
   // ==========================================================================
@@ -51,41 +79,44 @@ module minv_recip_core (
   // Stage 1: normalize pivot and sigma
   // ==========================================================================
 
-  logic [15:0] pivot_shift_8;
-  logic [15:0] pivot_shift_4;
-  logic [15:0] pivot_shift_2;
-  logic [15:0] pivot_normalized;
+  // Leading zeros are counted per byte in parallel and then picked by the
+  // count of zero bytes. The whole-byte shift goes first because its amount
+  // is ready before the bit count.
+  logic [2:0]  pivot_bit_zeros [2];
+  logic        pivot_byte_zeros;
   logic [3:0]  pivot_zeros;
+  logic [15:0] pivot_coarse;
+  logic [15:0] pivot_normalized;
 
   always_comb begin
-    pivot_zeros[3]   = pivot_mantissa[15:8] == '0;
-    pivot_shift_8    = pivot_zeros[3] ? {pivot_mantissa[7:0], 8'd0} : pivot_mantissa[15:0];
-    pivot_zeros[2]   = pivot_shift_8[15:12] == '0;
-    pivot_shift_4    = pivot_zeros[2] ? {pivot_shift_8[11:0], 4'd0} : pivot_shift_8;
-    pivot_zeros[1]   = pivot_shift_4[15:14] == '0;
-    pivot_shift_2    = pivot_zeros[1] ? {pivot_shift_4[13:0], 2'd0} : pivot_shift_4;
-    pivot_zeros[0]   = !pivot_shift_2[15];
-    pivot_normalized = pivot_zeros[0] ? {pivot_shift_2[14:0], 1'b0} : pivot_shift_2;
+    for (int byte_index = 0; byte_index < 2; byte_index++) begin
+      pivot_bit_zeros[byte_index] = leading_zeros8(pivot_mantissa[8*byte_index +: 8]);
+    end
+    pivot_byte_zeros = pivot_mantissa[15:8] == '0;
+    pivot_zeros      = {pivot_byte_zeros, pivot_bit_zeros[!pivot_byte_zeros]};
+    pivot_coarse     = pivot_mantissa[15:0] << {pivot_byte_zeros, 3'd0};
+    pivot_normalized = pivot_coarse << pivot_zeros[2:0];
   end
 
-  logic [31:0] sigma_shift_16;
-  logic [31:0] sigma_shift_8;
-  logic [31:0] sigma_shift_4;
-  logic [31:0] sigma_shift_2;
-  logic [31:0] sigma_normalized;
+  logic [2:0]  sigma_bit_zeros [4];
+  logic [3:1]  sigma_byte_empty;
+  logic [1:0]  sigma_byte_zeros;
   logic [4:0]  sigma_zeros;
+  logic [31:0] sigma_coarse;
+  logic [31:0] sigma_normalized;
 
   always_comb begin
-    sigma_zeros[4]   = sigma[31:16] == '0;
-    sigma_shift_16   = sigma_zeros[4] ? {sigma[15:0], 16'd0} : sigma;
-    sigma_zeros[3]   = sigma_shift_16[31:24] == '0;
-    sigma_shift_8    = sigma_zeros[3] ? {sigma_shift_16[23:0], 8'd0} : sigma_shift_16;
-    sigma_zeros[2]   = sigma_shift_8[31:28] == '0;
-    sigma_shift_4    = sigma_zeros[2] ? {sigma_shift_8[27:0], 4'd0} : sigma_shift_8;
-    sigma_zeros[1]   = sigma_shift_4[31:30] == '0;
-    sigma_shift_2    = sigma_zeros[1] ? {sigma_shift_4[29:0], 2'd0} : sigma_shift_4;
-    sigma_zeros[0]   = !sigma_shift_2[31];
-    sigma_normalized = sigma_zeros[0] ? {sigma_shift_2[30:0], 1'b0} : sigma_shift_2;
+    for (int byte_index = 0; byte_index < 4; byte_index++) begin
+      sigma_bit_zeros[byte_index] = leading_zeros8(sigma[8*byte_index +: 8]);
+    end
+    for (int byte_index = 1; byte_index < 4; byte_index++) begin
+      sigma_byte_empty[byte_index] = sigma[8*byte_index +: 8] == '0;
+    end
+    sigma_byte_zeros[1] = sigma_byte_empty[3] & sigma_byte_empty[2];
+    sigma_byte_zeros[0] = sigma_byte_empty[3] & (!sigma_byte_empty[2] | sigma_byte_empty[1]);
+    sigma_zeros         = {sigma_byte_zeros, sigma_bit_zeros[2'd3 - sigma_byte_zeros]};
+    sigma_coarse        = sigma << {sigma_byte_zeros, 3'd0};
+    sigma_normalized    = sigma_coarse << sigma_zeros[2:0];
   end
 
   logic              stage1_pivot_positive;
@@ -160,10 +191,16 @@ module minv_recip_core (
   logic [7:0]  stage3_exponent;
   logic        stage3_clamped;
 
+  // Y1 reaches 2^16 only for X = 2^15, so the renormalized exponent is known
+  // here and stage 7 needs no increment after its adder.
+  logic renormalize;
+
+  assign renormalize = stage2_x == 16'h8000;
+
   always_ff @(posedge clk) begin
     stage3_x        <= stage2_x;
     stage3_seed     <= seed;
-    stage3_exponent <= 8'(-9'sd15 - stage2_e);
+    stage3_exponent <= 8'(-9'sd15 - stage2_e + 9'(renormalize));
     stage3_clamped  <= stage2_clamped;
   end
 
@@ -171,15 +208,15 @@ module minv_recip_core (
   // Stage 4: X * Y0 to carry-save form
   // ==========================================================================
 
-  // Split per element because Verilator otherwise treats the whole tree as one
-  // combinational loop and evaluates it repeatedly.
-  logic [PRODUCT_WIDTH-1:0] product_tree [TREE_LEVELS+1][PRODUCT_ROWS] /* verilator split_var */;
+  // T1 = P >> 15 stays within 2^16 - 128 .. 2^16 + 125 for every X, so only
+  // P[22:15] and the carry into it are formed. The test covers every X.
+  logic [PRODUCT_WIDTH-1:0] product_tree [PRODUCT_LEVELS+1][PRODUCT_ROWS] /* verilator split_var */;
 
   for (genvar row = 0; row < PRODUCT_ROWS; row++) begin : g_product_row
     assign product_tree[0][row] = stage3_x[row] ? PRODUCT_WIDTH'(stage3_seed) << row : '0;
   end
 
-  for (genvar level = 0; level < TREE_LEVELS; level++) begin : g_product_level
+  for (genvar level = 0; level < PRODUCT_LEVELS; level++) begin : g_product_level
     localparam int ROWS_IN  = tree_rows(PRODUCT_ROWS, level);
     localparam int ROWS_OUT = tree_rows(PRODUCT_ROWS, level + 1);
     localparam int GROUPS   = ROWS_IN / 3;
@@ -204,56 +241,82 @@ module minv_recip_core (
     end
   end
 
-  logic [PRODUCT_WIDTH-1:0] stage4_sum;
-  logic [PRODUCT_WIDTH-1:0] stage4_carry;
+  // The tree stops at four rows and stage 5 takes the last two 3:2 levels,
+  // because the wide fanout of Y0 leaves stage 4 short and stage 5 has slack.
+  logic [PRODUCT_WIDTH-1:0] stage4_rows [4];
   logic [15:0]              stage4_seed;
   logic [7:0]               stage4_exponent;
   logic                     stage4_clamped;
 
   always_ff @(posedge clk) begin
-    stage4_sum      <= product_tree[TREE_LEVELS][0];
-    stage4_carry    <= product_tree[TREE_LEVELS][1];
+    stage4_rows     <= product_tree[PRODUCT_LEVELS][0:3];
     stage4_seed     <= stage3_seed;
     stage4_exponent <= stage3_exponent;
     stage4_clamped  <= stage3_clamped;
   end
 
   // ==========================================================================
-  // Stage 5: resolve T1 = P >> 15
+  // Stage 5: resolve T1 - 2^16
   // ==========================================================================
 
-  logic [PRODUCT_WIDTH-1:0] product;
+  logic [PRODUCT_WIDTH-1:0] partial_sum;
+  logic [PRODUCT_WIDTH-1:0] partial_carry;
+  logic [PRODUCT_WIDTH-1:0] product_sum;
+  logic [PRODUCT_WIDTH-1:0] product_carry;
+  logic [32:0]              product;
+  logic [7:0]               t1_offset;
 
-  assign product = stage4_sum + stage4_carry;
+  assign partial_sum   = stage4_rows[0] ^ stage4_rows[1] ^ stage4_rows[2];
+  assign partial_carry = ((stage4_rows[0] & stage4_rows[1]) | (stage4_rows[0] & stage4_rows[2]) | (stage4_rows[1] & stage4_rows[2])) << 1;
+  assign product_sum   = partial_sum ^ partial_carry ^ stage4_rows[3];
+  assign product_carry = ((partial_sum & partial_carry) | (partial_sum & stage4_rows[3]) | (partial_carry & stage4_rows[3])) << 1;
+  assign product       = prefix_add(33'(product_sum), 33'(product_carry));
+  assign t1_offset     = product[22:15];
 
-  // Hold ~T1 rather than T2 = 2^17 - T1 to keep a negation out of this stage.
-  // Stage 6 adds the missing Y0 as an extra row, since Y0 * T2 = Y0 * ~T1 + Y0.
-  logic [16:0] stage5_t1_inverted;
+  // Keep ~(T1 - 2^16) since -(T1 - 2^16) = ~(T1 - 2^16) + 1 and the +1 goes
+  // into the correction tree as a Y0 row. Y0 + 1 is formed here, where there
+  // is slack, so that the rounding constant needs no row of its own.
+  logic [7:0]  stage5_offset_inverted;
   logic [15:0] stage5_seed;
+  logic [16:0] stage5_seed_plus_one;
   logic [7:0]  stage5_exponent;
   logic        stage5_clamped;
 
   always_ff @(posedge clk) begin
-    stage5_t1_inverted <= ~product[31:15];
-    stage5_seed        <= stage4_seed;
-    stage5_exponent    <= stage4_exponent;
-    stage5_clamped     <= stage4_clamped;
+    stage5_offset_inverted <= ~t1_offset;
+    stage5_seed            <= stage4_seed;
+    stage5_seed_plus_one   <= 17'(stage4_seed) + 17'd1;
+    stage5_exponent        <= stage4_exponent;
+    stage5_clamped         <= stage4_clamped;
   end
 
   // ==========================================================================
   // Stage 6: Y0 * T2 + 2^15 to carry-save form
   // ==========================================================================
 
-  logic [CORRECTED_WIDTH-1:0] corrected_tree [TREE_LEVELS+1][CORRECTED_ROWS] /* verilator split_var */;
+  // Y0 * T2 + 2^15 = Y0 * 2^16 + Y0 * v + Y0 + 2^15, with v = ~(T1 - 2^16) as
+  // an 8-bit signed value. Y0[15] is always set, so Y0 + 2^15 = Y0[14:0] + 2^16
+  // and the last row is (Y0 + 1) * 2^16 + Y0[14:0]. The sign row of v is
+  // negated as its inverse plus one, and that one sits in bit 0 of row 1.
+  logic [CORRECTED_WIDTH-1:0] corrected_tree [CORRECTED_LEVELS+1][CORRECTED_ROWS] /* verilator split_var */;
+  logic [CORRECTED_WIDTH-1:0] seed_wide;
+  logic                       offset_negative;
 
-  for (genvar row = 0; row < 17; row++) begin : g_corrected_row
-    assign corrected_tree[0][row] = stage5_t1_inverted[row] ? CORRECTED_WIDTH'(stage5_seed) << row : '0;
+  assign seed_wide       = CORRECTED_WIDTH'(stage5_seed);
+  assign offset_negative = stage5_offset_inverted[7];
+
+  for (genvar row = 0; row < 7; row++) begin : g_corrected_row
+    if (row == 1) begin : g_sign_one
+      assign corrected_tree[0][row] = (stage5_offset_inverted[row] ? seed_wide << row : '0) | CORRECTED_WIDTH'(offset_negative);
+    end else begin : g_plain
+      assign corrected_tree[0][row] = stage5_offset_inverted[row] ? seed_wide << row : '0;
+    end
   end
 
-  assign corrected_tree[0][17] = CORRECTED_WIDTH'(stage5_seed);
-  assign corrected_tree[0][18] = CORRECTED_WIDTH'(1) << 15;
+  assign corrected_tree[0][7] = offset_negative ? ~(seed_wide << 7) : '0;
+  assign corrected_tree[0][8] = {stage5_seed_plus_one, 1'b0, stage5_seed[14:0]};
 
-  for (genvar level = 0; level < TREE_LEVELS; level++) begin : g_corrected_level
+  for (genvar level = 0; level < CORRECTED_LEVELS; level++) begin : g_corrected_level
     localparam int ROWS_IN  = tree_rows(CORRECTED_ROWS, level);
     localparam int ROWS_OUT = tree_rows(CORRECTED_ROWS, level + 1);
     localparam int GROUPS   = ROWS_IN / 3;
@@ -284,8 +347,8 @@ module minv_recip_core (
   logic                       stage6_clamped;
 
   always_ff @(posedge clk) begin
-    stage6_sum      <= corrected_tree[TREE_LEVELS][0];
-    stage6_carry    <= corrected_tree[TREE_LEVELS][1];
+    stage6_sum      <= corrected_tree[CORRECTED_LEVELS][0];
+    stage6_carry    <= corrected_tree[CORRECTED_LEVELS][1];
     stage6_exponent <= stage5_exponent;
     stage6_clamped  <= stage5_clamped;
   end
@@ -294,23 +357,18 @@ module minv_recip_core (
   // Stage 7: Y1 and renormalize
   // ==========================================================================
 
-  // Y1 never exceeds 2^16, and only X = 2^15 reaches it, so bit 16 alone
-  // selects the renormalized result.
   logic [CORRECTED_WIDTH-1:0] corrected;
   logic [16:0]                y1;
 
-  assign corrected = stage6_sum + stage6_carry;
+  assign corrected = prefix_add(stage6_sum, stage6_carry);
   assign y1        = corrected[32:16];
 
+  // Y1 never exceeds 2^16, and at 2^16 its low bits are clear, so halving it
+  // only moves bit 16 down to bit 15.
   always_ff @(posedge clk) begin
-    clamped <= stage6_clamped;
-    if (y1[16]) begin
-      recip_mantissa <= y1 >> 1;
-      recip_exponent <= stage6_exponent + 8'd1;
-    end else begin
-      recip_mantissa <= y1;
-      recip_exponent <= stage6_exponent;
-    end
+    clamped        <= stage6_clamped;
+    recip_exponent <= stage6_exponent;
+    recip_mantissa <= {1'b0, y1[16] | y1[15], y1[14:0]};
   end
 
 endmodule

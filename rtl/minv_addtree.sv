@@ -1,0 +1,175 @@
+// ============================================================================
+// minv_addtree.sv : column partial sums, product row exponent
+// ============================================================================
+
+module minv_addtree #(
+  parameter int COLUMNS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n_sync,
+  input  logic                  scan_en,
+  input  logic                  datapath_enable,
+  input  logic                  product_start,
+  input  logic [7:0]            reference_exponent,
+
+  input  logic                  partial_valid,
+  input  logic [7:0]            partial_tag,
+  input  logic [COLUMNS*40-1:0] partial_real,
+  input  logic [COLUMNS*40-1:0] partial_imag,
+
+  output logic                  product_valid,
+  output logic [3:0]            product_row,
+  output logic [3:0]            product_column,
+  output logic [33:0]           product_data,
+  output logic [7:0]            product_exponent
+);
+
+  localparam int PAIRS = (COLUMNS + 1) / 2;
+
+  logic gated_clk;
+
+  minv_clock_gate datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  logic [4:0] valid_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      valid_pipe <= '0;
+    end else begin
+      valid_pipe <= {valid_pipe[3:0], partial_valid};
+    end
+  end
+
+  // ==========================================================================
+  // Sum over the columns, two levels
+  // ==========================================================================
+
+  logic signed [40:0] pair_real [PAIRS];
+  logic signed [40:0] pair_imag [PAIRS];
+  logic [7:0]         tag_1;
+
+  always_ff @(posedge gated_clk) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (2 * pair + 1 < COLUMNS) begin
+        pair_real[pair] <= 41'($signed(partial_real[80*pair +: 40])) + 41'($signed(partial_real[80*pair+40 +: 40]));
+        pair_imag[pair] <= 41'($signed(partial_imag[80*pair +: 40])) + 41'($signed(partial_imag[80*pair+40 +: 40]));
+      end else begin
+        pair_real[pair] <= 41'($signed(partial_real[80*pair +: 40]));
+        pair_imag[pair] <= 41'($signed(partial_imag[80*pair +: 40]));
+      end
+    end
+    tag_1 <= partial_tag;
+  end
+
+  logic signed [42:0] total_real;
+  logic signed [42:0] total_imag;
+  logic signed [42:0] sum_real;
+  logic signed [42:0] sum_imag;
+  logic [7:0]         tag_2;
+
+  always_comb begin
+    sum_real = '0;
+    sum_imag = '0;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      sum_real = sum_real + 43'(pair_real[pair]);
+      sum_imag = sum_imag + 43'(pair_imag[pair]);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    total_real <= sum_real;
+    total_imag <= sum_imag;
+    tag_2      <= tag_1;
+  end
+
+  // ==========================================================================
+  // Diagonal: leading one and row exponent
+  // ==========================================================================
+
+  function automatic logic signed [7:0] leading_one(input logic signed [42:0] value);
+    logic signed [7:0] position;
+    position = -8'sd1;
+    if (value > 0) begin
+      for (int bit_index = 0; bit_index < 42; bit_index++) begin
+        if (value[bit_index]) begin
+          position = 8'(bit_index);
+        end
+      end
+    end
+    return position;
+  endfunction
+
+  logic signed [42:0] total_real_3;
+  logic signed [42:0] total_imag_3;
+  logic [7:0]         tag_3;
+  logic signed [7:0]  lead_3;
+  logic signed [7:0]  running_max;
+  logic [5:0]         row_shift;
+  logic signed [42:0] total_real_4;
+  logic signed [42:0] total_imag_4;
+  logic [7:0]         tag_4;
+  logic               diagonal_3;
+  logic signed [7:0]  new_max;
+  logic signed [8:0]  shift_sum;
+  logic signed [8:0]  shift_half;
+
+  assign diagonal_3 = tag_3[7:4] == tag_3[3:0];
+  assign new_max    = (lead_3 > running_max) ? lead_3 : running_max;
+  assign shift_sum  = 9'(lead_3) + 9'(new_max) + 9'sd3;
+  assign shift_half = (shift_sum >>> 1) - 9'sd15;
+
+  always_ff @(posedge gated_clk) begin
+    total_real_3 <= total_real;
+    total_imag_3 <= total_imag;
+    tag_3        <= tag_2;
+    lead_3       <= leading_one(total_real);
+    total_real_4 <= total_real_3;
+    total_imag_4 <= total_imag_3;
+    tag_4        <= tag_3;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync || product_start) begin
+      running_max <= -8'sd1;
+      row_shift   <= '0;
+    end else if (valid_pipe[2] && diagonal_3) begin
+      running_max <= new_max;
+      row_shift   <= (shift_half > 9'sd0) ? 6'(shift_half) : 6'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Round to 17 bits at the row exponent
+  // ==========================================================================
+
+  function automatic logic [16:0] round_saturate(input logic signed [42:0] value,
+                                                 input logic [5:0]         shift);
+    logic signed [43:0] half;
+    logic signed [43:0] rounded;
+    half    = (shift == 6'd0) ? 44'sd0 : (44'sd1 <<< (shift - 6'd1));
+    rounded = (44'(value) + half) >>> shift;
+    if (rounded > 44'sd65535) begin
+      return 17'h0FFFF;
+    end
+    if (rounded < -44'sd65536) begin
+      return 17'h10000;
+    end
+    return rounded[16:0];
+  endfunction
+
+  always_ff @(posedge gated_clk) begin
+    product_row      <= tag_4[7:4];
+    product_column   <= tag_4[3:0];
+    product_data     <= {round_saturate(total_real_4, row_shift),
+                         (tag_4[7:4] == tag_4[3:0]) ? 17'd0 : round_saturate(total_imag_4, row_shift)};
+    product_exponent <= reference_exponent + 8'(row_shift);
+  end
+
+  assign product_valid = valid_pipe[4];
+
+endmodule

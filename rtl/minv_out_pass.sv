@@ -1,0 +1,323 @@
+// ============================================================================
+// minv_out_pass.sv : output rows, row exponent and 16-bit rounding
+// ============================================================================
+
+module minv_out_pass #(
+  parameter int COLUMNS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n_sync,
+  input  logic                  scan_en,
+  input  logic                  datapath_enable,
+
+  // Product stream from the adder tree
+  input  logic                  product_start,
+  input  logic                  product_valid,
+  input  logic [3:0]            product_row,
+  input  logic [3:0]            product_column,
+  input  logic [33:0]           product_data,
+  input  logic [7:0]            product_exponent,
+
+  // Control
+  input  logic                  start,
+  input  logic                  error,
+  output logic                  busy,
+
+  // Reads from the B banks
+  output logic [COLUMNS-1:0]    read_enable,
+  output logic [COLUMNS*8-1:0]  read_address,
+  input  logic [COLUMNS*34-1:0] read_data,
+
+  // Result writer
+  output logic                  result_valid,
+  output logic [3:0]            result_row,
+  output logic [1:0]            result_beat,
+  output logic [127:0]          result_data,
+  output logic [7:0]            result_exponent,
+  output logic                  result_error,
+  output logic                  result_last
+);
+
+  localparam int PHASES = (COLUMNS >= 4) ? 1 : 2;
+
+  logic gated_clk;
+
+  minv_clock_gate datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // ==========================================================================
+  // Row exponents from the product stream
+  // ==========================================================================
+
+  function automatic logic [4:0] bit_length(input logic [16:0] value);
+    logic [4:0] length;
+    length = '0;
+    for (int position = 0; position < 17; position++) begin
+      if (value[position]) begin
+        length = 5'(position + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  function automatic logic [16:0] magnitude(input logic [16:0] value);
+    return value[16] ? 17'(-$signed(value)) : value;
+  endfunction
+
+  logic signed [7:0] product_scale [16];
+  logic signed [7:0] row_exponent [16];
+  logic              update_valid;
+  logic [3:0]        update_row;
+  logic [3:0]        update_column;
+  logic signed [7:0] update_exponent;
+  logic [16:0]       real_magnitude;
+  logic [16:0]       imag_magnitude;
+  logic [16:0]       larger;
+
+  assign real_magnitude = magnitude(product_data[33:17]);
+  assign imag_magnitude = magnitude(product_data[16:0]);
+  assign larger         = (real_magnitude > imag_magnitude) ? real_magnitude : imag_magnitude;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= product_valid && larger != '0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    update_row      <= product_row;
+    update_column   <= product_column;
+    update_exponent <= 8'(bit_length(larger)) + product_exponent;
+    if (product_valid && product_row == product_column) begin
+      product_scale[product_row] <= product_exponent;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int row = 0; row < 16; row++) begin
+      if (product_start) begin
+        row_exponent[row] <= -8'sd128;
+      end else if (update_valid && (update_row == 4'(row) || update_column == 4'(row))) begin
+        if (update_exponent > row_exponent[row]) begin
+          row_exponent[row] <= update_exponent;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read sequence: rows in order, one beat a cycle
+  // ==========================================================================
+
+  logic       running;
+  logic [3:0] row;
+  logic [1:0] beat;
+  logic       phase;
+  logic       matrix_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      running <= 1'b0;
+      row     <= '0;
+      beat    <= '0;
+      phase   <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+      row     <= '0;
+      beat    <= '0;
+      phase   <= 1'b0;
+    end else if (running) begin
+      if (PHASES == 2 && !phase) begin
+        phase <= 1'b1;
+      end else begin
+        phase <= 1'b0;
+        beat  <= beat + 2'd1;
+        if (beat == 2'd3) begin
+          row <= row + 4'd1;
+          if (row == 4'd15) begin
+            running <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      matrix_error <= error;
+    end
+  end
+
+  function automatic logic [7:0] element_address(input logic [3:0] i, input logic [3:0] y);
+    logic [3:0] x;
+    logic [3:0] other;
+    logic [1:0] class_index;
+    x           = (y > i) ? y : i;
+    other       = (y > i) ? i : y;
+    class_index = 2'(i + y);
+    return {(32'(class_index) < COLUMNS) ? 1'b1 : 1'b0, x, other[3:1]};
+  endfunction
+
+  function automatic int class_column(input int class_index);
+    return (class_index < COLUMNS) ? class_index : 0;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      read_enable <= '0;
+    end else begin
+      read_enable <= '0;
+      if (running) begin
+        for (int element = 0; element < 4; element++) begin
+          if (PHASES == 1 || (phase == 1'b0) == (2'(row + 4'(element)) != 2'd3)) begin
+            read_enable[class_column(int'(2'(row + 4'(element))))] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int element = 0; element < 4; element++) begin
+      if (running && (PHASES == 1 || (phase == 1'b0) == (2'(row + 4'(element)) != 2'd3))) begin
+        read_address[8*class_column(int'(2'(row + 4'(element)))) +: 8] <= element_address(row, {beat, 2'(element)});
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Collect the elements of a beat
+  // ==========================================================================
+
+  logic [2:0] issue_valid;
+  logic [3:0] issue_row [3];
+  logic [1:0] issue_beat [3];
+  logic [2:0] issue_phase;
+  logic [2:0] issue_complete;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      issue_valid    <= '0;
+      issue_complete <= '0;
+    end else begin
+      issue_valid    <= {issue_valid[1:0], running};
+      issue_complete <= {issue_complete[1:0], running && (PHASES == 1 || phase)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_row[0]   <= row;
+    issue_beat[0]  <= beat;
+    issue_phase[0] <= phase;
+    for (int stage = 1; stage < 3; stage++) begin
+      issue_row[stage]   <= issue_row[stage-1];
+      issue_beat[stage]  <= issue_beat[stage-1];
+      issue_phase[stage] <= issue_phase[stage-1];
+    end
+  end
+
+  logic [33:0] element_data [4];
+  logic [3:0]  beat_row;
+  logic [1:0]  beat_beat;
+  logic        beat_valid;
+
+  always_ff @(posedge gated_clk) begin
+    for (int element = 0; element < 4; element++) begin
+      if (issue_valid[2] && (PHASES == 1 || (issue_phase[2] == 1'b0) == (2'(issue_row[2] + 4'(element)) != 2'd3))) begin
+        element_data[element] <= read_data[34*class_column(int'(2'(issue_row[2] + 4'(element)))) +: 34];
+      end
+    end
+    beat_row  <= issue_row[2];
+    beat_beat <= issue_beat[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= issue_complete[2];
+    end
+  end
+
+  // ==========================================================================
+  // Round each element to 16 bits at the row exponent
+  // ==========================================================================
+
+  function automatic logic [15:0] round_output(input logic signed [17:0] value,
+                                               input logic signed [9:0]  shift);
+    logic signed [40:0] wide;
+    logic signed [40:0] rounded;
+    logic signed [9:0]  limited;
+    wide = 41'(value);
+    if (shift > 10'sd20) begin
+      limited = 10'sd20;
+    end else if (shift < -10'sd20) begin
+      limited = -10'sd20;
+    end else begin
+      limited = shift;
+    end
+    if (limited <= 0) begin
+      rounded = wide <<< (-limited);
+    end else begin
+      rounded = (wide + (41'sd1 <<< (limited - 10'sd1))) >>> limited;
+    end
+    if (rounded > 41'sd32767) begin
+      return 16'h7FFF;
+    end
+    if (rounded < -41'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  logic [127:0] beat_data;
+  logic [7:0]   beat_exponent;
+
+  always_comb begin
+    for (int element = 0; element < 4; element++) begin
+      logic [3:0]         column_index;
+      logic [3:0]         source_row;
+      logic signed [17:0] real_part;
+      logic signed [17:0] imag_part;
+      logic signed [9:0]  shift;
+      column_index = {beat_beat, 2'(element)};
+      source_row   = (column_index > beat_row) ? column_index : beat_row;
+      real_part    = 18'($signed(element_data[element][33:17]));
+      imag_part    = 18'($signed(element_data[element][16:0]));
+      if (column_index > beat_row) begin
+        imag_part = -imag_part;
+      end
+      shift = 10'(row_exponent[beat_row]) - 10'sd15 - 10'(product_scale[source_row]);
+      beat_data[32*element+16 +: 16] = round_output(real_part, shift);
+      beat_data[32*element +: 16]    = round_output(imag_part, shift);
+    end
+    beat_exponent = row_exponent[beat_row];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      result_valid <= 1'b0;
+      result_last  <= 1'b0;
+    end else begin
+      result_valid <= beat_valid;
+      result_last  <= beat_valid && beat_row == 4'd15 && beat_beat == 2'd3;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    result_row      <= beat_row;
+    result_beat     <= beat_beat;
+    result_data     <= beat_data;
+    result_exponent <= beat_exponent;
+    result_error    <= matrix_error;
+  end
+
+  assign busy = running || (|issue_valid) || beat_valid || result_valid;
+
+endmodule

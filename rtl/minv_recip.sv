@@ -1,0 +1,256 @@
+// ============================================================================
+// minv_recip.sv : pivot row buffer, reciprocal and broadcast
+// ============================================================================
+
+module minv_recip (
+  input  logic        clk,
+  input  logic        rst_n_sync,
+  input  logic        scan_en,
+  input  logic        datapath_enable,
+  input  logic [31:0] sigma,
+
+  // Pivot row capture, one element a cycle
+  input  logic        capture_valid,
+  input  logic [1:0]  capture_kind,
+  input  logic [3:0]  capture_index,
+  input  logic [33:0] capture_data,
+
+  // Scaled row requests from the sequencer
+  input  logic        scaled_request,
+  input  logic [3:0]  scaled_index,
+  input  logic        scaled_reciprocal,
+  input  logic        scaled_new_step,
+
+  // Timing to the sequencer
+  output logic        pivot_early,
+  output logic        scaled_early,
+  output logic        reciprocal_valid,
+  output logic [7:0]  reciprocal_exponent,
+  output logic        reciprocal_clamped,
+
+  // Broadcast to the columns
+  output logic [33:0] broadcast_pivot,
+  output logic [33:0] broadcast_scaled,
+  output logic [15:0] broadcast_reciprocal,
+  output logic [7:0]  broadcast_reciprocal_exponent,
+  output logic [15:0] broadcast_square,
+  output logic [7:0]  broadcast_square_exponent
+);
+
+  localparam int CAPTURE_PLAIN  = 1;
+  localparam int CAPTURE_PIVOT  = 2;
+  localparam int CAPTURE_SQUARE = 3;
+
+  logic gated_clk;
+
+  minv_clock_gate datapath_gate (
+    .clk         (clk),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // ==========================================================================
+  // Capture register and row buffer
+  // ==========================================================================
+
+  logic        captured_valid;
+  logic [1:0]  captured_kind;
+  logic [3:0]  captured_index;
+  logic [33:0] captured_data;
+  logic [33:0] row_buffer [16];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      captured_valid <= 1'b0;
+    end else begin
+      captured_valid <= capture_valid;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    captured_kind  <= capture_kind;
+    captured_index <= capture_index;
+    captured_data  <= capture_data;
+    if (captured_valid) begin
+      row_buffer[captured_index] <= captured_data;
+    end
+  end
+
+  // ==========================================================================
+  // Reciprocal core
+  // ==========================================================================
+
+  logic        core_valid_in;
+  logic        core_valid_out;
+  logic [16:0] core_mantissa;
+  logic [7:0]  core_exponent;
+  logic        core_clamped;
+  logic [6:0]  issue_pipe;
+
+  assign core_valid_in = captured_valid && captured_kind == CAPTURE_PIVOT[1:0];
+
+  minv_recip_core core (
+    .clk            (clk),
+    .rst_n_sync     (rst_n_sync),
+    .valid_in       (core_valid_in),
+    .pivot_mantissa (captured_data[33:17]),
+    .pivot_exponent (8'd0),
+    .sigma          (sigma),
+    .valid_out      (core_valid_out),
+    .recip_mantissa (core_mantissa),
+    .recip_exponent (core_exponent),
+    .clamped        (core_clamped)
+  );
+
+  // The sequencer issues the pivot update early, so that the broadcast
+  // reciprocal meets the command in the column's operand stage.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      issue_pipe <= '0;
+    end else begin
+      issue_pipe <= {issue_pipe[5:0], core_valid_in};
+    end
+  end
+
+  assign pivot_early         = issue_pipe[1];
+  assign scaled_early        = issue_pipe[5];
+  assign reciprocal_valid    = core_valid_out;
+  assign reciprocal_exponent = core_exponent;
+  assign reciprocal_clamped  = core_clamped;
+
+  // ==========================================================================
+  // Step registers: reciprocal and squared magnitude
+  // ==========================================================================
+
+  logic [15:0] next_reciprocal;
+  logic [15:0] current_reciprocal;
+
+  always_ff @(posedge gated_clk) begin
+    if (core_valid_out) begin
+      next_reciprocal               <= core_mantissa[15:0];
+      broadcast_reciprocal          <= core_mantissa[15:0];
+      broadcast_reciprocal_exponent <= core_exponent;
+    end
+    if (scaled_request && scaled_new_step) begin
+      current_reciprocal <= core_valid_out ? core_mantissa[15:0] : next_reciprocal;
+    end
+  end
+
+  logic               square_valid_1;
+  logic               square_valid_2;
+  logic               square_valid_3;
+  logic signed [16:0] square_real;
+  logic signed [16:0] square_imag;
+  logic [33:0]        square_rr;
+  logic [33:0]        square_ii;
+  logic [34:0]        square_sum;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      square_valid_1 <= 1'b0;
+      square_valid_2 <= 1'b0;
+      square_valid_3 <= 1'b0;
+    end else begin
+      square_valid_1 <= captured_valid && captured_kind == CAPTURE_SQUARE[1:0];
+      square_valid_2 <= square_valid_1;
+      square_valid_3 <= square_valid_2;
+    end
+  end
+
+  function automatic logic [5:0] bit_length(input logic [34:0] value);
+    logic [5:0] length;
+    length = '0;
+    for (int position = 0; position < 35; position++) begin
+      if (value[position]) begin
+        length = 6'(position + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  logic [5:0] square_length;
+
+  assign square_length = bit_length(square_sum);
+
+  always_ff @(posedge gated_clk) begin
+    square_real <= captured_data[33:17];
+    square_imag <= captured_data[16:0];
+    square_rr   <= 34'(square_real * square_real);
+    square_ii   <= 34'(square_imag * square_imag);
+    square_sum  <= 35'(square_rr) + 35'(square_ii);
+    if (square_valid_3) begin
+      if (square_sum == '0) begin
+        broadcast_square          <= '0;
+        broadcast_square_exponent <= '0;
+      end else if (square_length >= 6'd16) begin
+        broadcast_square          <= 16'(square_sum >> (square_length - 6'd16));
+        broadcast_square_exponent <= 8'(square_length) - 8'd16;
+      end else begin
+        broadcast_square          <= 16'(square_sum << (6'd16 - square_length));
+        broadcast_square_exponent <= 8'(square_length) - 8'd16;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Scaled pivot row: element times reciprocal, rounded
+  // ==========================================================================
+
+  function automatic logic [16:0] round_scaled(input logic signed [33:0] value);
+    logic signed [18:0] rounded;
+    rounded = 19'((value + 34'sd32768) >>> 16);
+    if (rounded > 19'sd65535) begin
+      return 17'h0FFFF;
+    end
+    if (rounded < -19'sd65536) begin
+      return 17'h10000;
+    end
+    return rounded[16:0];
+  endfunction
+
+  logic [33:0]        scaled_pivot_1;
+  logic               scaled_select_1;
+  logic [33:0]        scaled_pivot_2;
+  logic               scaled_select_2;
+  logic [33:0]        scaled_pivot_3;
+  logic               scaled_select_3;
+  logic [15:0]        scaled_factor_2;
+  logic [15:0]        scaled_factor_3;
+  logic signed [25:0] real_low;
+  logic signed [24:0] real_high;
+  logic signed [25:0] imag_low;
+  logic signed [24:0] imag_high;
+  logic signed [33:0] real_product;
+  logic signed [33:0] imag_product;
+  logic [33:0]        scaled_value;
+  logic [33:0]        scaled_pivot_4;
+
+  always_ff @(posedge gated_clk) begin
+    if (scaled_request) begin
+      scaled_pivot_1  <= row_buffer[scaled_index];
+      scaled_select_1 <= scaled_reciprocal;
+    end
+    real_low        <= $signed(scaled_pivot_1[33:17]) * $signed({1'b0, current_reciprocal[7:0]});
+    real_high       <= $signed(scaled_pivot_1[33:17]) * $signed({1'b0, current_reciprocal[15:8]});
+    imag_low        <= $signed(scaled_pivot_1[16:0]) * $signed({1'b0, current_reciprocal[7:0]});
+    imag_high       <= $signed(scaled_pivot_1[16:0]) * $signed({1'b0, current_reciprocal[15:8]});
+    scaled_pivot_2  <= scaled_pivot_1;
+    scaled_select_2 <= scaled_select_1;
+    scaled_factor_2 <= current_reciprocal;
+    real_product    <= (34'(real_high) <<< 8) + 34'(real_low);
+    imag_product    <= (34'(imag_high) <<< 8) + 34'(imag_low);
+    scaled_pivot_3  <= scaled_pivot_2;
+    scaled_select_3 <= scaled_select_2;
+    scaled_factor_3 <= scaled_factor_2;
+    if (scaled_select_3) begin
+      scaled_value <= {1'b0, scaled_factor_3, 17'd0};
+    end else begin
+      scaled_value <= {round_scaled(real_product), round_scaled(imag_product)};
+    end
+    scaled_pivot_4   <= scaled_pivot_3;
+    broadcast_scaled <= scaled_value;
+    broadcast_pivot  <= scaled_pivot_4;
+  end
+
+endmodule

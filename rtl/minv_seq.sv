@@ -1,0 +1,879 @@
+// ============================================================================
+// minv_seq.sv : phase sequencer and column commands
+// ============================================================================
+
+module minv_seq #(
+  parameter int COLUMNS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n_sync,
+
+  // Configuration, sampled at a matrix start
+  input  logic                  config_enable,
+  input  logic [31:0]           config_sigma,
+
+  // Loader
+  input  logic                  in_matrix_ready,
+  output logic                  load_start,
+  output logic [31:0]           load_sigma,
+  input  logic                  load_done,
+  input  logic [COLUMNS-1:0]    load_valid,
+  input  logic [COLUMNS*4-1:0]  load_row,
+  input  logic [COLUMNS*4-1:0]  load_col,
+  input  logic [COLUMNS*34-1:0] load_data,
+
+  // Reciprocal row
+  input  logic                  pivot_early,
+  input  logic                  scaled_early,
+  input  logic                  reciprocal_valid,
+  input  logic [7:0]            reciprocal_exponent,
+  input  logic                  reciprocal_clamped,
+  output logic                  scaled_request,
+  output logic [3:0]            scaled_index,
+  output logic                  scaled_reciprocal,
+  output logic                  scaled_new_step,
+
+  // Column commands
+  output logic [COLUMNS-1:0]    cmd_valid,
+  output logic [COLUMNS-1:0]    cmd_term,
+  output logic [COLUMNS-1:0]    cmd_first,
+  output logic [COLUMNS-1:0]    cmd_emit,
+  output logic [COLUMNS*3-1:0]  cmd_x_select,
+  output logic [COLUMNS*3-1:0]  cmd_y_select,
+  output logic [COLUMNS*2-1:0]  cmd_add_select,
+  output logic [COLUMNS-1:0]    cmd_conjugate,
+  output logic [COLUMNS-1:0]    cmd_negate,
+  output logic [COLUMNS-1:0]    cmd_imag_zero,
+  output logic [COLUMNS-1:0]    cmd_pivot_shift,
+  output logic [COLUMNS*8-1:0]  cmd_shift,
+  output logic [COLUMNS*3-1:0]  cmd_row,
+  output logic [COLUMNS-1:0]    cmd_store_buffer,
+  output logic [COLUMNS-1:0]    cmd_latch_multiplier,
+  output logic [COLUMNS-1:0]    cmd_latch_reciprocal,
+  output logic [COLUMNS*3-1:0]  cmd_latch_row,
+  output logic [COLUMNS*2-1:0]  cmd_destination,
+  output logic [COLUMNS-1:0]    cmd_write_bank,
+  output logic [COLUMNS*8-1:0]  cmd_write_address,
+  output logic [COLUMNS-1:0]    cmd_diagonal,
+  output logic [COLUMNS*2-1:0]  cmd_capture,
+  output logic [7:0]            cmd_tag,
+  output logic [COLUMNS-1:0]    cmd_read_enable,
+  output logic [COLUMNS-1:0]    cmd_read_bank,
+  output logic [COLUMNS*8-1:0]  cmd_read_address,
+
+  // Adder tree and output pass
+  output logic                  product_start,
+  output logic [7:0]            reference_exponent,
+  input  logic                  out_busy,
+  input  logic                  out_slot_free,
+  output logic                  out_start,
+  output logic                  out_error,
+  input  logic                  result_last,
+  output logic                  pivot_on_time,
+
+  // Status
+  input  logic                  status_clear,
+  output logic                  status_busy,
+  output logic [15:0]           clamp_count,
+  output logic                  clamp_sticky,
+  output logic [31:0]           matrix_count,
+  output logic                  datapath_enable
+);
+
+  // ==========================================================================
+  // Folded row order
+  // ==========================================================================
+
+  localparam int GROUPS = (16 + COLUMNS - 1) / COLUMNS;
+
+  function automatic int row_of(input int column, input int group);
+    return (group % 2 == 0) ? group * COLUMNS + column : group * COLUMNS + COLUMNS - 1 - column;
+  endfunction
+
+  function automatic int column_of(input int row);
+    int group;
+    int position;
+    group    = row / COLUMNS;
+    position = row % COLUMNS;
+    return (group % 2 == 0) ? position : COLUMNS - 1 - position;
+  endfunction
+
+  function automatic int groups_of(input int column);
+    int count;
+    count = 0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (row_of(column, group) < 16) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Rows of a column below a bound
+  function automatic logic [2:0] rows_below(input int column, input logic [4:0] bound);
+    logic [2:0] count;
+    count = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      if (row_of(column, group) < 16 && 5'(row_of(column, group)) < bound) begin
+        count = count + 3'd1;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic logic [3:0] row_lookup(input int column, input logic [2:0] group);
+    logic [3:0] row;
+    row = '0;
+    for (int index = 0; index < GROUPS; index++) begin
+      if (3'(index) == group && row_of(column, index) < 16) begin
+        row = 4'(row_of(column, index));
+      end
+    end
+    return row;
+  endfunction
+
+  // Slots for an entry: the most rows in [low, high) that one column owns
+  function automatic logic [2:0] slots_for(input logic [4:0] low, input logic [4:0] high);
+    logic [2:0] most;
+    logic [2:0] count;
+    most = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      count = rows_below(column, high) - rows_below(column, low);
+      if (count > most) begin
+        most = count;
+      end
+    end
+    return most;
+  endfunction
+
+  localparam logic [2:0] X_BANK       = 3'd0;
+  localparam logic [2:0] X_PIVOT      = 3'd1;
+  localparam logic [2:0] X_STORE      = 3'd2;
+  localparam logic [2:0] X_SQUARE     = 3'd3;
+  localparam logic [2:0] X_RECIPROCAL = 3'd4;
+  localparam logic [2:0] Y_BANK       = 3'd0;
+  localparam logic [2:0] Y_SCALED     = 3'd1;
+  localparam logic [2:0] Y_RECIPROCAL = 3'd2;
+  localparam logic [2:0] Y_ONE        = 3'd3;
+  localparam logic [2:0] Y_LOCAL      = 3'd4;
+  localparam logic [1:0] ADD_ZERO     = 2'd0;
+  localparam logic [1:0] ADD_BANK     = 2'd1;
+  localparam logic [1:0] ADD_DIAGONAL = 2'd2;
+  localparam logic [1:0] DEST_NONE    = 2'd0;
+  localparam logic [1:0] DEST_BANK    = 2'd1;
+  localparam logic [1:0] DEST_STORE   = 2'd2;
+  localparam logic [1:0] CAPTURE_NONE   = 2'd0;
+  localparam logic [1:0] CAPTURE_PLAIN  = 2'd1;
+  localparam logic [1:0] CAPTURE_PIVOT  = 2'd2;
+  localparam logic [1:0] CAPTURE_SQUARE = 2'd3;
+
+  // Cycles from a slot to the earliest slot that may read what it wrote
+  localparam int DRAIN       = 8;
+  localparam int FILL_WAIT   = 6;
+  localparam int TREE_DRAIN  = 24;
+
+  // ==========================================================================
+  // Matrix start and status
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOAD,
+    PIVOT,
+    ENTRIES,
+    COPY,
+    PRODUCT,
+    FINISH
+  } state_t;
+
+  state_t            state;
+  logic signed [7:0] sigma_floor;
+  logic [3:0]        pivot_count;
+  logic              matrix_error;
+
+  function automatic logic signed [7:0] floor_log2(input logic [31:0] value);
+    logic signed [7:0] position;
+    position = 8'sd16;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      if (value[bit_index]) begin
+        position = 8'(bit_index);
+      end
+    end
+    return position - 8'sd16;
+  endfunction
+
+  assign load_start = rst_n_sync && state == IDLE && config_enable && in_matrix_ready;
+
+  always_ff @(posedge clk) begin
+    if (load_start) begin
+      load_sigma  <= config_sigma;
+      sigma_floor <= floor_log2(config_sigma);
+    end
+  end
+
+  assign reference_exponent = -sigma_floor - 8'sd32;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      clamp_count  <= '0;
+      clamp_sticky <= 1'b0;
+      matrix_count <= '0;
+      matrix_error <= 1'b0;
+      pivot_count  <= '0;
+    end else begin
+      if (reciprocal_valid && reciprocal_clamped) begin
+        clamp_count <= clamp_count + 16'd1;
+      end
+      if (reciprocal_valid && reciprocal_clamped) begin
+        clamp_sticky <= 1'b1;
+      end else if (status_clear) begin
+        clamp_sticky <= 1'b0;
+      end
+      if (result_last) begin
+        matrix_count <= matrix_count + 32'd1;
+      end
+      if (load_start) begin
+        matrix_error <= 1'b0;
+        pivot_count  <= '0;
+      end else if (reciprocal_valid) begin
+        matrix_error <= matrix_error || reciprocal_clamped;
+        pivot_count  <= pivot_count + 4'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Row exponent tables
+  // ==========================================================================
+
+  logic signed [7:0] exponent_r [16];
+  logic signed [7:0] exponent_d [16];
+
+  function automatic logic signed [7:0] r_exponent(input logic [16:0] diagonal,
+                                                   input logic signed [7:0] floor_sigma);
+    logic signed [7:0] position;
+    logic signed [7:0] beta;
+    position = -8'sd1;
+    if (!diagonal[16]) begin
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        if (diagonal[bit_index]) begin
+          position = 8'(bit_index);
+        end
+      end
+    end
+    beta = (position + 8'sd2 - floor_sigma) >>> 1;
+    if (beta < 8'sd1) begin
+      beta = 8'sd1;
+    end
+    return beta - 8'sd15;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < COLUMNS; lane++) begin
+      if (load_valid[lane] && load_row[4*lane +: 4] == load_col[4*lane +: 4]) begin
+        exponent_r[load_row[4*lane +: 4]] <= r_exponent(load_data[34*lane+17 +: 17], sigma_floor);
+      end
+    end
+    if (reciprocal_valid) begin
+      exponent_d[pivot_count] <= reciprocal_exponent;
+    end
+  end
+
+  // ==========================================================================
+  // Slot generator
+  // ==========================================================================
+
+  typedef enum logic [2:0] {
+    SLOT_NONE,
+    SLOT_PIVOT,
+    SLOT_ELIMINATE,
+    SLOT_COPY,
+    SLOT_FILL,
+    SLOT_ELEMENT
+  } slot_kind_t;
+
+  typedef struct packed {
+    slot_kind_t kind;
+    logic [3:0] step;
+    logic [3:0] index;
+    logic [3:0] target;
+    logic [2:0] slot;
+    logic       last;
+  } slot_t;
+
+  typedef enum logic [1:0] {
+    FILL_FIRST,
+    FILL_NEXT,
+    ELEMENTS
+  } product_phase_t;
+
+  logic [3:0]     step;
+  logic [3:0]     entry;
+  logic [2:0]     slot;
+  logic [3:0]     target;
+  logic [3:0]     element;
+  product_phase_t product_phase;
+  logic [3:0]     drain;
+  logic [2:0]     fill_wait [2];
+  logic [4:0]     tree_wait;
+  logic           pivot_pending;
+  logic           scaled_pending;
+  logic [3:0]     copy_group;
+  logic [3:0]     copy_word;
+  slot_t          issue;
+
+  logic [3:0] entry_index;
+  logic [2:0] entry_slots;
+  logic [3:0] fill_target;
+  logic [2:0] product_slots;
+  logic [3:0] element_index;
+  logic [3:0] copy_length;
+
+  always_comb begin
+    if (entry <= 4'd14 - step) begin
+      entry_index = step + 4'd1 + entry;
+    end else begin
+      entry_index = entry + step - 4'd15;
+    end
+
+    if (entry_index <= step) begin
+      entry_slots = slots_for(5'(step) + 5'd1, 5'd16);
+    end else begin
+      entry_slots = slots_for(5'(step) + 5'd1, 5'(entry_index) + 5'd1);
+    end
+
+    fill_target   = (product_phase == FILL_FIRST) ? 4'd0 : target + 4'd1;
+    product_slots = slots_for((product_phase == ELEMENTS) ? 5'(target) : 5'(fill_target), 5'd16);
+    element_index = (element == 4'd0) ? target : element - 4'd1;
+
+    copy_length = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      if (copy_group < 4'(groups_of(column)) && row_lookup(column, 3'(copy_group)) > copy_length
+          && row_lookup(column, 3'(copy_group))[0]) begin
+        copy_length = row_lookup(column, 3'(copy_group));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      state          <= IDLE;
+      step           <= '0;
+      entry          <= '0;
+      slot           <= '0;
+      target         <= '0;
+      element        <= '0;
+      product_phase  <= FILL_FIRST;
+      drain          <= '0;
+      fill_wait[0]   <= '0;
+      fill_wait[1]   <= '0;
+      tree_wait      <= '0;
+      pivot_pending  <= 1'b0;
+      scaled_pending <= 1'b0;
+      copy_group     <= '0;
+      copy_word      <= '0;
+      issue          <= '0;
+      scaled_request <= 1'b0;
+      product_start  <= 1'b0;
+      out_start      <= 1'b0;
+    end else begin
+      issue          <= '0;
+      scaled_request <= 1'b0;
+      product_start  <= 1'b0;
+      out_start      <= 1'b0;
+
+      if (drain != '0) begin
+        drain <= drain - 4'd1;
+      end
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (fill_wait[buffer] != '0) begin
+          fill_wait[buffer] <= fill_wait[buffer] - 3'd1;
+        end
+      end
+      if (tree_wait != '0) begin
+        tree_wait <= tree_wait - 5'd1;
+      end
+      if (pivot_early) begin
+        pivot_pending <= 1'b1;
+      end
+      if (scaled_early) begin
+        scaled_pending <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (load_start) begin
+            state          <= LOAD;
+            step           <= '0;
+            pivot_pending  <= 1'b0;
+            scaled_pending <= 1'b0;
+          end
+        end
+
+        LOAD: begin
+          if (load_done) begin
+            state <= PIVOT;
+          end
+        end
+
+        // Update of the next pivot, and the reciprocal latch of this one
+        PIVOT: begin
+          if ((pivot_pending || pivot_early) && !(step == 4'd0 && out_busy)) begin
+            pivot_pending <= 1'b0;
+            issue.kind    <= SLOT_PIVOT;
+            issue.step    <= step;
+            issue.index   <= step + 4'd1;
+            if (step != 4'd15) begin
+              scaled_request    <= 1'b1;
+              scaled_index      <= step + 4'd1;
+              scaled_reciprocal <= 1'b0;
+              scaled_new_step   <= 1'b0;
+              state             <= ENTRIES;
+              entry             <= 4'd1;
+              slot              <= '0;
+            end else begin
+              state      <= COPY;
+              drain      <= 4'(DRAIN);
+              copy_group <= '0;
+              copy_word  <= '0;
+            end
+          end
+        end
+
+        // Other columns of the step, each held for its slots
+        ENTRIES: begin
+          if (entry != 4'd1 || slot != '0 || (drain == '0 && (scaled_pending || scaled_early))) begin
+            issue.kind  <= SLOT_ELIMINATE;
+            issue.step  <= step;
+            issue.index <= entry_index;
+            issue.slot  <= slot;
+            if (slot == '0) begin
+              scaled_request    <= 1'b1;
+              scaled_index      <= entry_index;
+              scaled_reciprocal <= entry_index == step;
+              scaled_new_step   <= entry == 4'd1;
+              if (entry == 4'd1) begin
+                scaled_pending <= 1'b0;
+              end
+            end
+            if (slot == entry_slots - 3'd1) begin
+              slot <= '0;
+              if (entry == 4'd15) begin
+                state <= PIVOT;
+                step  <= step + 4'd1;
+                drain <= 4'(DRAIN);
+              end else begin
+                entry <= entry + 4'd1;
+              end
+            end else begin
+              slot <= slot + 3'd1;
+            end
+          end
+        end
+
+        // Lower parts held in bank B moved to bank A
+        COPY: begin
+          if (drain == '0) begin
+            if (copy_group == 4'(GROUPS)) begin
+              state         <= PRODUCT;
+              product_phase <= FILL_FIRST;
+              drain         <= 4'(DRAIN);
+              target        <= '0;
+              element       <= '0;
+              slot          <= '0;
+              product_start <= 1'b1;
+            end else if (copy_word >= copy_length) begin
+              copy_group <= copy_group + 4'd1;
+              copy_word  <= '0;
+            end else begin
+              issue.kind   <= SLOT_COPY;
+              issue.index  <= copy_word;
+              issue.target <= copy_group;
+              copy_word    <= copy_word + 4'd1;
+            end
+          end
+        end
+
+        // Cache fill for the next target row, then this row's elements
+        PRODUCT: begin
+          if (product_phase != ELEMENTS) begin
+            if (product_phase == FILL_NEXT && target == 4'd15) begin
+              product_phase <= ELEMENTS;
+            end else if (drain == '0) begin
+              issue.kind                   <= SLOT_FILL;
+              issue.target                 <= fill_target;
+              issue.slot                   <= slot;
+              fill_wait[fill_target[0]]    <= 3'(FILL_WAIT);
+              if (slot == product_slots - 3'd1) begin
+                slot          <= '0;
+                product_phase <= (product_phase == FILL_FIRST) ? FILL_NEXT : ELEMENTS;
+              end else begin
+                slot <= slot + 3'd1;
+              end
+            end
+          end else if (element != 4'd0 || slot != '0 || fill_wait[target[0]] == '0) begin
+            issue.kind   <= SLOT_ELEMENT;
+            issue.target <= target;
+            issue.index  <= element_index;
+            issue.slot   <= slot;
+            issue.last   <= slot == product_slots - 3'd1;
+            if (slot == product_slots - 3'd1) begin
+              slot <= '0;
+              if (element == target) begin
+                element <= '0;
+                if (target == 4'd15) begin
+                  state     <= FINISH;
+                  tree_wait <= 5'(TREE_DRAIN);
+                end else begin
+                  target        <= target + 4'd1;
+                  product_phase <= FILL_NEXT;
+                end
+              end else begin
+                element <= element + 4'd1;
+              end
+            end else begin
+              slot <= slot + 3'd1;
+            end
+          end
+        end
+
+        FINISH: begin
+          if (tree_wait == '0 && out_slot_free && !out_busy) begin
+            out_start <= 1'b1;
+            state     <= IDLE;
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign out_error = matrix_error;
+
+  // ==========================================================================
+  // Slot delay to match the reciprocal row's scaled element
+  // ==========================================================================
+
+  slot_t delayed [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      delayed[0] <= '0;
+      delayed[1] <= '0;
+    end else begin
+      delayed[0] <= issue;
+      delayed[1] <= delayed[0];
+    end
+  end
+
+  // ==========================================================================
+  // Column command decode
+  // ==========================================================================
+
+  slot_t current;
+
+  assign current = delayed[1];
+
+  for (genvar column = 0; column < COLUMNS; column++) begin : decode
+    localparam int COLUMN_GROUPS = groups_of(column);
+
+    logic        valid;
+    logic        term;
+    logic        first;
+    logic        emit;
+    logic [2:0]  x_select;
+    logic [2:0]  y_select;
+    logic [1:0]  add_select;
+    logic        conjugate;
+    logic        negate;
+    logic        imag_zero;
+    logic        pivot_shift;
+    logic [7:0]  shift;
+    logic [2:0]  row;
+    logic        store_buffer;
+    logic        latch_multiplier;
+    logic        latch_reciprocal;
+    logic [2:0]  latch_row;
+    logic [1:0]  destination;
+    logic        write_bank;
+    logic [7:0]  write_address;
+    logic        diagonal;
+    logic [1:0]  capture;
+    logic        read_enable;
+    logic        read_bank;
+    logic [7:0]  read_address;
+
+    logic [2:0]  base;
+    logic [2:0]  group;
+    logic [3:0]  row_index;
+    logic [3:0]  pivot_row;
+    logic [3:0]  next_row;
+
+    always_comb begin
+      valid            = 1'b0;
+      term             = 1'b0;
+      first            = 1'b1;
+      emit             = 1'b0;
+      x_select         = X_BANK;
+      y_select         = Y_BANK;
+      add_select       = ADD_ZERO;
+      conjugate        = 1'b0;
+      negate           = 1'b0;
+      imag_zero        = 1'b0;
+      pivot_shift      = 1'b0;
+      shift            = '0;
+      store_buffer     = 1'b0;
+      latch_multiplier = 1'b0;
+      latch_reciprocal = 1'b0;
+      latch_row        = '0;
+      destination      = DEST_NONE;
+      write_bank       = 1'b0;
+      write_address    = '0;
+      diagonal         = 1'b0;
+      capture          = CAPTURE_NONE;
+      read_enable      = 1'b0;
+      read_bank        = 1'b0;
+      read_address     = '0;
+
+      pivot_row = current.step;
+      next_row  = current.step + 4'd1;
+
+      if (current.kind == SLOT_ELIMINATE) begin
+        base = rows_below(column, 5'(current.step) + 5'd1);
+      end else begin
+        base = rows_below(column, 5'(current.target));
+      end
+      if (current.kind == SLOT_PIVOT) begin
+        group = 3'(next_row / 4'(COLUMNS));
+      end else if (current.kind == SLOT_COPY) begin
+        group = 3'(current.target);
+      end else begin
+        group = base + current.slot;
+      end
+      row_index = row_lookup(column, group);
+      row       = group;
+
+      case (current.kind)
+        SLOT_PIVOT: begin
+          if (current.step != 4'd15 && column_matches(column, next_row)) begin
+            valid            = 1'b1;
+            term             = 1'b1;
+            x_select         = X_SQUARE;
+            y_select         = Y_RECIPROCAL;
+            add_select       = ADD_DIAGONAL;
+            negate           = 1'b1;
+            imag_zero        = 1'b1;
+            pivot_shift      = 1'b1;
+            latch_multiplier = 1'b1;
+            destination      = DEST_BANK;
+            write_bank       = ~current.step[0];
+            write_address    = {1'b0, group, next_row};
+            diagonal         = 1'b1;
+            capture          = CAPTURE_PIVOT;
+          end
+          if (column_matches(column, pivot_row)) begin
+            valid            = 1'b1;
+            latch_reciprocal = 1'b1;
+            latch_row        = 3'(pivot_row / 4'(COLUMNS));
+          end
+        end
+
+        SLOT_ELIMINATE: begin
+          if (group < 3'(COLUMN_GROUPS) && (current.index <= current.step || row_index <= current.index)) begin
+            valid            = 1'b1;
+            term             = 1'b1;
+            x_select         = (row_index == current.index) ? X_PIVOT : X_STORE;
+            latch_multiplier = row_index == current.index;
+            y_select         = Y_SCALED;
+            add_select       = (current.index == current.step) ? ADD_ZERO : ADD_BANK;
+            conjugate        = 1'b1;
+            negate           = 1'b1;
+            imag_zero        = row_index == current.index;
+            if (current.index > current.step) begin
+              shift = exponent_d[pivot_row] + 8'sd24;
+            end else if (current.index == current.step) begin
+              shift = exponent_d[pivot_row] + 8'sd8 - exponent_r[row_index];
+            end else begin
+              shift = exponent_r[pivot_row] + exponent_d[pivot_row] + 8'sd24 - exponent_r[row_index];
+            end
+            destination   = DEST_BANK;
+            write_bank    = ~current.step[0];
+            write_address = {1'b0, group, current.index};
+            diagonal      = row_index == current.index;
+            read_enable   = current.index != current.step;
+            read_bank     = current.step[0];
+            read_address  = {1'b0, group, current.index};
+            if (row_index == next_row) begin
+              capture = (5'(current.index) == 5'(next_row) + 5'd1) ? CAPTURE_SQUARE : CAPTURE_PLAIN;
+            end
+          end
+        end
+
+        SLOT_COPY: begin
+          if (group < 3'(COLUMN_GROUPS) && row_index[0] && current.index < row_index) begin
+            valid         = 1'b1;
+            term          = 1'b1;
+            y_select      = Y_ONE;
+            shift         = -8'sd7;
+            destination   = DEST_BANK;
+            write_bank    = 1'b0;
+            write_address = {1'b0, group, current.index};
+            read_enable   = 1'b1;
+            read_bank     = 1'b1;
+            read_address  = {1'b0, group, current.index};
+          end
+        end
+
+        SLOT_FILL: begin
+          if (group < 3'(COLUMN_GROUPS)) begin
+            valid        = 1'b1;
+            term         = 1'b1;
+            store_buffer = current.target[0];
+            destination  = DEST_STORE;
+            if (row_index == current.target) begin
+              x_select = X_RECIPROCAL;
+              y_select = Y_ONE;
+              shift    = -8'sd7;
+            end else begin
+              x_select     = X_BANK;
+              y_select     = Y_LOCAL;
+              shift        = -8'sd8;
+              read_enable  = 1'b1;
+              read_address = {1'b0, group, current.target};
+            end
+          end
+        end
+
+        SLOT_ELEMENT: begin
+          valid        = 1'b1;
+          first        = current.slot == '0;
+          emit         = current.last;
+          x_select     = X_STORE;
+          store_buffer = current.target[0];
+          conjugate    = 1'b1;
+          if (group < 3'(COLUMN_GROUPS)) begin
+            term = 1'b1;
+            if (row_index == current.index) begin
+              y_select = Y_ONE;
+            end else begin
+              y_select     = Y_BANK;
+              read_enable  = 1'b1;
+              read_address = {1'b0, group, current.index};
+            end
+            shift = element_shift(row_index, current.target, current.index);
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n_sync) begin
+        cmd_valid[column]       <= 1'b0;
+        cmd_read_enable[column] <= 1'b0;
+      end else begin
+        cmd_valid[column]       <= valid;
+        cmd_read_enable[column] <= read_enable;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      cmd_term[column]                 <= term;
+      cmd_first[column]                <= first;
+      cmd_emit[column]                 <= emit;
+      cmd_x_select[3*column +: 3]      <= x_select;
+      cmd_y_select[3*column +: 3]      <= y_select;
+      cmd_add_select[2*column +: 2]    <= add_select;
+      cmd_conjugate[column]            <= conjugate;
+      cmd_negate[column]               <= negate;
+      cmd_imag_zero[column]            <= imag_zero;
+      cmd_pivot_shift[column]          <= pivot_shift;
+      cmd_shift[8*column +: 8]         <= shift;
+      cmd_row[3*column +: 3]           <= row;
+      cmd_store_buffer[column]         <= store_buffer;
+      cmd_latch_multiplier[column]     <= latch_multiplier;
+      cmd_latch_reciprocal[column]     <= latch_reciprocal;
+      cmd_latch_row[3*column +: 3]     <= latch_row;
+      cmd_destination[2*column +: 2]   <= destination;
+      cmd_write_bank[column]           <= write_bank;
+      cmd_write_address[8*column +: 8] <= write_address;
+      cmd_diagonal[column]             <= diagonal;
+      cmd_capture[2*column +: 2]       <= capture;
+      cmd_read_bank[column]            <= read_bank;
+      cmd_read_address[8*column +: 8]  <= read_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_tag <= {current.target, current.index};
+  end
+
+  // ==========================================================================
+  // Helpers on the folded order and the product exponents
+  // ==========================================================================
+
+  function automatic logic column_matches(input int column, input logic [3:0] row);
+    logic match;
+    match = 1'b0;
+    for (int index = 0; index < 16; index++) begin
+      if (4'(index) == row && column_of(index) == column) begin
+        match = 1'b1;
+      end
+    end
+    return match;
+  endfunction
+
+  // Shift of conj(T_mx) R_my onto the product reference exponent
+  function automatic logic [7:0] element_shift(input logic [3:0] m,
+                                               input logic [3:0] x,
+                                               input logic [3:0] y);
+    logic signed [7:0] cache_exponent;
+    logic signed [7:0] operand_exponent;
+    if (m == x) begin
+      cache_exponent = exponent_d[x];
+    end else begin
+      cache_exponent = exponent_r[m] + exponent_d[m] + 8'sd16;
+    end
+    if (m == y) begin
+      operand_exponent = -8'sd15;
+    end else begin
+      operand_exponent = exponent_r[m];
+    end
+    return cache_exponent + operand_exponent + sigma_floor + 8'sd32;
+  endfunction
+
+  // ==========================================================================
+  // Busy and clock enable
+  // ==========================================================================
+
+  logic [5:0] busy_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      busy_tail <= '0;
+    end else if (state != IDLE || out_busy || load_start) begin
+      busy_tail <= 6'd40;
+    end else if (busy_tail != '0) begin
+      busy_tail <= busy_tail - 6'd1;
+    end
+  end
+
+  assign datapath_enable = busy_tail != '0 || load_start;
+  assign status_busy     = state != IDLE || out_busy;
+
+  // ==========================================================================
+  // Pivot loop: updates issued as soon as the reciprocal allows
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      pivot_on_time <= 1'b0;
+    end else if (state == PIVOT && (pivot_pending || pivot_early) && !(step == 4'd0 && out_busy)) begin
+      pivot_on_time <= pivot_early && step != 4'd0;
+    end
+  end
+
+endmodule

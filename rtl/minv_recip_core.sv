@@ -43,8 +43,9 @@ module minv_recip_core (
     return zeros;
   endfunction
 
-  // Kogge-Stone carry-propagate adder, so that synthesis does not fall back
-  // to a ripple carry on the two resolving stages.
+  // Kogge-Stone adder for the two resolving stages, where a plain + maps to a
+  // much longer carry chain. ABC keeps its depth only when its script
+  // preserves levels (dc2 -l), because plain dc2 folds it back into a chain.
   function automatic logic [32:0] prefix_add(input logic [32:0] a, input logic [32:0] b);
     logic [32:0] generate_bits;
     logic [32:0] propagate_bits;
@@ -209,7 +210,9 @@ module minv_recip_core (
   // ==========================================================================
 
   // T1 = P >> 15 stays within 2^16 - 128 .. 2^16 + 125 for every X, so only
-  // P[22:15] and the carry into it are formed. The test covers every X.
+  // P[22:15] and the carry into it are formed. The unit test covers every X.
+  // Both trees are split per element for Verilator, which otherwise sees each
+  // one as a single combinational loop.
   logic [PRODUCT_WIDTH-1:0] product_tree [PRODUCT_LEVELS+1][PRODUCT_ROWS] /* verilator split_var */;
 
   for (genvar row = 0; row < PRODUCT_ROWS; row++) begin : g_product_row

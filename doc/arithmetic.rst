@@ -1,0 +1,189 @@
+==========
+Arithmetic
+==========
+
+1 Design
+========
+
+The engine factors the regularized matrix A = G + sI as A = L D L^H by
+Gaussian elimination without row exchanges, forms R = L^-1, and returns the
+lower half of A^-1 = R^H D^-1 R. The triangular inverse is built during the
+elimination itself. Each working row holds its pivot-row part (columns at and
+right of the diagonal) and its part of R (columns left of the diagonal), and
+every elimination step updates both parts with the same multiplier, so that
+when row i becomes the pivot its left part is row i of R. This removes a
+separate inversion phase with its chain of dependent diagonals. The product
+then sums conj(T_mx) R_my over the rows m at or below x, with T = D^-1 R,
+each column over its own rows and the adder tree over the columns.
+
+Every value is a complex mantissa of 17-bit two's complement I and Q with an
+exponent, value = mantissa * 2^exponent in input LSB units. Every
+accumulation is an exact integer sum of terms that have each been aligned to a
+reference exponent fixed before the sum, so the result does not depend on the
+order in which the columns and the adder tree add the terms. The reference
+model is ``model/minv_model.py``, and the RTL matches it bit for bit.
+
+2 Number formats
+================
+
+The formats of the stored and moving values are listed below.
+
+==========================  ==================  ==================================
+Value                       Mantissa            Exponent
+==========================  ==================  ==================================
+loaded element a_ij         17-bit I, Q         0
+working row, pivot part     17-bit I, Q         0
+working row, R part         17-bit I, Q         e_R(i), per row
+pivot d_k                   17-bit real         0
+reciprocal r_k              16-bit, [2^15,2^16)  rho_k, from the reciprocal core
+scaled pivot row W_kj       17-bit I, Q         rho_k + 16 (j > k), e_R(k) + rho_k + 16 (j < k)
+squared magnitude q_k       16-bit, [2^15,2^16)  e_q, from its leading one
+column term                 36-bit I, Q         reference of the sum
+column accumulator          40-bit I, Q         reference of the sum
+adder tree sum              43-bit I, Q         reference of the sum
+product element P_xy        17-bit I, Q         e_P(x), per row
+output element              16-bit I, Q         inv_exp - 15, per row
+==========================  ==================  ==================================
+
+3 Elimination
+=============
+
+3.1 Load
+--------
+
+Off-diagonal elements are the 16-bit inputs sign-extended to 17 bits. The
+diagonal real part is g + ((SIGMA + 2^15) >> 16), saturated to 2^16 - 1, and
+its imaginary part is 0.
+
+3.2 Pivot and reciprocal
+------------------------
+
+Step k (k = 0 to 14) takes the current row k as its pivot row. The reciprocal
+of its diagonal is formed by the reciprocal core with pivot exponent 0, which
+also applies the clamp: a pivot at or below zero, or below the larger of s and
+one LSB, is replaced by that threshold, the clamp counter and sticky bit are
+set, and ``inv_err`` is raised on every beat of the matrix. The reciprocal of
+d_15 is formed after step 14 for the product.
+
+The scaled row is W_kj = round(P_kj * r, 16) for every column j other than k,
+where P_k is the pivot row as stored and r the reciprocal mantissa, rounded
+half up and saturated to 17 bits. At j = k the scaled row holds r itself with
+exponent rho_k.
+
+3.3 Update
+----------
+
+Every row i > k is updated at the columns j <= k (its R part) and j >= i (its
+pivot-row part) as
+
+   a_ij <- round(((a_ij << 8) - align(conj(P_ki) W_kj, s_ij)) , 8)
+
+where the product is exact, align() shifts it to the reference exponent of
+the result minus 8 (left shifts fill with zeros, right shifts round toward
+minus infinity) and saturates it to 36 bits, and round() adds 2^7, shifts
+right by 8 and saturates to 17 bits. At j = k the old value is taken as 0,
+which starts column k of R. The diagonal keeps a zero imaginary part.
+
+The shift s_ij is the term exponent less the reference, as listed below.
+
+=====================  =========================  ======================
+Element                Term exponent              Reference
+=====================  =========================  ======================
+pivot part, j >= i     rho_k + 16                 -8
+R part, j < k          e_R(k) + rho_k + 16        e_R(i) - 8
+R part, j = k          rho_k                      e_R(i) - 8
+next pivot, i = j = k+1  e_q + rho_k              -8
+=====================  =========================  ======================
+
+The next pivot d_(k+1) is formed as a_ii - q_k r_k, where q_k = |P_(k,k+1)|^2
+is normalized to 16 bits by its leading one (e_q = bit length - 16, bits below
+truncated). The squared magnitude is ready before the reciprocal, so this
+update closes the pivot loop in 15 cycles.
+
+3.4 Exponents of R
+------------------
+
+The exponent of the R part of row i is fixed at the load, before the first
+step, from the bound |R_ij| <= sqrt(a_ii / s). The bound holds for every
+intermediate value of the row, because every eigenvalue of A is at least s and
+the diagonal of the remaining matrix only shrinks. With p the position of the
+leading one of the loaded a_ii and t = floor(log2 s) (t = 0 when SIGMA = 0),
+
+   e_R(i) = max(1, ceil((p + 1 - t) / 2)) - 15
+
+so that R mantissas stay below 2^15 with one bit of headroom. With SIGMA = 0
+the bound assumes s of one LSB and values beyond it saturate.
+
+4 Product
+=========
+
+4.1 Cache fill
+--------------
+
+For target row x, each column forms T_mx = round(R_mx * r_m, 16) for its rows
+m > x (exponent e_R(m) + rho_m + 16), and takes T_xx = r_x (exponent rho_x),
+into a double-buffered cache.
+
+4.2 Sums
+--------
+
+Each element (x, y), y <= x, is the exact sum over m >= x of
+align(conj(T_mx) R_my, shift) with R_xx = 2^15 at exponent -15. The reference
+exponent is -t - 32 for every element of the matrix. The terms are aligned and
+saturated to 36 bits as in the elimination, summed by each column over its
+own rows, and summed over the columns by the adder tree without loss.
+
+4.3 Row exponent
+----------------
+
+The diagonal element of each row is computed first. With D the position of
+the leading one of its sum and M the largest D of rows 0 to x, the row is
+rounded with
+
+   n(x) = max(0, ceil((D + M + 2) / 2) - 15),    e_P(x) = -t - 32 + n(x)
+
+because |X_xy| <= sqrt(X_xx X_yy). Every element of the row is rounded half
+up by n(x) bits and saturated to 17 bits, and the diagonal keeps a zero
+imaginary part.
+
+5 Output scale
+==============
+
+Output row i holds P_iy for y <= i and conj(P_yi) for y > i. Its exponent
+inv_exp is the largest of bit_length(max(|I|, |Q|)) + e_P over the 16
+elements, so that every element is below 2^inv_exp. A row of zeros has
+inv_exp = -128. Each element is shifted by inv_exp - 15 - e_P, rounded half up
+and saturated to 16 bits. The value of an output element is
+
+   inv_mantissa * 2^(inv_exp - 15)
+
+in units of 1/(input LSB).
+
+6 Accuracy
+==========
+
+The model was compared with ``numpy.linalg.inv`` in double precision on the
+same integer Gram matrices, 100 random channel matrices per condition, with
+the command below.
+
+.. code-block:: sh
+
+   python3 model/accuracy.py --count 100
+
+The errors are the largest element error over the largest reference element,
+per matrix and per row, as listed below.
+
+======================================  =========  ==========  ==========  ========  ========
+Matrices                                Condition  Matrix      Matrix      Row       Row
+                                        median     median      worst       median    worst
+======================================  =========  ==========  ==========  ========  ========
+64 antennas, 16 users, s = 1 LSB        6.5        1.00e-02    1.95e-02    8.70e-03  2.55e-02
+64 antennas, 16 users, s = 16 LSB       6.4        2.45e-03    4.17e-03    2.18e-03  6.26e-03
+64 antennas, 16 users, s = 256 LSB      6.2        6.57e-04    1.10e-03    5.65e-04  1.60e-03
+24 antennas, correlation 0.5, s = 16    234.5      3.38e-03    7.38e-03    3.67e-03  1.64e-02
+======================================  =========  ==========  ==========  ========  ========
+
+The diagonal of the Gram matrices is scaled to 2^14. The error falls by about
+a factor of four for every factor of sixteen in s, because the bound of
+section 3.4 reserves about log2(sqrt(a_ii / s)) bits of each R mantissa for
+headroom that a well-conditioned matrix never uses.

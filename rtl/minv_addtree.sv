@@ -35,13 +35,13 @@ module minv_addtree #(
     .gated_clk   (gated_clk)
   );
 
-  logic [4:0] valid_pipe;
+  logic [5:0] valid_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[3:0], partial_valid};
+      valid_pipe <= {valid_pipe[4:0], partial_valid};
     end
   end
 
@@ -144,32 +144,39 @@ module minv_addtree #(
   end
 
   // ==========================================================================
-  // Round to 17 bits at the row exponent
+  // Round to 17 bits at the row exponent, two stages
   // ==========================================================================
 
-  function automatic logic [16:0] round_saturate(input logic signed [42:0] value,
+  logic signed [43:0] biased_real;
+  logic signed [43:0] biased_imag;
+  logic [5:0]         shift_5;
+  logic [7:0]         tag_5;
+
+  always_ff @(posedge gated_clk) begin
+    biased_real <= 44'(total_real_4) + ((row_shift == 6'd0) ? 44'sd0 : (44'sd1 <<< (row_shift - 6'd1)));
+    biased_imag <= 44'(total_imag_4) + ((row_shift == 6'd0) ? 44'sd0 : (44'sd1 <<< (row_shift - 6'd1)));
+    shift_5     <= row_shift;
+    tag_5       <= tag_4;
+  end
+
+  function automatic logic [16:0] shift_saturate(input logic signed [43:0] value,
                                                  input logic [5:0]         shift);
-    logic signed [43:0] half;
-    logic signed [43:0] rounded;
-    half    = (shift == 6'd0) ? 44'sd0 : (44'sd1 <<< (shift - 6'd1));
-    rounded = (44'(value) + half) >>> shift;
-    if (rounded > 44'sd65535) begin
-      return 17'h0FFFF;
+    logic signed [43:0] moved;
+    moved = value >>> shift;
+    if (moved[43:16] != {28{moved[43]}}) begin
+      return moved[43] ? 17'h10000 : 17'h0FFFF;
     end
-    if (rounded < -44'sd65536) begin
-      return 17'h10000;
-    end
-    return rounded[16:0];
+    return moved[16:0];
   endfunction
 
   always_ff @(posedge gated_clk) begin
-    product_row      <= tag_4[7:4];
-    product_column   <= tag_4[3:0];
-    product_data     <= {round_saturate(total_real_4, row_shift),
-                         (tag_4[7:4] == tag_4[3:0]) ? 17'd0 : round_saturate(total_imag_4, row_shift)};
-    product_exponent <= reference_exponent + 8'(row_shift);
+    product_row      <= tag_5[7:4];
+    product_column   <= tag_5[3:0];
+    product_data     <= {shift_saturate(biased_real, shift_5),
+                         (tag_5[7:4] == tag_5[3:0]) ? 17'd0 : shift_saturate(biased_imag, shift_5)};
+    product_exponent <= reference_exponent + 8'(shift_5);
   end
 
-  assign product_valid = valid_pipe[4];
+  assign product_valid = valid_pipe[5];
 
 endmodule

@@ -306,7 +306,7 @@ module minv_mac_col #(
   logic [33:0]        addend_m2;
   logic [33:0]        addend_c;
   logic [7:0]         shift_m1;
-  logic [7:0]         shift_m2;
+  logic [5:0]         right_m2;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
@@ -350,19 +350,15 @@ module minv_mac_col #(
     product_ir <= (34'(ir_high) <<< 9) + 34'(ir_low);
     command_m2 <= command_m1;
     addend_m2  <= addend_m1;
-    shift_m2   <= shift_m1;
+    right_m2   <= right_shift(shift_m1);
   end
 
   // ==========================================================================
   // Combine and align to the reference exponent
   // ==========================================================================
 
-  function automatic logic signed [35:0] align(input logic signed [34:0] value,
-                                                input logic signed [7:0]  shift);
-    logic signed [7:0]  clamped;
-    logic        [5:0]  right;
-    logic signed [49:0] wide;
-    logic signed [49:0] moved;
+  function automatic logic [5:0] right_shift(input logic signed [7:0] shift);
+    logic signed [7:0] clamped;
     if (shift > 8'sd15) begin
       clamped = 8'sd15;
     end else if (shift < -8'sd40) begin
@@ -370,14 +366,17 @@ module minv_mac_col #(
     end else begin
       clamped = shift;
     end
-    right = 6'(8'sd15 - clamped);
+    return 6'(8'sd15 - clamped);
+  endfunction
+
+  function automatic logic signed [35:0] align(input logic signed [34:0] value,
+                                                input logic [5:0]         right);
+    logic signed [49:0] wide;
+    logic signed [49:0] moved;
     wide  = 50'(value) <<< 15;
     moved = wide >>> right;
-    if (moved > 50'sh7_FFFF_FFFF) begin
-      return 36'sh7_FFFF_FFFF;
-    end
-    if (moved < -50'sh8_0000_0000) begin
-      return -36'sh8_0000_0000;
+    if (moved[49:35] != {15{moved[49]}}) begin
+      return moved[49] ? -36'sh8_0000_0000 : 36'sh7_FFFF_FFFF;
     end
     return moved[35:0];
   endfunction
@@ -398,8 +397,8 @@ module minv_mac_col #(
   end
 
   always_ff @(posedge gated_clk) begin
-    term_real <= align(combined_real, shift_m2);
-    term_imag <= align(combined_imag, shift_m2);
+    term_real <= align(combined_real, right_m2);
+    term_imag <= align(combined_imag, right_m2);
     command_c <= command_m2;
     addend_c  <= addend_m2;
   end
@@ -424,22 +423,19 @@ module minv_mac_col #(
       base_imag = accumulator_imag;
     end
 
-    if (!command_c.term) begin
-      step_real = '0;
-      step_imag = '0;
-    end else if (command_c.negate) begin
-      step_real = -40'(term_real);
-      step_imag = -40'(term_imag);
-    end else begin
-      step_real = 40'(term_real);
-      step_imag = 40'(term_imag);
-    end
+    step_real = command_c.term ? 40'(term_real) : 40'sd0;
+    step_imag = command_c.term ? 40'(term_imag) : 40'sd0;
   end
 
   always_ff @(posedge gated_clk) begin
     if (valid_c) begin
-      accumulator_real <= base_real + step_real;
-      accumulator_imag <= base_imag + step_imag;
+      if (command_c.negate) begin
+        accumulator_real <= base_real - step_real;
+        accumulator_imag <= base_imag - step_imag;
+      end else begin
+        accumulator_real <= base_real + step_real;
+        accumulator_imag <= base_imag + step_imag;
+      end
     end
     command_s <= command_c;
   end

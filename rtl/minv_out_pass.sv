@@ -246,78 +246,101 @@ module minv_out_pass #(
   end
 
   // ==========================================================================
-  // Round each element to 16 bits at the row exponent
+  // Round each element to 16 bits at the row exponent, three stages
   // ==========================================================================
 
-  function automatic logic [15:0] round_output(input logic signed [17:0] value,
-                                               input logic signed [9:0]  shift);
-    logic signed [40:0] wide;
-    logic signed [40:0] rounded;
-    logic signed [9:0]  limited;
-    wide = 41'(value);
-    if (shift > 10'sd20) begin
-      limited = 10'sd20;
-    end else if (shift < -10'sd20) begin
-      limited = -10'sd20;
-    end else begin
-      limited = shift;
-    end
-    if (limited <= 0) begin
-      rounded = wide <<< (-limited);
-    end else begin
-      rounded = (wide + (41'sd1 <<< (limited - 10'sd1))) >>> limited;
-    end
-    if (rounded > 41'sd32767) begin
-      return 16'h7FFF;
-    end
-    if (rounded < -41'sd32768) begin
-      return 16'h8000;
-    end
-    return rounded[15:0];
-  endfunction
+  logic signed [17:0] scaled_value [8];
+  logic signed [5:0]  scaled_shift [4];
+  logic [3:0]         scaled_row;
+  logic [1:0]         scaled_beat;
+  logic [7:0]         scaled_exponent;
+  logic               scaled_valid;
 
-  logic [127:0] beat_data;
-  logic [7:0]   beat_exponent;
-
-  always_comb begin
+  always_ff @(posedge gated_clk) begin
     for (int element = 0; element < 4; element++) begin
-      logic [3:0]         column_index;
-      logic [3:0]         source_row;
-      logic signed [17:0] real_part;
-      logic signed [17:0] imag_part;
-      logic signed [9:0]  shift;
+      logic [3:0]        column_index;
+      logic [3:0]        source_row;
+      logic signed [9:0] shift;
       column_index = {beat_beat, 2'(element)};
       source_row   = (column_index > beat_row) ? column_index : beat_row;
-      real_part    = 18'($signed(element_data[element][33:17]));
-      imag_part    = 18'($signed(element_data[element][16:0]));
+      shift        = 10'(row_exponent[beat_row]) - 10'sd15 - 10'(product_scale[source_row]);
+      scaled_value[2*element+1] <= 18'($signed(element_data[element][33:17]));
       if (column_index > beat_row) begin
-        imag_part = -imag_part;
+        scaled_value[2*element] <= -18'($signed(element_data[element][16:0]));
+      end else begin
+        scaled_value[2*element] <= 18'($signed(element_data[element][16:0]));
       end
-      shift = 10'(row_exponent[beat_row]) - 10'sd15 - 10'(product_scale[source_row]);
-      beat_data[32*element+16 +: 16] = round_output(real_part, shift);
-      beat_data[32*element +: 16]    = round_output(imag_part, shift);
+      if (shift > 10'sd20) begin
+        scaled_shift[element] <= 6'sd20;
+      end else if (shift < -10'sd20) begin
+        scaled_shift[element] <= -6'sd20;
+      end else begin
+        scaled_shift[element] <= 6'(shift);
+      end
     end
-    beat_exponent = row_exponent[beat_row];
+    scaled_row      <= beat_row;
+    scaled_beat     <= beat_beat;
+    scaled_exponent <= row_exponent[beat_row];
   end
+
+  logic signed [40:0] biased_value [8];
+  logic [4:0]         right_shift [4];
+  logic [3:0]         biased_row;
+  logic [1:0]         biased_beat;
+  logic [7:0]         biased_exponent;
+  logic               biased_valid;
+
+  always_ff @(posedge gated_clk) begin
+    for (int part = 0; part < 8; part++) begin
+      if (scaled_shift[part/2] <= 6'sd0) begin
+        biased_value[part] <= 41'(scaled_value[part]) <<< (-scaled_shift[part/2]);
+      end else begin
+        biased_value[part] <= 41'(scaled_value[part]) + (41'sd1 <<< (scaled_shift[part/2] - 6'sd1));
+      end
+    end
+    for (int element = 0; element < 4; element++) begin
+      right_shift[element] <= (scaled_shift[element] > 6'sd0) ? 5'(scaled_shift[element]) : 5'd0;
+    end
+    biased_row      <= scaled_row;
+    biased_beat     <= scaled_beat;
+    biased_exponent <= scaled_exponent;
+  end
+
+  function automatic logic [15:0] saturate_output(input logic signed [40:0] value,
+                                                  input logic [4:0]         shift);
+    logic signed [40:0] moved;
+    moved = value >>> shift;
+    if (moved[40:15] != {26{moved[40]}}) begin
+      return moved[40] ? 16'h8000 : 16'h7FFF;
+    end
+    return moved[15:0];
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
+      scaled_valid <= 1'b0;
+      biased_valid <= 1'b0;
       result_valid <= 1'b0;
       result_last  <= 1'b0;
     end else begin
-      result_valid <= beat_valid;
-      result_last  <= beat_valid && beat_row == 4'd15 && beat_beat == 2'd3;
+      scaled_valid <= beat_valid;
+      biased_valid <= scaled_valid;
+      result_valid <= biased_valid;
+      result_last  <= biased_valid && biased_row == 4'd15 && biased_beat == 2'd3;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    result_row      <= beat_row;
-    result_beat     <= beat_beat;
-    result_data     <= beat_data;
-    result_exponent <= beat_exponent;
+    for (int element = 0; element < 4; element++) begin
+      result_data[32*element+16 +: 16] <= saturate_output(biased_value[2*element+1], right_shift[element]);
+      result_data[32*element +: 16]    <= saturate_output(biased_value[2*element], right_shift[element]);
+    end
+    result_row      <= biased_row;
+    result_beat     <= biased_beat;
+    result_exponent <= biased_exponent;
     result_error    <= matrix_error;
   end
 
-  assign busy = running || (|issue_valid) || beat_valid || result_valid;
+  assign busy = running || (|issue_valid) || beat_valid || scaled_valid || biased_valid || result_valid;
 
 endmodule

@@ -137,24 +137,24 @@ module minv_recip (
     end
   end
 
-  logic               square_valid_1;
-  logic               square_valid_2;
-  logic               square_valid_3;
+  logic [5:0]         square_valid;
   logic signed [16:0] square_real;
   logic signed [16:0] square_imag;
+  logic signed [26:0] square_rr_low;
+  logic signed [24:0] square_rr_high;
+  logic signed [26:0] square_ii_low;
+  logic signed [24:0] square_ii_high;
   logic [33:0]        square_rr;
   logic [33:0]        square_ii;
   logic [34:0]        square_sum;
+  logic [34:0]        square_held;
+  logic [5:0]         square_length;
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      square_valid_1 <= 1'b0;
-      square_valid_2 <= 1'b0;
-      square_valid_3 <= 1'b0;
+      square_valid <= '0;
     end else begin
-      square_valid_1 <= captured_valid && captured_kind == CAPTURE_SQUARE[1:0];
-      square_valid_2 <= square_valid_1;
-      square_valid_3 <= square_valid_2;
+      square_valid <= {square_valid[4:0], captured_valid && captured_kind == CAPTURE_SQUARE[1:0]};
     end
   end
 
@@ -169,27 +169,25 @@ module minv_recip (
     return length;
   endfunction
 
-  logic [5:0] square_length;
-
-  assign square_length = bit_length(square_sum);
-
   always_ff @(posedge gated_clk) begin
-    square_real <= captured_data[33:17];
-    square_imag <= captured_data[16:0];
-    square_rr   <= 34'(square_real * square_real);
-    square_ii   <= 34'(square_imag * square_imag);
-    square_sum  <= 35'(square_rr) + 35'(square_ii);
-    if (square_valid_3) begin
-      if (square_sum == '0) begin
-        broadcast_square          <= '0;
-        broadcast_square_exponent <= '0;
-      end else if (square_length >= 6'd16) begin
-        broadcast_square          <= 16'(square_sum >> (square_length - 6'd16));
-        broadcast_square_exponent <= 8'(square_length) - 8'd16;
+    square_real    <= captured_data[33:17];
+    square_imag    <= captured_data[16:0];
+    square_rr_low  <= square_real * $signed({1'b0, square_real[8:0]});
+    square_rr_high <= square_real * $signed(square_real[16:9]);
+    square_ii_low  <= square_imag * $signed({1'b0, square_imag[8:0]});
+    square_ii_high <= square_imag * $signed(square_imag[16:9]);
+    square_rr      <= 34'((34'(square_rr_high) <<< 9) + 34'(square_rr_low));
+    square_ii      <= 34'((34'(square_ii_high) <<< 9) + 34'(square_ii_low));
+    square_sum     <= 35'(square_rr) + 35'(square_ii);
+    square_held    <= square_sum;
+    square_length  <= bit_length(square_sum);
+    if (square_valid[4]) begin
+      if (square_length >= 6'd16) begin
+        broadcast_square <= 16'(square_held >> (square_length - 6'd16));
       end else begin
-        broadcast_square          <= 16'(square_sum << (6'd16 - square_length));
-        broadcast_square_exponent <= 8'(square_length) - 8'd16;
+        broadcast_square <= 16'(square_held << (6'd16 - square_length));
       end
+      broadcast_square_exponent <= 8'(square_length) - 8'd16;
     end
   end
 

@@ -329,19 +329,26 @@ module minv_seq #(
   logic [3:0] element_index;
   logic [3:0] copy_length;
 
+  function automatic logic [3:0] index_of(input logic [3:0] at_step, input logic [3:0] at_entry);
+    if (at_entry <= 4'd14 - at_step) begin
+      return at_step + 4'd1 + at_entry;
+    end
+    return at_entry + at_step - 4'd15;
+  endfunction
+
+  function automatic logic [2:0] slots_of(input logic [3:0] at_step, input logic [3:0] index);
+    if (index <= at_step) begin
+      return slots_for(5'(at_step) + 5'd1, 5'd16);
+    end
+    return slots_for(5'(at_step) + 5'd1, 5'(index) + 5'd1);
+  endfunction
+
+  logic [3:0] upcoming_index;
+  logic [2:0] upcoming_slots;
+
   always_comb begin
-    if (entry <= 4'd14 - step) begin
-      entry_index = step + 4'd1 + entry;
-    end else begin
-      entry_index = entry + step - 4'd15;
-    end
-
-    if (entry_index <= step) begin
-      entry_slots = slots_for(5'(step) + 5'd1, 5'd16);
-    end else begin
-      entry_slots = slots_for(5'(step) + 5'd1, 5'(entry_index) + 5'd1);
-    end
-
+    upcoming_index = index_of(step, (state == PIVOT) ? 4'd1 : entry + 4'd1);
+    upcoming_slots = slots_of(step, upcoming_index);
     fill_target   = (product_phase == FILL_FIRST) ? 4'd0 : target + 4'd1;
     product_slots = slots_for((product_phase == ELEMENTS) ? 5'(target) : 5'(fill_target), 5'd16);
     element_index = (element == 4'd0) ? target : element - 4'd1;
@@ -430,6 +437,8 @@ module minv_seq #(
               scaled_new_step   <= 1'b0;
               state             <= ENTRIES;
               entry             <= 4'd1;
+              entry_index       <= upcoming_index;
+              entry_slots       <= upcoming_slots;
               slot              <= '0;
             end else begin
               state      <= COPY;
@@ -463,7 +472,9 @@ module minv_seq #(
                 step  <= step + 4'd1;
                 drain <= 4'(DRAIN);
               end else begin
-                entry <= entry + 4'd1;
+                entry       <= entry + 4'd1;
+                entry_index <= upcoming_index;
+                entry_slots <= upcoming_slots;
               end
             end else begin
               slot <= slot + 3'd1;
@@ -605,10 +616,32 @@ module minv_seq #(
     logic [7:0]  read_address;
 
     logic [2:0]  base;
+    logic [2:0]  group_next;
     logic [2:0]  group;
     logic [3:0]  row_index;
     logic [3:0]  pivot_row;
     logic [3:0]  next_row;
+
+    // Row of this column in the slot, one stage ahead of the decode
+    always_comb begin
+      if (delayed[0].kind == SLOT_ELIMINATE) begin
+        base = rows_below(column, 5'(delayed[0].step) + 5'd1);
+      end else begin
+        base = rows_below(column, 5'(delayed[0].target));
+      end
+      if (delayed[0].kind == SLOT_PIVOT) begin
+        group_next = 3'((delayed[0].step + 4'd1) / 4'(COLUMNS));
+      end else if (delayed[0].kind == SLOT_COPY) begin
+        group_next = 3'(delayed[0].target);
+      end else begin
+        group_next = base + delayed[0].slot;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      group     <= group_next;
+      row_index <= row_lookup(column, group_next);
+    end
 
     always_comb begin
       valid            = 1'b0;
@@ -639,19 +672,6 @@ module minv_seq #(
       pivot_row = current.step;
       next_row  = current.step + 4'd1;
 
-      if (current.kind == SLOT_ELIMINATE) begin
-        base = rows_below(column, 5'(current.step) + 5'd1);
-      end else begin
-        base = rows_below(column, 5'(current.target));
-      end
-      if (current.kind == SLOT_PIVOT) begin
-        group = 3'(next_row / 4'(COLUMNS));
-      end else if (current.kind == SLOT_COPY) begin
-        group = 3'(current.target);
-      end else begin
-        group = base + current.slot;
-      end
-      row_index = row_lookup(column, group);
       row       = group;
 
       case (current.kind)

@@ -60,7 +60,6 @@ module minv_engine #(
   logic                  out_busy;
   logic                  out_start;
   logic                  out_error;
-  logic                  pivot_on_time;
 
   logic [COLUMNS-1:0]    cmd_valid;
   logic [COLUMNS-1:0]    cmd_term;
@@ -146,7 +145,6 @@ module minv_engine #(
     .out_start            (out_start),
     .out_error            (out_error),
     .result_last          (result_last),
-    .pivot_on_time        (pivot_on_time),
     .status_clear         (status_clear[0]),
     .status_busy          (status_busy),
     .clamp_count          (clamp_count),
@@ -416,32 +414,36 @@ module minv_engine #(
   end
 
   // ==========================================================================
-  // Pivot loop: from one pivot leaving the grid to the next, when the
-  // sequencer issued the update as soon as the reciprocal allowed
+  // Pivot loop: from a pivot leaving the grid to the operand stage that can
+  // first take its reciprocal, two cycles after the core
   // ==========================================================================
 
+  localparam int PIVOT_LOOP_LIMIT = 16;
+
   logic [5:0] pivot_interval;
-  logic       pivot_seen;
+  logic       pivot_open;
   logic       pivot_leaves;
 
-  assign pivot_leaves = capture_valid && capture_kind == 2'd2 && !load_valid[0];
+  assign pivot_leaves = capture_valid && capture_kind == 2'd2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n_sync || load_start) begin
+    if (!rst_n_sync) begin
       pivot_interval <= '0;
-      pivot_seen     <= 1'b0;
+      pivot_open     <= 1'b0;
     end else if (pivot_leaves) begin
       pivot_interval <= 6'd1;
-      pivot_seen     <= 1'b1;
-    end else if (pivot_interval != 6'h3F) begin
+      pivot_open     <= 1'b1;
+    end else if (reciprocal_valid) begin
+      pivot_open <= 1'b0;
+    end else if (pivot_open && pivot_interval != 6'h3F) begin
       pivot_interval <= pivot_interval + 6'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n_sync && pivot_leaves && pivot_seen && pivot_on_time) begin
-      assert (pivot_interval <= 6'd16)
-        else $error("pivot loop took %0d cycles", pivot_interval);
+    if (rst_n_sync && pivot_open && reciprocal_valid) begin
+      assert (32'(pivot_interval) + 2 <= PIVOT_LOOP_LIMIT)
+        else $error("pivot loop: reciprocal usable %0d cycles after the pivot left the grid", pivot_interval + 2);
     end
   end
 

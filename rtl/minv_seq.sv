@@ -69,7 +69,6 @@ module minv_seq #(
   output logic                  out_start,
   output logic                  out_error,
   input  logic                  result_last,
-  output logic                  pivot_on_time,
 
   // Status
   input  logic                  status_clear,
@@ -885,14 +884,13 @@ module minv_seq #(
   assign status_busy     = state != IDLE || out_busy;
 
   // ==========================================================================
-  // Pivot loop: updates issued as soon as the reciprocal allows
+  // Pivot loop: a waiting update issues with the early reciprocal signal
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
-      pivot_on_time <= 1'b0;
-    end else if (state == PIVOT && (pivot_pending || pivot_early) && !(step == 4'd0 && out_busy)) begin
-      pivot_on_time <= pivot_early && step != 4'd0;
+    if (rst_n_sync && state == PIVOT && pivot_early && !(step == 4'd0 && out_busy)) begin
+      assert (!pivot_pending || step == 4'd0)
+        else $error("pivot update of step %0d waited past its reciprocal", step);
     end
   end
 

@@ -203,12 +203,17 @@ module minv_seq #(
 
   assign load_start = rst_n_sync && state == IDLE && config_enable && in_matrix_ready;
 
+  logic [31:0] sigma_latched;
+
   always_ff @(posedge clk) begin
     if (load_start) begin
-      load_sigma  <= config_sigma;
-      sigma_floor <= floor_log2(config_sigma);
+      sigma_latched <= config_sigma;
+      sigma_floor   <= floor_log2(config_sigma);
     end
   end
+
+  // The loader may sample SIGMA in the start cycle itself.
+  assign load_sigma = (state == IDLE) ? config_sigma : sigma_latched;
 
   assign reference_exponent = -sigma_floor - 8'sd32;
 

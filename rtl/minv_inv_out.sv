@@ -168,16 +168,19 @@ module minv_inv_out (
     // Output buffer
     // ------------------------------------------------------------------------
     // Entry 0 is the port register. Entries shift down when a beat is
-    // taken, and a landing beat goes to the first free entry.
-    localparam int ENTRY_BITS = 138;
+    // taken, and a landing beat goes to the first free entry. The last and
+    // error flags are reset so that they are never unknown at the port.
+    logic [135:0] entry_data [3];
+    logic [1:0]   entry_flags [3];
+    logic [135:0] landing_data;
+    logic [1:0]   landing_flags;
+    logic         pop;
+    logic [1:0]   count_after_pop;
+    logic [1:0]   buffer_count_next;
+    logic [2:0]   load_entry;
 
-    logic [ENTRY_BITS-1:0] entry [3];
-    logic [ENTRY_BITS-1:0] landing_entry;
-    logic                  pop;
-    logic [1:0]            count_after_pop;
-    logic [1:0]            buffer_count_next;
-
-    assign landing_entry     = {landing_last, landing_err, landing_exp, read_data_high, read_data_low};
+    assign landing_data      = {landing_exp, read_data_high, read_data_low};
+    assign landing_flags     = {landing_last, landing_err};
     assign pop               = inv_valid && inv_ready;
     assign count_after_pop   = buffer_count - {1'b0, pop};
     assign buffer_count_next = count_after_pop + {1'b0, landing_valid};
@@ -192,31 +195,57 @@ module minv_inv_out (
         end
     end
 
+    for (genvar index = 0; index < 3; index++) begin : buffer_entry
+        assign load_entry[index] = landing_valid && count_after_pop == 2'(index);
+    end
+
     always_ff @(posedge clk) begin
-        if (landing_valid && count_after_pop == 2'd0) begin
-            entry[0] <= landing_entry;
+        if (load_entry[0]) begin
+            entry_data[0] <= landing_data;
         end else if (pop) begin
-            entry[0] <= entry[1];
+            entry_data[0] <= entry_data[1];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (landing_valid && count_after_pop == 2'd1) begin
-            entry[1] <= landing_entry;
+        if (load_entry[1]) begin
+            entry_data[1] <= landing_data;
         end else if (pop) begin
-            entry[1] <= entry[2];
+            entry_data[1] <= entry_data[2];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (landing_valid && count_after_pop == 2'd2) begin
-            entry[2] <= landing_entry;
+        if (load_entry[2]) begin
+            entry_data[2] <= landing_data;
         end
     end
 
-    assign inv_data = entry[0][127:0];
-    assign inv_exp  = entry[0][135:128];
-    assign inv_err  = entry[0][136];
-    assign inv_last = entry[0][137];
+    always_ff @(posedge clk) begin
+        if (!rst_n_sync) begin
+            entry_flags[0] <= 2'b00;
+            entry_flags[1] <= 2'b00;
+            entry_flags[2] <= 2'b00;
+        end else begin
+            if (load_entry[0]) begin
+                entry_flags[0] <= landing_flags;
+            end else if (pop) begin
+                entry_flags[0] <= entry_flags[1];
+            end
+            if (load_entry[1]) begin
+                entry_flags[1] <= landing_flags;
+            end else if (pop) begin
+                entry_flags[1] <= entry_flags[2];
+            end
+            if (load_entry[2]) begin
+                entry_flags[2] <= landing_flags;
+            end
+        end
+    end
+
+    assign inv_data = entry_data[0][127:0];
+    assign inv_exp  = entry_data[0][135:128];
+    assign inv_last = entry_flags[0][1];
+    assign inv_err  = entry_flags[0][0];
 
 endmodule

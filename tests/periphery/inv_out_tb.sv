@@ -212,7 +212,7 @@ module inv_out_tb;
         repeat (3) @(negedge clk);
         in_reset = 1'b0;
         check(out_slot_free, "slot free after reset");
-        check(!$isunknown({out_slot_free, inv_valid, inv_last, inv_err}), "control outputs known after reset");
+        check((^{out_slot_free, inv_valid, inv_last, inv_err}) !== 1'bx, "control outputs known after reset");
 
         // full rate: 64 beats on 64 consecutive edges
         ready_percent = 100;
@@ -265,7 +265,7 @@ module inv_out_tb;
         abort_write = 1'b0;
         check(writes_done < 64, "write cut by the reset");
         check(!inv_valid, "stream empty after the reset");
-        check(!$isunknown({out_slot_free, inv_valid, inv_last, inv_err}), "control outputs known after the second reset");
+        check((^{out_slot_free, inv_valid, inv_last, inv_err}) !== 1'bx, "control outputs known after the second reset");
 
         // access in the first cycle after the reset: a write, with the sink ready
         ready_percent = 100;

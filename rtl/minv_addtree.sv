@@ -35,6 +35,24 @@ module minv_addtree #(
     .gated_clk   (gated_clk)
   );
 
+  // Kogge-Stone adder, so that synthesis does not map a ripple carry
+  function automatic logic [47:0] prefix_add(input logic [47:0] a,
+                                             input logic [47:0] b,
+                                             input logic        carry_in);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    generate_bits     = a & b;
+    propagate_bits    = a ^ b;
+    generate_bits[0]  = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 48; distance = distance * 2) begin
+      for (int position = 47; position >= distance; position--) begin
+        generate_bits[position]  = generate_bits[position] | (propagate_bits[position] & generate_bits[position-distance]);
+        propagate_bits[position] = propagate_bits[position] & propagate_bits[position-distance];
+      end
+    end
+    return a ^ b ^ {generate_bits[46:0], carry_in};
+  endfunction
+
   logic [5:0] valid_pipe;
 
   always_ff @(posedge clk) begin
@@ -56,8 +74,8 @@ module minv_addtree #(
   always_ff @(posedge gated_clk) begin
     for (int pair = 0; pair < PAIRS; pair++) begin
       if (2 * pair + 1 < COLUMNS) begin
-        pair_real[pair] <= 41'($signed(partial_real[80*pair +: 40])) + 41'($signed(partial_real[80*pair+40 +: 40]));
-        pair_imag[pair] <= 41'($signed(partial_imag[80*pair +: 40])) + 41'($signed(partial_imag[80*pair+40 +: 40]));
+        pair_real[pair] <= 41'(prefix_add(48'($signed(partial_real[80*pair +: 40])), 48'($signed(partial_real[80*pair+40 +: 40])), 1'b0));
+        pair_imag[pair] <= 41'(prefix_add(48'($signed(partial_imag[80*pair +: 40])), 48'($signed(partial_imag[80*pair+40 +: 40])), 1'b0));
       end else begin
         pair_real[pair] <= 41'($signed(partial_real[80*pair +: 40]));
         pair_imag[pair] <= 41'($signed(partial_imag[80*pair +: 40]));
@@ -76,8 +94,8 @@ module minv_addtree #(
     sum_real = '0;
     sum_imag = '0;
     for (int pair = 0; pair < PAIRS; pair++) begin
-      sum_real = sum_real + 43'(pair_real[pair]);
-      sum_imag = sum_imag + 43'(pair_imag[pair]);
+      sum_real = 43'(prefix_add(48'(sum_real), 48'(pair_real[pair]), 1'b0));
+      sum_imag = 43'(prefix_add(48'(sum_imag), 48'(pair_imag[pair]), 1'b0));
     end
   end
 
@@ -153,8 +171,8 @@ module minv_addtree #(
   logic [7:0]         tag_5;
 
   always_ff @(posedge gated_clk) begin
-    biased_real <= 44'(total_real_4) + ((row_shift == 6'd0) ? 44'sd0 : (44'sd1 <<< (row_shift - 6'd1)));
-    biased_imag <= 44'(total_imag_4) + ((row_shift == 6'd0) ? 44'sd0 : (44'sd1 <<< (row_shift - 6'd1)));
+    biased_real <= 44'(prefix_add(48'(total_real_4), (row_shift == 6'd0) ? 48'd0 : (48'd1 << (row_shift - 6'd1)), 1'b0));
+    biased_imag <= 44'(prefix_add(48'(total_imag_4), (row_shift == 6'd0) ? 48'd0 : (48'd1 << (row_shift - 6'd1)), 1'b0));
     shift_5     <= row_shift;
     tag_5       <= tag_4;
   end

@@ -99,6 +99,24 @@ module minv_mac_col #(
     .gated_clk   (gated_clk)
   );
 
+  // Kogge-Stone adder, so that synthesis does not map a ripple carry
+  function automatic logic [47:0] prefix_add(input logic [47:0] a,
+                                             input logic [47:0] b,
+                                             input logic        carry_in);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    generate_bits     = a & b;
+    propagate_bits    = a ^ b;
+    generate_bits[0]  = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 48; distance = distance * 2) begin
+      for (int position = 47; position >= distance; position--) begin
+        generate_bits[position]  = generate_bits[position] | (propagate_bits[position] & generate_bits[position-distance]);
+        propagate_bits[position] = propagate_bits[position] & propagate_bits[position-distance];
+      end
+    end
+    return a ^ b ^ {generate_bits[46:0], carry_in};
+  endfunction
+
   // ==========================================================================
   // Command delay to the operand stage
   // ==========================================================================
@@ -344,10 +362,10 @@ module minv_mac_col #(
   logic signed [33:0] product_ir;
 
   always_ff @(posedge gated_clk) begin
-    product_rr <= (34'(rr_high) <<< 9) + 34'(rr_low);
-    product_ii <= (34'(ii_high) <<< 9) + 34'(ii_low);
-    product_ri <= (34'(ri_high) <<< 9) + 34'(ri_low);
-    product_ir <= (34'(ir_high) <<< 9) + 34'(ir_low);
+    product_rr <= 34'(prefix_add(48'(rr_high) <<< 9, 48'(rr_low), 1'b0));
+    product_ii <= 34'(prefix_add(48'(ii_high) <<< 9, 48'(ii_low), 1'b0));
+    product_ri <= 34'(prefix_add(48'(ri_high) <<< 9, 48'(ri_low), 1'b0));
+    product_ir <= 34'(prefix_add(48'(ir_high) <<< 9, 48'(ir_low), 1'b0));
     command_m2 <= command_m1;
     addend_m2  <= addend_m1;
     right_m2   <= right_shift(shift_m1);
@@ -387,13 +405,8 @@ module minv_mac_col #(
   logic signed [35:0] term_imag;
 
   always_comb begin
-    if (command_m2.conjugate) begin
-      combined_real = 35'(product_rr) + 35'(product_ii);
-      combined_imag = 35'(product_ri) - 35'(product_ir);
-    end else begin
-      combined_real = 35'(product_rr) - 35'(product_ii);
-      combined_imag = 35'(product_ri) + 35'(product_ir);
-    end
+    combined_real = 35'(prefix_add(48'(product_rr), command_m2.conjugate ? 48'(product_ii) : ~48'(product_ii), !command_m2.conjugate));
+    combined_imag = 35'(prefix_add(48'(product_ri), command_m2.conjugate ? ~48'(product_ir) : 48'(product_ir), command_m2.conjugate));
   end
 
   always_ff @(posedge gated_clk) begin
@@ -429,13 +442,8 @@ module minv_mac_col #(
 
   always_ff @(posedge gated_clk) begin
     if (valid_c) begin
-      if (command_c.negate) begin
-        accumulator_real <= base_real - step_real;
-        accumulator_imag <= base_imag - step_imag;
-      end else begin
-        accumulator_real <= base_real + step_real;
-        accumulator_imag <= base_imag + step_imag;
-      end
+      accumulator_real <= 40'(prefix_add(48'(base_real), command_c.negate ? ~48'(step_real) : 48'(step_real), command_c.negate));
+      accumulator_imag <= 40'(prefix_add(48'(base_imag), command_c.negate ? ~48'(step_imag) : 48'(step_imag), command_c.negate));
     end
     command_s <= command_c;
   end
@@ -446,7 +454,7 @@ module minv_mac_col #(
 
   function automatic logic [16:0] round_saturate(input logic signed [39:0] value);
     logic signed [32:0] rounded;
-    rounded = 33'((value + 40'sd128) >>> 8);
+    rounded = 33'($signed(prefix_add(48'(value), 48'sd128, 1'b0)) >>> 8);
     if (rounded > 33'sd65535) begin
       return 17'h0FFFF;
     end

@@ -49,6 +49,24 @@ module minv_out_pass #(
     .gated_clk   (gated_clk)
   );
 
+  // Kogge-Stone adder, so that synthesis does not map a ripple carry
+  function automatic logic [47:0] prefix_add(input logic [47:0] a,
+                                             input logic [47:0] b,
+                                             input logic        carry_in);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    generate_bits     = a & b;
+    propagate_bits    = a ^ b;
+    generate_bits[0]  = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 48; distance = distance * 2) begin
+      for (int position = 47; position >= distance; position--) begin
+        generate_bits[position]  = generate_bits[position] | (propagate_bits[position] & generate_bits[position-distance]);
+        propagate_bits[position] = propagate_bits[position] & propagate_bits[position-distance];
+      end
+    end
+    return a ^ b ^ {generate_bits[46:0], carry_in};
+  endfunction
+
   // ==========================================================================
   // Row exponents from the product stream
   // ==========================================================================
@@ -295,7 +313,7 @@ module minv_out_pass #(
       if (scaled_shift[part/2] <= 6'sd0) begin
         biased_value[part] <= 41'(scaled_value[part]) <<< (-scaled_shift[part/2]);
       end else begin
-        biased_value[part] <= 41'(scaled_value[part]) + (41'sd1 <<< (scaled_shift[part/2] - 6'sd1));
+        biased_value[part] <= 41'(prefix_add(48'(scaled_value[part]), 48'd1 << (scaled_shift[part/2] - 6'sd1), 1'b0));
       end
     end
     for (int element = 0; element < 4; element++) begin

@@ -37,6 +37,24 @@ module minv_recip (
   output logic [7:0]  broadcast_square_exponent
 );
 
+  // Kogge-Stone adder, so that synthesis does not map a ripple carry
+  function automatic logic [47:0] prefix_add(input logic [47:0] a,
+                                             input logic [47:0] b,
+                                             input logic        carry_in);
+    logic [47:0] generate_bits;
+    logic [47:0] propagate_bits;
+    generate_bits     = a & b;
+    propagate_bits    = a ^ b;
+    generate_bits[0]  = generate_bits[0] | (propagate_bits[0] & carry_in);
+    for (int distance = 1; distance < 48; distance = distance * 2) begin
+      for (int position = 47; position >= distance; position--) begin
+        generate_bits[position]  = generate_bits[position] | (propagate_bits[position] & generate_bits[position-distance]);
+        propagate_bits[position] = propagate_bits[position] & propagate_bits[position-distance];
+      end
+    end
+    return a ^ b ^ {generate_bits[46:0], carry_in};
+  endfunction
+
   localparam int CAPTURE_PLAIN  = 1;
   localparam int CAPTURE_PIVOT  = 2;
   localparam int CAPTURE_SQUARE = 3;
@@ -197,7 +215,7 @@ module minv_recip (
 
   function automatic logic [16:0] round_scaled(input logic signed [33:0] value);
     logic signed [18:0] rounded;
-    rounded = 19'((value + 34'sd32768) >>> 16);
+    rounded = 19'($signed(prefix_add(48'(value), 48'd32768, 1'b0)) >>> 16);
     if (rounded > 19'sd65535) begin
       return 17'h0FFFF;
     end
@@ -236,8 +254,8 @@ module minv_recip (
     scaled_pivot_2  <= scaled_pivot_1;
     scaled_select_2 <= scaled_select_1;
     scaled_factor_2 <= current_reciprocal;
-    real_product    <= (34'(real_high) <<< 8) + 34'(real_low);
-    imag_product    <= (34'(imag_high) <<< 8) + 34'(imag_low);
+    real_product    <= 34'(prefix_add(48'(real_high) <<< 8, 48'(real_low), 1'b0));
+    imag_product    <= 34'(prefix_add(48'(imag_high) <<< 8, 48'(imag_low), 1'b0));
     scaled_pivot_3  <= scaled_pivot_2;
     scaled_select_3 <= scaled_select_2;
     scaled_factor_3 <= scaled_factor_2;

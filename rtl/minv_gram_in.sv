@@ -49,8 +49,7 @@ module minv_gram_in #(
         return count;
     endfunction
 
-    localparam int GROUP_BITS   = 3;
-    localparam int POINTER_BITS = $clog2(COLUMNS);
+    localparam int GROUP_BITS = 3;
 
     // ------------------------------------------------------------------------
     // Skid buffer
@@ -268,65 +267,78 @@ module minv_gram_in #(
     // asks only when its buffer will be empty by the time the beat lands.
     // Each lane walks its rows from the last group down to group 0 and each
     // row from beat 3 down to its diagonal beat, so its final beat is short.
-    logic [POINTER_BITS-1:0] pointer;
-    logic [POINTER_BITS-1:0] grant;
-    logic [GROUP_BITS-1:0]   lane_group [COLUMNS];
-    logic [1:0]              lane_beat [COLUMNS];
-    logic [3:0]              lane_read_row [COLUMNS];
-    logic [COLUMNS-1:0]      lane_pending;
-    logic [COLUMNS-1:0]      lane_request;
-    logic [COLUMNS-1:0]      lane_issue;
-    logic [COLUMNS-1:0]      lane_empty;
-
-    logic                    fetch_valid;
-    logic [POINTER_BITS-1:0] fetch_lane;
-    logic [3:0]              fetch_row;
-    logic [1:0]              fetch_beat;
-    logic [16:0]             regularization;
+    logic [GROUP_BITS-1:0] lane_group [COLUMNS];
+    logic [1:0]            lane_beat [COLUMNS];
+    logic [3:0]            lane_read_row [COLUMNS];
+    logic [COLUMNS-1:0]    lane_pending;
+    logic [COLUMNS-1:0]    lane_request;
+    logic [COLUMNS-1:0]    lane_empty;
+    logic [COLUMNS-1:0]    priority_mask;
+    logic [COLUMNS-1:0]    masked_request;
+    logic [COLUMNS-1:0]    candidates;
+    logic [COLUMNS-1:0]    grant;
+    logic [5:0]            grant_address;
 
     // Round-robin arbiter
+    // The mask holds the lanes above the last grant. When none of them
+    // asks, the lowest asking lane wins.
+    assign masked_request = lane_request & priority_mask;
+    assign candidates     = (masked_request != '0) ? masked_request : lane_request;
+    assign grant          = candidates & (~candidates + 1'b1);
+
     always_comb begin
-        logic found;
-        int   candidate;
-        found = 1'b0;
-        grant = pointer;
-        for (int offset = 0; offset < COLUMNS; offset++) begin
-            candidate = (int'(pointer) + offset) % COLUMNS;
-            if (!found && lane_request[candidate]) begin
-                found = 1'b1;
-                grant = POINTER_BITS'(candidate);
+        grant_address = 6'd0;
+        for (int column = 0; column < COLUMNS; column++) begin
+            if (grant[column]) begin
+                grant_address = grant_address | {lane_read_row[column], lane_beat[column]};
             end
         end
     end
 
-    assign read_enable  = |lane_request;
-    assign read_address = {read_slot, lane_read_row[grant], lane_beat[grant]};
-    assign finish_load  = loading && lane_pending == '0 && !fetch_valid && lane_empty == '1;
-
     always_ff @(posedge clk) begin
         if (!rst_n_sync) begin
-            pointer <= '0;
+            priority_mask <= '1;
         end else if (!loading) begin
-            pointer <= '0;
-        end else if (read_enable && grant == POINTER_BITS'(COLUMNS - 1)) begin
-            pointer <= '0;
-        end else if (read_enable) begin
-            pointer <= grant + 1'b1;
+            priority_mask <= '1;
+        end else if (grant != '0) begin
+            priority_mask <= ~(grant | (grant - 1'b1));
         end
     end
 
+    // Read pipeline
+    // The grant is registered before it reaches the memory pins, so a beat
+    // lands two cycles after its grant.
+    logic               issue_valid;
+    logic [COLUMNS-1:0] issue_lane;
+    logic [3:0]         issue_row;
+    logic [1:0]         issue_beat;
+    logic               fetch_valid;
+    logic [COLUMNS-1:0] fetch_lane;
+    logic [3:0]         fetch_row;
+    logic [1:0]         fetch_beat;
+    logic [16:0]        regularization;
+
+    assign read_enable  = issue_valid;
+    assign read_address = {read_slot, issue_row, issue_beat};
+    assign finish_load  = loading && lane_pending == '0 && !issue_valid && !fetch_valid && lane_empty == '1;
+
     always_ff @(posedge clk) begin
         if (!rst_n_sync) begin
+            issue_valid <= 1'b0;
             fetch_valid <= 1'b0;
         end else begin
-            fetch_valid <= read_enable;
+            issue_valid <= grant != '0;
+            fetch_valid <= issue_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        fetch_lane <= grant;
-        fetch_row  <= lane_read_row[grant];
-        fetch_beat <= lane_beat[grant];
+        issue_lane <= grant;
+        issue_row  <= grant_address[5:2];
+        issue_beat <= grant_address[1:0];
+        fetch_lane <= issue_lane;
+        fetch_row  <= issue_row;
+        fetch_beat <= issue_beat;
     end
 
     // The diagonal adds round(SIGMA / 2^16), which fits 17 bits unsigned.
@@ -348,6 +360,7 @@ module minv_gram_in #(
         logic [3:0]   row;
         logic [3:0]   col;
         logic         landing;
+        logic         in_flight;
         logic [2:0]   landing_count;
         logic         is_diagonal;
         logic [15:0]  element_i;
@@ -358,8 +371,8 @@ module minv_gram_in #(
         // Schedule
         assign diagonal_beat         = lane_read_row[column][3:2];
         assign next_row              = 4'(folded_row(int'(lane_group[column]) - 1, column));
-        assign lane_request[column]  = loading && lane_pending[column] && count <= 3'd2 && !landing;
-        assign lane_issue[column]    = lane_request[column] && grant == POINTER_BITS'(column);
+        assign in_flight             = (issue_valid && issue_lane[column]) || landing;
+        assign lane_request[column]  = loading && lane_pending[column] && count <= 3'd3 && !in_flight;
         assign lane_empty[column]    = count == 3'd0;
 
         always_ff @(posedge clk) begin
@@ -367,7 +380,7 @@ module minv_gram_in #(
                 lane_pending[column] <= 1'b0;
             end else if (load_start && in_matrix_ready) begin
                 lane_pending[column] <= 1'b1;
-            end else if (lane_issue[column] && lane_beat[column] == diagonal_beat && lane_group[column] == '0) begin
+            end else if (grant[column] && lane_beat[column] == diagonal_beat && lane_group[column] == '0) begin
                 lane_pending[column] <= 1'b0;
             end
         end
@@ -377,11 +390,11 @@ module minv_gram_in #(
                 lane_group[column]    <= GROUP_BITS'(LAST_GROUP);
                 lane_beat[column]     <= 2'd3;
                 lane_read_row[column] <= 4'(folded_row(LAST_GROUP, column));
-            end else if (lane_issue[column] && lane_beat[column] == diagonal_beat) begin
+            end else if (grant[column] && lane_beat[column] == diagonal_beat) begin
                 lane_group[column]    <= lane_group[column] - 1'b1;
                 lane_beat[column]     <= 2'd3;
                 lane_read_row[column] <= next_row;
-            end else if (lane_issue[column]) begin
+            end else if (grant[column]) begin
                 lane_beat[column]     <= lane_beat[column] - 2'd1;
             end
         end
@@ -389,7 +402,7 @@ module minv_gram_in #(
         // Element buffer
         // A landing beat holds 4 elements, or 4 - row[1:0] on the diagonal
         // beat. Elements leave from the top, highest column first.
-        assign landing       = fetch_valid && fetch_lane == POINTER_BITS'(column);
+        assign landing       = fetch_valid && fetch_lane[column];
         assign landing_count = (fetch_beat == fetch_row[3:2]) ? 3'd4 - {1'b0, fetch_row[1:0]} : 3'd4;
 
         always_ff @(posedge clk) begin

@@ -170,20 +170,20 @@ module minv_inv_out (
     // Entry 0 is the port register. Entries shift down when a beat is
     // taken, and a landing beat goes to the first free entry. The last and
     // error flags are reset so that they are never unknown at the port.
-    logic [135:0] entry_data [3];
-    logic [1:0]   entry_flags [3];
-    logic [135:0] landing_data;
-    logic [1:0]   landing_flags;
-    logic         pop;
-    logic [1:0]   count_after_pop;
-    logic [1:0]   buffer_count_next;
-    logic [2:0]   load_entry;
+    localparam int ENTRY_BITS = 138;
 
-    assign landing_data      = {landing_exp, read_data_high, read_data_low};
-    assign landing_flags     = {landing_last, landing_err};
+    logic [135:0]          entry_data [3];
+    logic [1:0]            entry_flags [3];
+    logic [ENTRY_BITS-1:0] entry [3];
+    logic [ENTRY_BITS-1:0] entry_hold [3];
+    logic [ENTRY_BITS-1:0] entry_shift [3];
+    logic [ENTRY_BITS-1:0] landing_entry;
+    logic                  pop;
+    logic [1:0]            buffer_count_next;
+
+    assign landing_entry     = {landing_last, landing_err, landing_exp, read_data_high, read_data_low};
     assign pop               = inv_valid && inv_ready;
-    assign count_after_pop   = buffer_count - {1'b0, pop};
-    assign buffer_count_next = count_after_pop + {1'b0, landing_valid};
+    assign buffer_count_next = buffer_count - {1'b0, pop} + {1'b0, landing_valid};
 
     always_ff @(posedge clk) begin
         if (!rst_n_sync) begin
@@ -195,57 +195,44 @@ module minv_inv_out (
         end
     end
 
+    // Both next values of every entry are formed from registers, so that
+    // inv_ready only drives the final select.
     for (genvar index = 0; index < 3; index++) begin : buffer_entry
-        assign load_entry[index] = landing_valid && count_after_pop == 2'(index);
-    end
+        logic [ENTRY_BITS-1:0] above;
 
-    always_ff @(posedge clk) begin
-        if (load_entry[0]) begin
-            entry_data[0] <= landing_data;
-        end else if (pop) begin
-            entry_data[0] <= entry_data[1];
+        assign entry[index] = {entry_flags[index], entry_data[index]};
+
+        if (index < 2) begin : shifted
+            assign above = entry[index + 1];
+        end else begin : top
+            assign above = entry[index];
         end
-    end
 
-    always_ff @(posedge clk) begin
-        if (load_entry[1]) begin
-            entry_data[1] <= landing_data;
-        end else if (pop) begin
-            entry_data[1] <= entry_data[2];
+        assign entry_hold[index]  = (landing_valid && buffer_count == 2'(index)) ? landing_entry : entry[index];
+        assign entry_shift[index] = (landing_valid && buffer_count == 2'(index + 1)) ? landing_entry : above;
+
+        always_ff @(posedge clk) begin
+            if (pop) begin
+                entry_data[index] <= entry_shift[index][135:0];
+            end else begin
+                entry_data[index] <= entry_hold[index][135:0];
+            end
         end
-    end
 
-    always_ff @(posedge clk) begin
-        if (load_entry[2]) begin
-            entry_data[2] <= landing_data;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n_sync) begin
-            entry_flags[0] <= 2'b00;
-            entry_flags[1] <= 2'b00;
-            entry_flags[2] <= 2'b00;
-        end else begin
-            if (load_entry[0]) begin
-                entry_flags[0] <= landing_flags;
+        always_ff @(posedge clk) begin
+            if (!rst_n_sync) begin
+                entry_flags[index] <= 2'b00;
             end else if (pop) begin
-                entry_flags[0] <= entry_flags[1];
-            end
-            if (load_entry[1]) begin
-                entry_flags[1] <= landing_flags;
-            end else if (pop) begin
-                entry_flags[1] <= entry_flags[2];
-            end
-            if (load_entry[2]) begin
-                entry_flags[2] <= landing_flags;
+                entry_flags[index] <= entry_shift[index][137:136];
+            end else begin
+                entry_flags[index] <= entry_hold[index][137:136];
             end
         end
     end
 
-    assign inv_data = entry_data[0][127:0];
-    assign inv_exp  = entry_data[0][135:128];
-    assign inv_last = entry_flags[0][1];
-    assign inv_err  = entry_flags[0][0];
+    assign inv_data = entry[0][127:0];
+    assign inv_exp  = entry[0][135:128];
+    assign inv_err  = entry[0][136];
+    assign inv_last = entry[0][137];
 
 endmodule

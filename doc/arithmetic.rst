@@ -98,7 +98,7 @@ next pivot, i = j = k+1  e_q + rho_k              -8
 The next pivot d_(k+1) is formed as a_ii - q_k r_k, where q_k = |P_(k,k+1)|^2
 is normalized to 16 bits by its leading one (e_q = bit length - 16, bits below
 truncated). The squared magnitude is ready before the reciprocal, so this
-update closes the pivot loop in 15 cycles.
+update closes the pivot loop in 16 cycles.
 
 3.4 Exponents of R
 ------------------

@@ -99,7 +99,7 @@ module minv_mac_col #(
     .gated_clk   (gated_clk)
   );
 
-  // Kogge-Stone adder, so that synthesis does not map a ripple carry
+  // Sklansky prefix adder, so that synthesis does not map a ripple carry
   function automatic logic [47:0] prefix_add(input logic [47:0] a,
                                              input logic [47:0] b,
                                              input logic        carry_in);
@@ -108,10 +108,12 @@ module minv_mac_col #(
     generate_bits     = a & b;
     propagate_bits    = a ^ b;
     generate_bits[0]  = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int distance = 1; distance < 48; distance = distance * 2) begin
-      for (int position = 47; position >= distance; position--) begin
-        generate_bits[position]  = generate_bits[position] | (propagate_bits[position] & generate_bits[position-distance]);
-        propagate_bits[position] = propagate_bits[position] & propagate_bits[position-distance];
+    for (int level = 0; level < 6; level++) begin
+      for (int position = 47; position >= 0; position--) begin
+        if (position[level]) begin
+          generate_bits[position]  = generate_bits[position] | (propagate_bits[position] & generate_bits[((position >> level) << level) - 1]);
+          propagate_bits[position] = propagate_bits[position] & propagate_bits[((position >> level) << level) - 1];
+        end
       end
     end
     return a ^ b ^ {generate_bits[46:0], carry_in};
@@ -336,7 +338,7 @@ module minv_mac_col #(
     end else begin
       valid_m1     <= valid_a;
       valid_m2     <= valid_m1;
-      valid_c      <= valid_m2;
+      valid_c      <= valid_s1;
       valid_s      <= valid_c;
       result_valid <= valid_s;
     end
@@ -401,6 +403,12 @@ module minv_mac_col #(
 
   logic signed [34:0] combined_real;
   logic signed [34:0] combined_imag;
+  logic signed [34:0] sum_real;
+  logic signed [34:0] sum_imag;
+  logic [5:0]         right_c;
+  logic [33:0]        addend_s1;
+  command_t           command_s1;
+  logic               valid_s1;
   logic signed [35:0] term_real;
   logic signed [35:0] term_imag;
 
@@ -409,11 +417,27 @@ module minv_mac_col #(
     combined_imag = 35'(prefix_add(48'(product_ri), command_m2.conjugate ? ~48'(product_ir) : 48'(product_ir), command_m2.conjugate));
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      valid_s1 <= 1'b0;
+    end else begin
+      valid_s1 <= valid_m2;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
-    term_real <= align(combined_real, right_m2);
-    term_imag <= align(combined_imag, right_m2);
-    command_c <= command_m2;
-    addend_c  <= addend_m2;
+    sum_real   <= combined_real;
+    sum_imag   <= combined_imag;
+    right_c    <= right_m2;
+    command_s1 <= command_m2;
+    addend_s1  <= addend_m2;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    term_real <= align(sum_real, right_c);
+    term_imag <= align(sum_imag, right_c);
+    command_c <= command_s1;
+    addend_c  <= addend_s1;
   end
 
   // ==========================================================================

@@ -49,24 +49,6 @@ module minv_out_pass #(
     .gated_clk   (gated_clk)
   );
 
-  // Kogge-Stone adder, so that synthesis does not map a ripple carry
-  function automatic logic [47:0] prefix_add(input logic [47:0] a,
-                                             input logic [47:0] b,
-                                             input logic        carry_in);
-    logic [47:0] generate_bits;
-    logic [47:0] propagate_bits;
-    generate_bits     = a & b;
-    propagate_bits    = a ^ b;
-    generate_bits[0]  = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int distance = 1; distance < 48; distance = distance * 2) begin
-      for (int position = 47; position >= distance; position--) begin
-        generate_bits[position]  = generate_bits[position] | (propagate_bits[position] & generate_bits[position-distance]);
-        propagate_bits[position] = propagate_bits[position] & propagate_bits[position-distance];
-      end
-    end
-    return a ^ b ^ {generate_bits[46:0], carry_in};
-  endfunction
-
   // ==========================================================================
   // Row exponents from the product stream
   // ==========================================================================
@@ -301,35 +283,41 @@ module minv_out_pass #(
     scaled_exponent <= row_exponent[beat_row];
   end
 
-  logic signed [40:0] biased_value [8];
-  logic [4:0]         right_shift [4];
+  logic signed [37:0] shifted_value [8];
+  logic               round_up [4];
   logic [3:0]         biased_row;
   logic [1:0]         biased_beat;
   logic [7:0]         biased_exponent;
   logic               biased_valid;
 
+  // A right shift by n rounds as ((v >> (n - 1)) + 1) >> 1, which keeps the
+  // increment at the width of the element.
   always_ff @(posedge gated_clk) begin
     for (int part = 0; part < 8; part++) begin
       if (scaled_shift[part/2] <= 6'sd0) begin
-        biased_value[part] <= 41'(scaled_value[part]) <<< (-scaled_shift[part/2]);
+        shifted_value[part] <= 38'(scaled_value[part]) <<< (-scaled_shift[part/2]);
       end else begin
-        biased_value[part] <= 41'(prefix_add(48'(scaled_value[part]), 48'd1 << (scaled_shift[part/2] - 6'sd1), 1'b0));
+        shifted_value[part] <= 38'(scaled_value[part] >>> (scaled_shift[part/2] - 6'sd1));
       end
     end
     for (int element = 0; element < 4; element++) begin
-      right_shift[element] <= (scaled_shift[element] > 6'sd0) ? 5'(scaled_shift[element]) : 5'd0;
+      round_up[element] <= scaled_shift[element] > 6'sd0;
     end
     biased_row      <= scaled_row;
     biased_beat     <= scaled_beat;
     biased_exponent <= scaled_exponent;
   end
 
-  function automatic logic [15:0] saturate_output(input logic signed [40:0] value,
-                                                  input logic [4:0]         shift);
-    logic signed [40:0] moved;
-    moved = value >>> shift;
-    if (moved[40:15] != {26{moved[40]}}) begin
-      return moved[40] ? 16'h8000 : 16'h7FFF;
+  function automatic logic [15:0] saturate_output(input logic signed [37:0] value,
+                                                  input logic               rounding);
+    logic signed [37:0] moved;
+    if (rounding) begin
+      moved = 38'(($signed(value[18:0]) + 19'sd1) >>> 1);
+    end else begin
+      moved = value;
+    end
+    if (moved[37:15] != {23{moved[37]}}) begin
+      return moved[37] ? 16'h8000 : 16'h7FFF;
     end
     return moved[15:0];
   endfunction
@@ -350,8 +338,8 @@ module minv_out_pass #(
 
   always_ff @(posedge gated_clk) begin
     for (int element = 0; element < 4; element++) begin
-      result_data[32*element+16 +: 16] <= saturate_output(biased_value[2*element+1], right_shift[element]);
-      result_data[32*element +: 16]    <= saturate_output(biased_value[2*element], right_shift[element]);
+      result_data[32*element+16 +: 16] <= saturate_output(shifted_value[2*element+1], round_up[element]);
+      result_data[32*element +: 16]    <= saturate_output(shifted_value[2*element], round_up[element]);
     end
     result_row      <= biased_row;
     result_beat     <= biased_beat;

@@ -37,7 +37,7 @@ module minv_recip (
   output logic [7:0]  broadcast_square_exponent
 );
 
-  // Kogge-Stone adder, so that synthesis does not map a ripple carry
+  // Sklansky prefix adder, so that synthesis does not map a ripple carry
   function automatic logic [47:0] prefix_add(input logic [47:0] a,
                                              input logic [47:0] b,
                                              input logic        carry_in);
@@ -46,10 +46,12 @@ module minv_recip (
     generate_bits     = a & b;
     propagate_bits    = a ^ b;
     generate_bits[0]  = generate_bits[0] | (propagate_bits[0] & carry_in);
-    for (int distance = 1; distance < 48; distance = distance * 2) begin
-      for (int position = 47; position >= distance; position--) begin
-        generate_bits[position]  = generate_bits[position] | (propagate_bits[position] & generate_bits[position-distance]);
-        propagate_bits[position] = propagate_bits[position] & propagate_bits[position-distance];
+    for (int level = 0; level < 6; level++) begin
+      for (int position = 47; position >= 0; position--) begin
+        if (position[level]) begin
+          generate_bits[position]  = generate_bits[position] | (propagate_bits[position] & generate_bits[((position >> level) << level) - 1]);
+          propagate_bits[position] = propagate_bits[position] & propagate_bits[((position >> level) << level) - 1];
+        end
       end
     end
     return a ^ b ^ {generate_bits[46:0], carry_in};

@@ -167,8 +167,8 @@ module minv_seq #(
   localparam logic [1:0] CAPTURE_SQUARE = 2'd3;
 
   // Cycles from a slot to the earliest slot that may read what it wrote
-  localparam int DRAIN       = 8;
-  localparam int FILL_WAIT   = 6;
+  localparam int DRAIN       = 9;
+  localparam int FILL_WAIT   = 7;
   localparam int TREE_DRAIN  = 24;
 
   // ==========================================================================

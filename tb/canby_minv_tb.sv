@@ -1046,7 +1046,7 @@ module canby_minv_tb;
         // access in the first cycle after the reset ends
         fork
             axi_read(ADDR_SIGMA, value, read_response, read_accepted);
-            axi_write(ADDR_CTRL, 32'd0, 4'hF, ORDER_TOGETHER, 0, write_response, write_accepted, write_answered);
+            axi_write(ADDR_STATUS, 32'd0, 4'hF, ORDER_TOGETHER, 0, write_response, write_accepted, write_answered);
         join
         $display("first AXI read after the AXI reset accepted on clk edge %0d after axi_rst_n rose", read_accepted - released);
         if (value != SIGMA_DEFAULT || read_response != RESP_OKAY)

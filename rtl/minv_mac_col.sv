@@ -316,6 +316,7 @@ module minv_mac_col #(
   logic signed [24:0] ir_high;
   logic               valid_m1;
   logic               valid_m2;
+  logic               valid_s1;
   logic               valid_c;
   logic               valid_s;
   command_t           command_m1;
@@ -408,7 +409,6 @@ module minv_mac_col #(
   logic [5:0]         right_c;
   logic [33:0]        addend_s1;
   command_t           command_s1;
-  logic               valid_s1;
   logic signed [35:0] term_real;
   logic signed [35:0] term_imag;
 

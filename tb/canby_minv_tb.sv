@@ -214,6 +214,7 @@ module canby_minv_tb;
     bit           expected_clamp_sticky = 1'b0;
     int           frame_error_phase [2] = '{0, 0};
     int           output_beat           = 0;
+    bit           output_mismatch       = 1'b0;
     int           outputs_done          = 0;
     int           outputs_since_reset   = 0;
     int           error_matrices        = 0;
@@ -459,10 +460,12 @@ module canby_minv_tb;
         matrix_id = expected_queue[0];
         expected  = inv_vector[(matrix_id / MAX_MATRICES) * SET_SPAN + (matrix_id % MAX_MATRICES) * BEATS + output_beat];
         received  = {3'b000, inv_err, inv_exp, inv_data};
-        if (received != expected)
+        if (received != expected) begin
+            output_mismatch = 1'b1;
             fail($sformatf("%s matrix %0d beat %0d: err %b exp %02x data %032x, expected err %b exp %02x data %032x",
                            set_name(matrix_id / MAX_MATRICES), matrix_id % MAX_MATRICES, output_beat,
                            inv_err, inv_exp, inv_data, expected[136], expected[135:128], expected[127:0]));
+        end
         if (inv_last != (output_beat == BEATS - 1))
             fail($sformatf("inv_last %b on beat %0d of an inverse", inv_last, output_beat));
 
@@ -473,6 +476,9 @@ module canby_minv_tb;
                 error_matrices++;
                 expected_clamp_sticky = 1'b1;
             end
+            // stop at the first wrong inverse
+            if (output_mismatch)
+                finish_run();
             output_beat = 0;
             outputs_done++;
             outputs_since_reset++;
@@ -485,6 +491,7 @@ module canby_minv_tb;
         expected_queue.delete();
         input_beats           = 0;
         output_beat           = 0;
+        output_mismatch       = 1'b0;
         outputs_since_reset   = 0;
         error_matrices        = 0;
         expected_frame_errors = 0;
@@ -925,8 +932,12 @@ module canby_minv_tb;
         wait_cycles(3 * MATRIX_CYCLES / 2);
         if (outputs_done != 0)
             fail("inverse taken while inv_ready was low");
+        // Two output slots, the engine's finished matrix and two input slots
+        // must fill before gram_ready falls for good.
         $display("with the output blocked: %0d Gram beats taken, %0d stall cycles", gram_beats_accepted, gram_stall_cycles);
-        if (gram_beats_accepted >= longint'(count * BEATS))
+        if (gram_beats_accepted < longint'(5 * BEATS))
+            fail($sformatf("the input stopped after %0d beats with the output blocked", gram_beats_accepted));
+        if (count > 5 && gram_beats_accepted >= longint'(count * BEATS))
             fail("the input kept taking beats with the output blocked");
         inv_ready_percent = 40;
 

@@ -168,15 +168,22 @@ module minv_out_pass #(
     return (class_index < COLUMNS) ? class_index : 0;
   endfunction
 
+  function automatic logic element_active(input logic [3:0] i, input logic half, input int element);
+    return PHASES == 1 || (half == 1'b0) == (2'(i + 4'(element)) != 2'd3);
+  endfunction
+
+  // Each column's enable and address are assigned under a constant index,
+  // because the synthesis front end keeps only one of several non-blocking
+  // writes through a computed part-select in one loop.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       read_enable <= '0;
     end else begin
-      read_enable <= '0;
-      if (running) begin
+      for (int column = 0; column < COLUMNS; column++) begin
+        read_enable[column] <= 1'b0;
         for (int element = 0; element < 4; element++) begin
-          if (PHASES == 1 || (phase == 1'b0) == (2'(row + 4'(element)) != 2'd3)) begin
-            read_enable[class_column(int'(2'(row + 4'(element))))] <= 1'b1;
+          if (running && element_active(row, phase, element) && class_column(int'(2'(row + 4'(element)))) == column) begin
+            read_enable[column] <= 1'b1;
           end
         end
       end
@@ -184,9 +191,11 @@ module minv_out_pass #(
   end
 
   always_ff @(posedge clk) begin
-    for (int element = 0; element < 4; element++) begin
-      if (running && (PHASES == 1 || (phase == 1'b0) == (2'(row + 4'(element)) != 2'd3))) begin
-        read_address[8*class_column(int'(2'(row + 4'(element)))) +: 8] <= element_address(row, {beat, 2'(element)});
+    for (int column = 0; column < COLUMNS; column++) begin
+      for (int element = 0; element < 4; element++) begin
+        if (running && element_active(row, phase, element) && class_column(int'(2'(row + 4'(element)))) == column) begin
+          read_address[8*column +: 8] <= element_address(row, {beat, 2'(element)});
+        end
       end
     end
   end
@@ -229,7 +238,7 @@ module minv_out_pass #(
 
   always_ff @(posedge gated_clk) begin
     for (int element = 0; element < 4; element++) begin
-      if (issue_valid[2] && (PHASES == 1 || (issue_phase[2] == 1'b0) == (2'(issue_row[2] + 4'(element)) != 2'd3))) begin
+      if (issue_valid[2] && element_active(issue_row[2], issue_phase[2], element)) begin
         element_data[element] <= read_data[34*class_column(int'(2'(issue_row[2] + 4'(element)))) +: 34];
       end
     end

@@ -795,7 +795,7 @@ module canby_minv_tb;
     endtask
 
     task automatic check_reset_values();
-        logic [31:0] columns;
+        int expected_columns;
 
         expect_register(ADDR_ID, ID_VALUE);
         expect_register(ADDR_CTRL, 32'd0);
@@ -804,10 +804,10 @@ module canby_minv_tb;
         expect_register(ADDR_CLAMP_COUNT, 32'd0);
         expect_register(ADDR_FRAME_ERRORS, 32'd0);
         expect_register(ADDR_MATRIX_COUNT, 32'd0);
-        read_register(ADDR_COLUMNS, columns);
-        if (columns < 3 || columns > 5)
-            fail($sformatf("COLUMNS reads %0d", columns));
-        $display("COLUMNS %0d", columns);
+        // the design's default column count, unless a run names another
+        if (!$value$plusargs("columns=%d", expected_columns))
+            expected_columns = 4;
+        expect_register(ADDR_COLUMNS, 32'(expected_columns));
     endtask
 
     task automatic wait_busy(input bit level, input int limit);

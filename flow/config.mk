@@ -1,0 +1,49 @@
+# ============================================================================
+# config.mk : flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+export SYNTH_VT       = LVT RVT SLVT
+export PRIMARY_VT     = LVT
+export PRIMARY_VT_TAG = L
+# ABC's own delay target: the clk period less uncertainty, clock-to-output,
+# setup and the end-of-life derate, with no wires.
+export ABC_DELAY_PS   = 750
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT       = 1.6
+export DIE_MARGIN_UM     = 2.16
+export MACRO_HALO_UM     = 1.08
+export CENTRE_CHANNEL_UM = 16
+export TAP_DISTANCE_UM   = 25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# Pitches are per net, and the two nets alternate at half the pitch.
+export PDN_M5_WIDTH  = 0.12
+export PDN_M5_PITCH  = 4.32
+export PDN_M5_OFFSET = 1.08
+export PDN_M8_WIDTH  = 1.6
+export PDN_M8_PITCH  = 14.4
+export PDN_M8_OFFSET = 3.6
+export PDN_M9_WIDTH  = 1.6
+export PDN_M9_PITCH  = 28.8
+export PDN_M9_OFFSET = 7.2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS   = 8
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Signals stay on M1 to M7, and M8 and M9 carry only the grid.
+export SIGNAL_LAYERS = M2-M7

@@ -1,0 +1,17 @@
+# ============================================================================
+# global_place.tcl : timing-driven global placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+read_db $::env(FLOW_OUT)/scan.odb
+read_sdc $::env(FLOW_DIR)/../constraints/canby_minv_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
+
+# The kit's sub-x1 cells are barred, and scan flops and clock gates come
+# only from the netlist.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+write_db $::env(FLOW_OUT)/global.odb

@@ -1,0 +1,59 @@
+# ============================================================================
+# pdn.tcl : power grid from followpins to the M9 block pins
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+read_db $::env(FLOW_OUT)/floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# M6 and M7 carry no straps, so they stay free for the clock trunks and the
+# sample bus. They hold only the via stacks from M5 to M8.
+set m5_spacing [expr {$::env(PDN_M5_PITCH) / 2.0 - $::env(PDN_M5_WIDTH)}]
+set m8_spacing [expr {$::env(PDN_M8_PITCH) / 2.0 - $::env(PDN_M8_WIDTH)}]
+set m9_spacing [expr {$::env(PDN_M9_PITCH) / 2.0 - $::env(PDN_M9_WIDTH)}]
+
+define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $m5_spacing \
+    -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
+add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -spacing $m8_spacing \
+    -pitch $::env(PDN_M8_PITCH) -offset $::env(PDN_M8_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $m9_spacing \
+    -pitch $::env(PDN_M9_PITCH) -offset $::env(PDN_M9_OFFSET)
+
+# pdngen's default via arrays break the deck's cut spacing above M5.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------------
+# M5 straps cross every macro and catch its horizontal M4 supply pins.
+define_pdn_grid -name macros -macro -cells {fakeram7_256x34 fakeregfile_128x64} \
+    -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $m5_spacing \
+    -pitch $::env(PDN_M5_PITCH) -offset 0.6
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# ----------------------------------------------------------------------------
+# Checks and write
+# ----------------------------------------------------------------------------
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $::env(FLOW_OUT)/pdn.odb

@@ -1,0 +1,27 @@
+# ============================================================================
+# place.tcl : electrical repair and detailed placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/common.tcl
+read_db $::env(FLOW_OUT)/stitched.odb
+read_sdc $::env(FLOW_DIR)/../constraints/canby_minv_func.sdc
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+
+# ----------------------------------------------------------------------------
+# Legalize
+# ----------------------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Write
+# ----------------------------------------------------------------------------
+write_db $::env(FLOW_OUT)/place.odb

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+# ============================================================================
+# layout_picture.py : PNG of the boxes dumped from a database
+# ============================================================================
+
+import json
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Drawing order, colour and fill pattern of each group
+STYLE = [
+    ("cell", 0x7090c0, 0),
+    ("flop", 0x30a030, 0),
+    ("tap", 0x404040, 0),
+    ("macro", 0xc03030, 1),
+    ("M5", 0xd0a000, 1),
+    ("M8", 0xe06000, 1),
+    ("M9", 0x808080, 1),
+    ("pin", 0x000000, 0),
+]
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: layout_picture.py SHAPES_JSON PNG")
+    with open(sys.argv[1]) as handle:
+        shapes = json.load(handle)
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / shapes["dbu"]
+    top = layout.create_cell("canby_minv")
+    layers = {}
+    for index, (group, _, _) in enumerate(STYLE + [("die", 0, 0)]):
+        layers[group] = layout.layer(index + 1, 0)
+    top.shapes(layers["die"]).insert(db.Box(*shapes["die"]))
+    for group, _, _ in STYLE:
+        for box in shapes[group]:
+            top.shapes(layers[group]).insert(db.Box(*box))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.show_layout(layout, False)
+    view.clear_layers()
+    for group, colour, dither in STYLE + [("die", 0x000000, 1)]:
+        properties = lay.LayerPropertiesNode()
+        properties.source_layer_index = layers[group]
+        properties.source_cellview = 0
+        properties.fill_color = colour
+        properties.frame_color = colour
+        properties.dither_pattern = dither
+        properties.transparent = group in ("M5", "M8", "M9")
+        view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
+    view.zoom_fit()
+    view.save_image(sys.argv[2], 1600, 1000)
+    print(f"layout_picture: wrote {sys.argv[2]}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,3 @@
+run,commit,stage reached,WNS (ps),TNS (ns),hold WNS (ps),overflow,DRC,cell area (um2),record
+R01,e57ed6d,"synthesis at C = 3, 4, 5",,,,,,"12,158 at C = 4",r01_first_synthesis.rst
+R02,15cddae,RTL bench and mutants,,,,,,,r02_synthesis_reading.rst

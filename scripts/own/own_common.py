@@ -1,0 +1,133 @@
+# ============================================================================
+# own_common.py : shared helpers for the project's own checks
+# ============================================================================
+
+import json
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+BUILD = ROOT / "build" / "own"
+GRADE_TCL = ROOT / "build" / "grade" / "grade.tcl"
+KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+INSIDE = "OWN_CHECK_INSIDE"
+_session_tech = None
+
+
+class Verdict:
+    """Collects misses and prints figures under one prefix."""
+
+    def __init__(self, name):
+        self.name = name
+        self.misses = []
+
+    def say(self, text):
+        print(f"{self.name}: {text}", flush=True)
+
+    def judge(self, passed, text):
+        self.say(f"{'pass' if passed else 'FAIL'}  {text}")
+        if not passed:
+            self.misses.append(text)
+        return passed
+
+    def stop(self, text):
+        """A check that cannot run fails."""
+        self.say(f"FAIL  {text}")
+        self.say("FAIL (cannot run)")
+        sys.exit(1)
+
+    def finish(self):
+        if self.misses:
+            self.say(f"FAIL ({len(self.misses)} misses)")
+            sys.exit(1)
+        self.say("PASS")
+        sys.exit(0)
+
+
+def inside_openroad():
+    return os.environ.get(INSIDE) == "1"
+
+
+def need_file(verdict, path, what):
+    path = Path(path)
+    if not path.is_file():
+        verdict.stop(f"no {what} at {path}")
+    return path
+
+
+def run_tool(verdict, command, log, timeout, env=None):
+    """Runs a tool with a time-out and fails the check on a crash or stall."""
+    log = Path(log)
+    log.parent.mkdir(parents=True, exist_ok=True)
+    full_env = dict(os.environ)
+    full_env.pop("COLUMNS", None)
+    if env:
+        full_env.update(env)
+    try:
+        with log.open("w") as handle:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=full_env,
+                                    timeout=timeout, cwd=ROOT)
+    except subprocess.TimeoutExpired:
+        verdict.stop(f"{Path(command[0]).name} timed out after {timeout} s (log {log})")
+    except FileNotFoundError:
+        verdict.stop(f"tool {command[0]} not found")
+    if result.returncode != 0:
+        tail = log.read_text(errors="replace").splitlines()[-15:]
+        for line in tail:
+            verdict.say(f"  | {line}")
+        verdict.stop(f"{Path(command[0]).name} exited with {result.returncode} (log {log})")
+    return log.read_text(errors="replace")
+
+
+def run_inside_openroad(verdict, script, arguments, result_path, log, timeout, env=None):
+    """Runs this script again under openroad -python and reads its JSON result."""
+    result_path = Path(result_path)
+    if result_path.exists():
+        result_path.unlink()
+    inner_env = {INSIDE: "1", "OWN_CHECK_RESULT": str(result_path)}
+    if env:
+        inner_env.update(env)
+    command = ["openroad", "-python", "-no_splash", str(script)] + [str(item) for item in arguments]
+    run_tool(verdict, command, log, timeout, inner_env)
+    if not result_path.is_file():
+        verdict.stop(f"openroad wrote no result (log {log})")
+    try:
+        return json.loads(result_path.read_text())
+    except json.JSONDecodeError as error:
+        verdict.stop(f"unreadable result {result_path}: {error}")
+
+
+def write_result(data):
+    Path(os.environ["OWN_CHECK_RESULT"]).write_text(json.dumps(data, indent=1))
+
+
+def graded_libraries(role):
+    """Liberty files of one corner role from the grade's settings."""
+    if not GRADE_TCL.is_file():
+        raise RuntimeError(f"no graded views: {GRADE_TCL} is missing (make grade)")
+    match = re.search(rf"set grade_libs\({role}\) \{{(.*?)\}}", GRADE_TCL.read_text())
+    if not match:
+        raise RuntimeError(f"{GRADE_TCL} has no library list for {role}")
+    paths = match.group(1).split()
+    missing = [path for path in paths if not Path(path).is_file()]
+    if missing:
+        raise RuntimeError(f"graded view {missing[0]} is missing")
+    return paths
+
+
+def open_database(path):
+    """Reads a database in the current openroad session."""
+    from openroad import Design, Tech
+
+    # The session's Tech must outlive the Design, or openroad crashes.
+    global _session_tech
+    _session_tech = Tech()
+    design = Design(_session_tech)
+    design.evalTclString(f"read_db {path}")
+    block = design.getBlock()
+    if block is None:
+        raise RuntimeError(f"{path} holds no block")
+    return design, block

@@ -1,0 +1,297 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_shift_sim.py : pattern flush through every scan chain
+# ============================================================================
+
+import argparse
+import random
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from own_common import (BUILD, Verdict, cell_models, design_ports, inside_openroad, need_file, open_database,  # noqa: E402
+                        run_inside_openroad, run_tool, write_result)
+
+CHAINS = 8
+AXI_CHAIN = 7
+CHECKED_BITS = 96
+PERIOD_NS = 10
+CLOCK_PORTS = ("clk", "axi_clk")
+SCAN_FLOP = re.compile(r"SDFHx\d_ASAP7_75t_(L|R|SL)$")
+PASS_THROUGH = re.compile(r"(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
+INVERTING = re.compile(r"(INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
+CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_(L|R|SL)$")
+
+
+# ----------------------------------------------------------------------------
+# Chain trace inside openroad
+# ----------------------------------------------------------------------------
+def chain_targets(net, inversions=0, seen=None):
+    """Scan inputs and scan-out ports reached from a net through buffers and inverters."""
+    seen = set() if seen is None else seen
+    if net is None or net.getId() in seen:
+        return []
+    seen.add(net.getId())
+    found = []
+    for bterm in net.getBTerms():
+        if bterm.getIoType() == "OUTPUT":
+            found.append((bterm.getName(), None, inversions))
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if iterm.getMTerm().getName() == "SI" and SCAN_FLOP.match(master):
+            found.append((inst.getName(), inst, inversions))
+        elif PASS_THROUGH.match(master) or INVERTING.match(master):
+            step = 1 if INVERTING.match(master) else 0
+            for output in inst.getITerms():
+                if output.isOutputSignal():
+                    found += chain_targets(output.getNet(), inversions + step, seen)
+    return [item for item in found if item[1] is not None or item[0].startswith("scan_out")]
+
+
+def clock_source(inst):
+    net = inst.findITerm("CLK").getNet()
+    for _ in range(100):
+        if net is None:
+            return None
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        if ports:
+            return ports[0] if ports[0] in CLOCK_PORTS else None
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        driver = drivers[0].getInst()
+        master = driver.getMaster().getName()
+        if CLOCK_GATE.match(master):
+            net = driver.findITerm("CLK").getNet()
+        elif PASS_THROUGH.match(master) or INVERTING.match(master):
+            net = driver.findITerm("A").getNet()
+        else:
+            return None
+    return None
+
+
+def trace(odb_path, netlist_path):
+    design, block = open_database(odb_path)
+    chains = []
+    in_chain = set()
+    for index in range(CHAINS):
+        chain = {"index": index, "flops": [], "domains": [], "inversions": 0, "problem": None}
+        chains.append(chain)
+        port = block.findBTerm(f"scan_in[{index}]")
+        if port is None or port.getNet() is None:
+            chain["problem"] = f"scan_in[{index}] is missing or unconnected"
+            continue
+        net = port.getNet()
+        while True:
+            targets = chain_targets(net)
+            if len(targets) != 1:
+                names = ", ".join(name for name, _, _ in targets[:3]) or "nothing"
+                chain["problem"] = f"after {len(chain['flops'])} flops the chain reaches {len(targets)} loads ({names})"
+                break
+            name, inst, inversions = targets[0]
+            chain["inversions"] += inversions
+            if inst is None:
+                if name != f"scan_out[{index}]":
+                    chain["problem"] = f"the chain ends on {name}"
+                break
+            if name in in_chain:
+                chain["problem"] = f"{name} is reached twice"
+                break
+            in_chain.add(name)
+            chain["flops"].append(name)
+            chain["domains"].append(clock_source(inst))
+            chain["inversions"] += 1
+            net = inst.findITerm("QN").getNet()
+
+    scan_flops = [inst.getName() for inst in block.getInsts() if SCAN_FLOP.match(inst.getMaster().getName())]
+    outside = sorted(set(scan_flops) - in_chain)
+
+    if netlist_path:
+        design.evalTclString(f"write_verilog {netlist_path}")
+    return {"chains": chains, "scan_flops": len(scan_flops), "outside": outside}
+
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+def write_bench(ports, cycles, work):
+    lines = ["// generated by scripts/own/scan_shift_sim.py", "`timescale 1ns/10ps", "",
+             "module scan_shift_bench;", ""]
+    for name, (direction, width) in ports.items():
+        kind = "reg " if direction == "input" else "wire"
+        lines.append(f"    {kind} [{width - 1}:0] {name};")
+    lines += ["", f"    reg [7:0] pattern [0:{cycles}];", "    integer cycle;", "    integer output_file;", "",
+              "    canby_minv dut ("]
+    lines.append(",\n".join(f"        .{name}({name})" for name in ports))
+    lines += ["    );", ""]
+    half = PERIOD_NS // 2
+    lines += ["    // Both clocks shift at the same period with rising edges aligned",
+              "    initial begin",
+              "        clk = 1'b0;",
+              "        axi_clk = 1'b0;",
+              f"        forever #{half} begin",
+              "            clk = ~clk;",
+              "            axi_clk = ~axi_clk;",
+              "        end",
+              "    end", ""]
+    inputs = [name for name, (direction, _) in ports.items()
+              if direction == "input" and name not in ("clk", "axi_clk", "scan_en", "scan_in", "rst_n", "axi_rst_n")]
+    lines += ["    initial begin",
+              '        $readmemb("pattern.txt", pattern);',
+              '        output_file = $fopen("scan_out.txt", "w");']
+    lines += [f"        {name} = '0;" for name in inputs]
+    lines += ["        rst_n = 1'b1;",
+              "        axi_rst_n = 1'b1;",
+              "        scan_en = 1'b1;",
+              f"        #{half // 2};",
+              "        scan_in = pattern[0];",
+              f"        for (cycle = 1; cycle <= {cycles}; cycle = cycle + 1) begin",
+              "            @(negedge clk);",
+              '            $fwrite(output_file, "%b\\n", scan_out);',
+              "            scan_in = pattern[cycle];",
+              "        end",
+              "        $fclose(output_file);",
+              '        $display("scan_shift_bench: done");',
+              "        $finish;",
+              "    end", "", "endmodule"]
+    bench = work / "scan_shift_bench.v"
+    bench.write_text("\n".join(lines) + "\n")
+    return bench
+
+
+# ----------------------------------------------------------------------------
+# Chain file of the scan stage
+# ----------------------------------------------------------------------------
+def read_chain_file(verdict, path):
+    chains = {}
+    current = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        header = re.fullmatch(r"chain (\d+) (\w+) (\d+) scan_in\[\d+\] scan_out\[\d+\]", line)
+        if header:
+            current = int(header.group(1))
+            chains[current] = {"domain": header.group(2), "length": int(header.group(3)), "flops": []}
+        elif line.startswith("  ") and current is not None and line.strip():
+            chains[current]["flops"].append(line.strip())
+        elif line.strip():
+            verdict.stop(f"{path} line {number} not understood: {line[:60]}")
+    return chains
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True, help="stitched, placed or final database")
+    parser.add_argument("--chains", help="chain file written by the scan stage")
+    parser.add_argument("--netlist", help="netlist to simulate instead of the database's own")
+    parser.add_argument("--work", default=str(BUILD / "scan_shift"))
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    if inside_openroad():
+        write_result(trace(args.odb, args.netlist))
+        return
+
+    verdict = Verdict("scan_shift_sim")
+    odb_path = need_file(verdict, args.odb, "database").resolve()
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    written = work / "netlist.v"
+    netlist_path = need_file(verdict, args.netlist, "netlist").resolve() if args.netlist else written
+    traced = run_inside_openroad(verdict, Path(__file__).resolve(),
+                                 ["--odb", odb_path] + ([] if args.netlist else ["--netlist", written]),
+                                 work / "trace.json", work / "trace.log", 1800)
+    verdict.say(f"database {odb_path}")
+    verdict.say(f"netlist  {netlist_path}")
+    netlist = need_file(verdict, netlist_path, "netlist").read_text()
+
+    # Chains in the database
+    chains = traced["chains"]
+    for chain in chains:
+        index = chain["index"]
+        expected = "axi_clk" if index == AXI_CHAIN else "clk"
+        domains = sorted({str(domain) for domain in chain["domains"]})
+        length = len(chain["flops"])
+        verdict.say(f"chain {index}  length {length:6d}  domain {'/'.join(domains) or '-':8s}  "
+                    f"{'inverting' if chain['inversions'] % 2 else 'non-inverting'}")
+        if chain["problem"]:
+            verdict.judge(False, f"chain {index} broken: {chain['problem']}")
+        verdict.judge(length > 0, f"chain {index} holds {length} flops")
+        verdict.judge(domains == [expected], f"chain {index} clocked by {'/'.join(domains) or 'nothing'}, "
+                      f"expected {expected} only")
+    verdict.judge(not traced["outside"], f"scan flops in no chain: {len(traced['outside'])} of {traced['scan_flops']}"
+                  + (f" (for example {traced['outside'][0]})" if traced["outside"] else ""))
+
+    # Chain file of the scan stage
+    if args.chains:
+        listed = read_chain_file(verdict, need_file(verdict, args.chains, "chain file"))
+        for chain in chains:
+            entry = listed.get(chain["index"])
+            same = (entry is not None and entry["flops"] == chain["flops"]
+                    and entry["length"] == len(chain["flops"]))
+            verdict.judge(same, f"chain {chain['index']} matches {Path(args.chains).name}"
+                          + ("" if entry is None else f" (listed length {entry['length']})"))
+
+    # Models and bench
+    ports = design_ports(netlist)
+    if not ports or "scan_out" not in ports or "scan_in" not in ports:
+        verdict.stop("the netlist has no canby_minv module with scan ports")
+    models = cell_models(verdict, netlist, work, "scripts/own/scan_shift_sim.py")
+    longest = max(len(chain["flops"]) for chain in chains)
+    cycles = longest + CHECKED_BITS + 4
+    generator = random.Random(7)
+    patterns = [[generator.randint(0, 1) for _ in range(CHAINS)] for _ in range(cycles + 1)]
+    (work / "pattern.txt").write_text(
+        "".join("".join(str(bits[index]) for index in reversed(range(CHAINS))) + "\n" for bits in patterns))
+    bench = write_bench(ports, cycles, work)
+    verdict.say(f"simulating {cycles} shift cycles at {PERIOD_NS} ns, scan_en = 1")
+
+    # Simulate
+    image = work / "scan_shift.vvp"
+    run_tool(verdict, ["iverilog", "-g2012", "-o", str(image), "-s", "scan_shift_bench", str(bench),
+                       str(netlist_path)] + models, work / "iverilog.log", 1800)
+    output = run_tool(verdict, ["vvp", "-n", str(image)], work / "vvp.log", args.timeout)
+    if "scan_shift_bench: done" not in output:
+        verdict.stop("the simulation did not finish")
+    observed = [line.strip() for line in (work / "scan_out.txt").read_text().splitlines()]
+    if len(observed) != cycles or any(not re.fullmatch(r"[01xz]{8}", line) for line in observed):
+        verdict.stop(f"scan_out.txt has {len(observed)} readable lines, expected {cycles}")
+
+    # Compare
+    # observed[c - 1] is scan_out after c rising edges, which for a chain of
+    # length L is the pattern bit driven L cycles earlier.
+    for chain in chains:
+        index = chain["index"]
+        length = len(chain["flops"])
+        invert = chain["inversions"] % 2
+        bits = [line[CHAINS - 1 - index] for line in observed]
+        expected = [str(patterns[cycle - length][index] ^ invert) for cycle in range(length, cycles + 1)]
+        seen = bits[length - 1:]
+        known = next((cycle for cycle in range(1, cycles + 1) if bits[cycle - 1] in "01"), None)
+        if length and seen == expected:
+            verdict.judge(True, f"chain {index} shows its pattern after exactly {length} cycles "
+                          f"({len(expected)} bits{', inverted' if invert else ''}, first known at cycle {known})")
+            continue
+        lag = None
+        for trial in range(0, cycles - CHECKED_BITS + 1):
+            for polarity in (0, 1):
+                trial_expected = [str(patterns[cycle - trial][index] ^ polarity) for cycle in range(max(trial, 1), cycles + 1)]
+                if bits[max(trial, 1) - 1:] == trial_expected:
+                    lag = (trial, polarity)
+                    break
+            if lag:
+                break
+        found = (f"seen after {lag[0]} cycles{', inverted' if lag[1] else ''}" if lag else "never seen")
+        unknown = sum(1 for bit in seen if bit not in "01")
+        verdict.judge(False, f"chain {index}: pattern {found}, expected after {length} cycles "
+                      f"({unknown} of {len(seen)} checked bits unknown)")
+    verdict.finish()
+
+
+if __name__ == "__main__":
+    main()

@@ -12,6 +12,7 @@
     "rtl/minv_recip_seed.sv",
     "rtl/minv_recip_core.sv",
     "rtl/minv_recip.sv",
+    "rtl/minv_multiplier.sv",
     "rtl/minv_mac_col.sv",
     "rtl/minv_addtree.sv",
     "rtl/minv_xbar.sv",

@@ -294,26 +294,6 @@ module minv_mac_col #(
   // Products, two stages
   // ==========================================================================
 
-  // Each 17x17 product is split on the second operand into a signed high
-  // byte and an unsigned low nine bits, summed in the second stage.
-  function automatic logic signed [26:0] product_low(input logic signed [16:0] a,
-                                                      input logic signed [16:0] b);
-    return a * $signed({1'b0, b[8:0]});
-  endfunction
-
-  function automatic logic signed [24:0] product_high(input logic signed [16:0] a,
-                                                       input logic signed [16:0] b);
-    return a * $signed(b[16:9]);
-  endfunction
-
-  logic signed [26:0] rr_low;
-  logic signed [24:0] rr_high;
-  logic signed [26:0] ii_low;
-  logic signed [24:0] ii_high;
-  logic signed [26:0] ri_low;
-  logic signed [24:0] ri_high;
-  logic signed [26:0] ir_low;
-  logic signed [24:0] ir_high;
   logic               valid_m1;
   logic               valid_m2;
   logic               valid_s1;
@@ -346,14 +326,6 @@ module minv_mac_col #(
   end
 
   always_ff @(posedge gated_clk) begin
-    rr_low     <= product_low(x_real, y_real);
-    rr_high    <= product_high(x_real, y_real);
-    ii_low     <= product_low(x_imag, y_imag);
-    ii_high    <= product_high(x_imag, y_imag);
-    ri_low     <= product_low(x_real, y_imag);
-    ri_high    <= product_high(x_real, y_imag);
-    ir_low     <= product_low(x_imag, y_real);
-    ir_high    <= product_high(x_imag, y_real);
     command_m1 <= command_a;
     addend_m1  <= addend;
     shift_m1   <= shift_a;
@@ -364,11 +336,35 @@ module minv_mac_col #(
   logic signed [33:0] product_ri;
   logic signed [33:0] product_ir;
 
+  minv_multiplier multiply_rr (
+    .clk          (gated_clk),
+    .multiplicand (x_real),
+    .multiplier   (y_real),
+    .product      (product_rr)
+  );
+
+  minv_multiplier multiply_ii (
+    .clk          (gated_clk),
+    .multiplicand (x_imag),
+    .multiplier   (y_imag),
+    .product      (product_ii)
+  );
+
+  minv_multiplier multiply_ri (
+    .clk          (gated_clk),
+    .multiplicand (x_real),
+    .multiplier   (y_imag),
+    .product      (product_ri)
+  );
+
+  minv_multiplier multiply_ir (
+    .clk          (gated_clk),
+    .multiplicand (x_imag),
+    .multiplier   (y_real),
+    .product      (product_ir)
+  );
+
   always_ff @(posedge gated_clk) begin
-    product_rr <= 34'(prefix_add(48'(rr_high) <<< 9, 48'(rr_low), 1'b0));
-    product_ii <= 34'(prefix_add(48'(ii_high) <<< 9, 48'(ii_low), 1'b0));
-    product_ri <= 34'(prefix_add(48'(ri_high) <<< 9, 48'(ri_low), 1'b0));
-    product_ir <= 34'(prefix_add(48'(ir_high) <<< 9, 48'(ir_low), 1'b0));
     command_m2 <= command_m1;
     addend_m2  <= addend_m1;
     right_m2   <= right_shift(shift_m1);

@@ -160,12 +160,8 @@ module minv_recip (
   logic [5:0]         square_valid;
   logic signed [16:0] square_real;
   logic signed [16:0] square_imag;
-  logic signed [26:0] square_rr_low;
-  logic signed [24:0] square_rr_high;
-  logic signed [26:0] square_ii_low;
-  logic signed [24:0] square_ii_high;
-  logic [33:0]        square_rr;
-  logic [33:0]        square_ii;
+  logic signed [33:0] square_rr;
+  logic signed [33:0] square_ii;
   logic [34:0]        square_sum;
   logic [34:0]        square_held;
   logic [5:0]         square_length;
@@ -189,16 +185,24 @@ module minv_recip (
     return length;
   endfunction
 
+  minv_multiplier square_real_unit (
+    .clk          (gated_clk),
+    .multiplicand (square_real),
+    .multiplier   (square_real),
+    .product      (square_rr)
+  );
+
+  minv_multiplier square_imag_unit (
+    .clk          (gated_clk),
+    .multiplicand (square_imag),
+    .multiplier   (square_imag),
+    .product      (square_ii)
+  );
+
   always_ff @(posedge gated_clk) begin
     square_real    <= captured_data[33:17];
     square_imag    <= captured_data[16:0];
-    square_rr_low  <= square_real * $signed({1'b0, square_real[8:0]});
-    square_rr_high <= square_real * $signed(square_real[16:9]);
-    square_ii_low  <= square_imag * $signed({1'b0, square_imag[8:0]});
-    square_ii_high <= square_imag * $signed(square_imag[16:9]);
-    square_rr      <= 34'((34'(square_rr_high) <<< 9) + 34'(square_rr_low));
-    square_ii      <= 34'((34'(square_ii_high) <<< 9) + 34'(square_ii_low));
-    square_sum     <= 35'(square_rr) + 35'(square_ii);
+    square_sum     <= 35'(unsigned'(square_rr)) + 35'(unsigned'(square_ii));
     square_held    <= square_sum;
     square_length  <= bit_length(square_sum);
     if (square_valid[4]) begin
@@ -235,29 +239,33 @@ module minv_recip (
   logic               scaled_select_3;
   logic [15:0]        scaled_factor_2;
   logic [15:0]        scaled_factor_3;
-  logic signed [25:0] real_low;
-  logic signed [24:0] real_high;
-  logic signed [25:0] imag_low;
-  logic signed [24:0] imag_high;
   logic signed [33:0] real_product;
   logic signed [33:0] imag_product;
   logic [33:0]        scaled_value;
   logic [33:0]        scaled_pivot_4;
+
+  minv_multiplier scaled_real_unit (
+    .clk          (gated_clk),
+    .multiplicand (scaled_pivot_1[33:17]),
+    .multiplier   ({1'b0, current_reciprocal}),
+    .product      (real_product)
+  );
+
+  minv_multiplier scaled_imag_unit (
+    .clk          (gated_clk),
+    .multiplicand (scaled_pivot_1[16:0]),
+    .multiplier   ({1'b0, current_reciprocal}),
+    .product      (imag_product)
+  );
 
   always_ff @(posedge gated_clk) begin
     if (scaled_request) begin
       scaled_pivot_1  <= row_buffer[scaled_index];
       scaled_select_1 <= scaled_reciprocal;
     end
-    real_low        <= $signed(scaled_pivot_1[33:17]) * $signed({1'b0, current_reciprocal[7:0]});
-    real_high       <= $signed(scaled_pivot_1[33:17]) * $signed({1'b0, current_reciprocal[15:8]});
-    imag_low        <= $signed(scaled_pivot_1[16:0]) * $signed({1'b0, current_reciprocal[7:0]});
-    imag_high       <= $signed(scaled_pivot_1[16:0]) * $signed({1'b0, current_reciprocal[15:8]});
     scaled_pivot_2  <= scaled_pivot_1;
     scaled_select_2 <= scaled_select_1;
     scaled_factor_2 <= current_reciprocal;
-    real_product    <= 34'(prefix_add(48'(real_high) <<< 8, 48'(real_low), 1'b0));
-    imag_product    <= 34'(prefix_add(48'(imag_high) <<< 8, 48'(imag_low), 1'b0));
     scaled_pivot_3  <= scaled_pivot_2;
     scaled_select_3 <= scaled_select_2;
     scaled_factor_3 <= scaled_factor_2;

@@ -167,33 +167,47 @@ module minv_addtree #(
   // Round to 17 bits at the row exponent, two stages
   // ==========================================================================
 
-  logic signed [43:0] biased_real;
-  logic signed [43:0] biased_imag;
+  // A right shift by n rounds as ((v >> (n - 1)) + 1) >> 1, so the shift goes
+  // first and the increment is 17 bits wide. The row shift never exceeds 28.
+  logic signed [42:0] shifted_real;
+  logic signed [42:0] shifted_imag;
+  logic               round_5;
   logic [5:0]         shift_5;
   logic [7:0]         tag_5;
 
   always_ff @(posedge gated_clk) begin
-    biased_real <= 44'(prefix_add(48'(total_real_4), (row_shift == 6'd0) ? 48'd0 : (48'd1 << (row_shift - 6'd1)), 1'b0));
-    biased_imag <= 44'(prefix_add(48'(total_imag_4), (row_shift == 6'd0) ? 48'd0 : (48'd1 << (row_shift - 6'd1)), 1'b0));
-    shift_5     <= row_shift;
-    tag_5       <= tag_4;
+    if (row_shift == 6'd0) begin
+      shifted_real <= total_real_4;
+      shifted_imag <= total_imag_4;
+    end else begin
+      shifted_real <= total_real_4 >>> (row_shift - 6'd1);
+      shifted_imag <= total_imag_4 >>> (row_shift - 6'd1);
+    end
+    round_5 <= row_shift != 6'd0;
+    shift_5 <= row_shift;
+    tag_5   <= tag_4;
   end
 
-  function automatic logic [16:0] shift_saturate(input logic signed [43:0] value,
-                                                 input logic [5:0]         shift);
-    logic signed [43:0] moved;
-    moved = value >>> shift;
-    if (moved[43:16] != {28{moved[43]}}) begin
-      return moved[43] ? 17'h10000 : 17'h0FFFF;
+  function automatic logic [16:0] round_saturate(input logic signed [42:0] value,
+                                                 input logic               rounding);
+    logic signed [42:0] halved;
+    logic               increment;
+    halved    = rounding ? (value >>> 1) : value;
+    increment = rounding && value[0];
+    if (halved[42:16] != {27{halved[42]}}) begin
+      return halved[42] ? 17'h10000 : 17'h0FFFF;
     end
-    return moved[16:0];
+    if (increment && halved[16:0] == 17'h0FFFF) begin
+      return 17'h0FFFF;
+    end
+    return halved[16:0] + 17'(increment);
   endfunction
 
   always_ff @(posedge gated_clk) begin
     product_row      <= tag_5[7:4];
     product_column   <= tag_5[3:0];
-    product_data     <= {shift_saturate(biased_real, shift_5),
-                         (tag_5[7:4] == tag_5[3:0]) ? 17'd0 : shift_saturate(biased_imag, shift_5)};
+    product_data     <= {round_saturate(shifted_real, round_5),
+                         (tag_5[7:4] == tag_5[3:0]) ? 17'd0 : round_saturate(shifted_imag, round_5)};
     product_exponent <= reference_exponent + 8'(shift_5);
   end
 

@@ -70,30 +70,43 @@ module minv_out_pass #(
 
   logic signed [7:0] product_scale [16];
   logic signed [7:0] row_exponent [16];
+  logic              magnitude_valid;
+  logic [3:0]        magnitude_row;
+  logic [3:0]        magnitude_column;
+  logic [7:0]        magnitude_exponent;
+  logic [16:0]       real_magnitude;
+  logic [16:0]       imag_magnitude;
   logic              update_valid;
   logic [3:0]        update_row;
   logic [3:0]        update_column;
   logic signed [7:0] update_exponent;
-  logic [16:0]       real_magnitude;
-  logic [16:0]       imag_magnitude;
-  logic [16:0]       larger;
+  logic [4:0]        real_length;
+  logic [4:0]        imag_length;
 
-  assign real_magnitude = magnitude(product_data[33:17]);
-  assign imag_magnitude = magnitude(product_data[16:0]);
-  assign larger         = (real_magnitude > imag_magnitude) ? real_magnitude : imag_magnitude;
-
+  // The magnitudes take a stage of their own. The exponents are read only
+  // by the output pass, which starts long after the last update.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      update_valid <= 1'b0;
+      magnitude_valid <= 1'b0;
+      update_valid    <= 1'b0;
     end else begin
-      update_valid <= product_valid && larger != '0;
+      magnitude_valid <= product_valid;
+      update_valid    <= magnitude_valid && (real_magnitude != '0 || imag_magnitude != '0);
     end
   end
 
+  assign real_length = bit_length(real_magnitude);
+  assign imag_length = bit_length(imag_magnitude);
+
   always_ff @(posedge gated_clk) begin
-    update_row      <= product_row;
-    update_column   <= product_column;
-    update_exponent <= 8'(bit_length(larger)) + product_exponent;
+    magnitude_row      <= product_row;
+    magnitude_column   <= product_column;
+    magnitude_exponent <= product_exponent;
+    real_magnitude     <= magnitude(product_data[33:17]);
+    imag_magnitude     <= magnitude(product_data[16:0]);
+    update_row         <= magnitude_row;
+    update_column      <= magnitude_column;
+    update_exponent    <= 8'((real_length > imag_length) ? real_length : imag_length) + magnitude_exponent;
     if (product_valid && product_row == product_column) begin
       product_scale[product_row] <= product_exponent;
     end
@@ -231,10 +244,12 @@ module minv_out_pass #(
     end
   end
 
-  logic [33:0] element_data [4];
-  logic [3:0]  beat_row;
-  logic [1:0]  beat_beat;
-  logic        beat_valid;
+  logic [33:0]       element_data [4];
+  logic signed [7:0] element_scale [4];
+  logic signed [7:0] beat_exponent;
+  logic [3:0]        beat_row;
+  logic [1:0]        beat_beat;
+  logic              beat_valid;
 
   always_ff @(posedge gated_clk) begin
     for (int element = 0; element < 4; element++) begin
@@ -242,8 +257,14 @@ module minv_out_pass #(
         element_data[element] <= read_data[34*class_column(int'(2'(issue_row[2] + 4'(element)))) +: 34];
       end
     end
-    beat_row  <= issue_row[2];
-    beat_beat <= issue_beat[2];
+    for (int element = 0; element < 4; element++) begin
+      logic [3:0] column_index;
+      column_index           = {issue_beat[2], 2'(element)};
+      element_scale[element] <= product_scale[(column_index > issue_row[2]) ? column_index : issue_row[2]];
+    end
+    beat_exponent <= row_exponent[issue_row[2]];
+    beat_row      <= issue_row[2];
+    beat_beat     <= issue_beat[2];
   end
 
   always_ff @(posedge clk) begin
@@ -268,11 +289,9 @@ module minv_out_pass #(
   always_ff @(posedge gated_clk) begin
     for (int element = 0; element < 4; element++) begin
       logic [3:0]        column_index;
-      logic [3:0]        source_row;
       logic signed [9:0] shift;
       column_index = {beat_beat, 2'(element)};
-      source_row   = (column_index > beat_row) ? column_index : beat_row;
-      shift        = 10'(row_exponent[beat_row]) - 10'sd15 - 10'(product_scale[source_row]);
+      shift        = 10'(beat_exponent) - 10'sd15 - 10'(element_scale[element]);
       scaled_value[2*element+1] <= 18'($signed(element_data[element][33:17]));
       if (column_index > beat_row) begin
         scaled_value[2*element] <= -18'($signed(element_data[element][16:0]));
@@ -289,7 +308,7 @@ module minv_out_pass #(
     end
     scaled_row      <= beat_row;
     scaled_beat     <= beat_beat;
-    scaled_exponent <= row_exponent[beat_row];
+    scaled_exponent <= beat_exponent;
   end
 
   logic signed [37:0] shifted_value [8];

@@ -347,12 +347,39 @@ module minv_seq #(
     return slots_for(5'(at_step) + 5'd1, 5'(index) + 5'd1);
   endfunction
 
+  // Index and slot count of every (step, entry) pair, as constant tables
+  // so that the next entry is one table read.
+  function automatic logic [1023:0] index_table();
+    logic [1023:0] table_bits;
+    for (int at_step = 0; at_step < 16; at_step++) begin
+      for (int at_entry = 0; at_entry < 16; at_entry++) begin
+        table_bits[4*(16*at_step+at_entry) +: 4] = index_of(4'(at_step), 4'(at_entry));
+      end
+    end
+    return table_bits;
+  endfunction
+
+  function automatic logic [767:0] slot_table();
+    logic [767:0] table_bits;
+    for (int at_step = 0; at_step < 16; at_step++) begin
+      for (int at_entry = 0; at_entry < 16; at_entry++) begin
+        table_bits[3*(16*at_step+at_entry) +: 3] = slots_of(4'(at_step), index_of(4'(at_step), 4'(at_entry)));
+      end
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [1023:0] INDEX_TABLE = index_table();
+  localparam logic [767:0]  SLOT_TABLE  = slot_table();
+
+  logic [3:0] upcoming_entry;
   logic [3:0] upcoming_index;
   logic [2:0] upcoming_slots;
 
   always_comb begin
-    upcoming_index = index_of(step, (state == PIVOT) ? 4'd1 : entry + 4'd1);
-    upcoming_slots = slots_of(step, upcoming_index);
+    upcoming_entry = (state == PIVOT) ? 4'd1 : entry + 4'd1;
+    upcoming_index = INDEX_TABLE[4*{step, upcoming_entry} +: 4];
+    upcoming_slots = SLOT_TABLE[3*{step, upcoming_entry} +: 3];
     fill_target   = (product_phase == FILL_FIRST) ? 4'd0 : target + 4'd1;
     product_slots = slots_for((product_phase == ELEMENTS) ? 5'(target) : 5'(fill_target), 5'd16);
     element_index = (element == 4'd0) ? target : element - 4'd1;
@@ -590,6 +617,26 @@ module minv_seq #(
 
   assign current = delayed[1];
 
+  // Exponents for the decode are read one stage early. A reciprocal exponent
+  // written in that cycle is forwarded, so the decode sees the table as it
+  // stands one cycle later.
+  function automatic logic signed [7:0] exponent_d_next(input logic [3:0] index);
+    if (reciprocal_valid && pivot_count == index) begin
+      return reciprocal_exponent;
+    end
+    return exponent_d[index];
+  endfunction
+
+  logic signed [7:0] pivot_exponent_r;
+  logic signed [7:0] pivot_exponent_d;
+  logic signed [7:0] target_exponent_d;
+
+  always_ff @(posedge clk) begin
+    pivot_exponent_r  <= exponent_r[delayed[0].step];
+    pivot_exponent_d  <= exponent_d_next(delayed[0].step);
+    target_exponent_d <= exponent_d_next(delayed[0].target);
+  end
+
   for (genvar column = 0; column < COLUMNS; column++) begin : decode
     localparam int COLUMN_GROUPS = groups_of(column);
 
@@ -642,9 +689,14 @@ module minv_seq #(
       end
     end
 
+    logic signed [7:0] row_exponent_r;
+    logic signed [7:0] row_exponent_d;
+
     always_ff @(posedge clk) begin
-      group     <= group_next;
-      row_index <= row_lookup(column, group_next);
+      group          <= group_next;
+      row_index      <= row_lookup(column, group_next);
+      row_exponent_r <= exponent_r[row_lookup(column, group_next)];
+      row_exponent_d <= exponent_d_next(row_lookup(column, group_next));
     end
 
     always_comb begin
@@ -715,11 +767,11 @@ module minv_seq #(
             negate           = 1'b1;
             imag_zero        = row_index == current.index;
             if (current.index > current.step) begin
-              shift = exponent_d[pivot_row] + 8'sd24;
+              shift = pivot_exponent_d + 8'sd24;
             end else if (current.index == current.step) begin
-              shift = exponent_d[pivot_row] + 8'sd8 - exponent_r[row_index];
+              shift = pivot_exponent_d + 8'sd8 - row_exponent_r;
             end else begin
-              shift = exponent_r[pivot_row] + exponent_d[pivot_row] + 8'sd24 - exponent_r[row_index];
+              shift = pivot_exponent_r + pivot_exponent_d + 8'sd24 - row_exponent_r;
             end
             destination   = DEST_BANK;
             write_bank    = ~current.step[0];
@@ -785,7 +837,8 @@ module minv_seq #(
               read_enable  = 1'b1;
               read_address = {1'b0, group, current.index};
             end
-            shift = element_shift(row_index, current.target, current.index);
+            shift = element_shift(row_index, current.target, current.index,
+                                  row_exponent_r, row_exponent_d, target_exponent_d);
           end
         end
 
@@ -851,20 +904,23 @@ module minv_seq #(
   endfunction
 
   // Shift of conj(T_mx) R_my onto the product reference exponent
-  function automatic logic [7:0] element_shift(input logic [3:0] m,
-                                               input logic [3:0] x,
-                                               input logic [3:0] y);
+  function automatic logic [7:0] element_shift(input logic [3:0]        m,
+                                               input logic [3:0]        x,
+                                               input logic [3:0]        y,
+                                               input logic signed [7:0] exponent_r_m,
+                                               input logic signed [7:0] exponent_d_m,
+                                               input logic signed [7:0] exponent_d_x);
     logic signed [7:0] cache_exponent;
     logic signed [7:0] operand_exponent;
     if (m == x) begin
-      cache_exponent = exponent_d[x];
+      cache_exponent = exponent_d_x;
     end else begin
-      cache_exponent = exponent_r[m] + exponent_d[m] + 8'sd16;
+      cache_exponent = exponent_r_m + exponent_d_m + 8'sd16;
     end
     if (m == y) begin
       operand_exponent = -8'sd15;
     end else begin
-      operand_exponent = exponent_r[m];
+      operand_exponent = exponent_r_m;
     end
     return cache_exponent + operand_exponent + sigma_floor + 8'sd32;
   endfunction

@@ -293,7 +293,7 @@ module canby_minv_tb;
         endcase
     endfunction
 
-    // Watchdog and sample bus failures end the run early.
+    // watchdog and early stop
     always @(negedge clk) begin
         if (!finished && cycle > longint'(watchdog_cycles))
             fatal($sformatf("watchdog: no end after %0d cycles", watchdog_cycles));

@@ -3,13 +3,13 @@
 // ============================================================================
 
 module canby_minv_tb_sample (
-    input  logic        clk,
-    output logic [255:0] smp_in_data,
-    output logic        smp_in_valid,
-    input  logic [255:0] smp_out_data,
-    input  logic        smp_out_valid,
-    output int unsigned checked_cycles,
-    output int unsigned error_count
+    input  logic          clk,
+    output logic [255:0]  smp_in_data,
+    output logic          smp_in_valid,
+    input  logic [255:0]  smp_out_data,
+    input  logic          smp_out_valid,
+    output int unsigned   checked_cycles,
+    output int unsigned   error_count
 );
 
     localparam int REPORTED_ERRORS = 5;

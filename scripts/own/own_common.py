@@ -121,6 +121,16 @@ def graded_libraries(role):
     return paths
 
 
+def tcl(design, command):
+    """Runs a Tcl command in the openroad session and raises on its error,
+    which evalTclString alone would return as an ordinary string."""
+    wrapped = "set own_status [catch {" + command + "} own_result]; format {%d %s} $own_status $own_result"
+    status, _, text = design.evalTclString(wrapped).partition(" ")
+    if status != "0":
+        raise RuntimeError(f"{command.split()[0]}: {text}")
+    return text
+
+
 def open_database(path):
     """Reads a database in the current openroad session."""
     from openroad import Design, Tech
@@ -129,7 +139,7 @@ def open_database(path):
     global _session_tech
     _session_tech = Tech()
     design = Design(_session_tech)
-    design.evalTclString(f"read_db {path}")
+    tcl(design, f"read_db {path}")
     block = design.getBlock()
     if block is None:
         raise RuntimeError(f"{path} holds no block")

@@ -130,3 +130,24 @@ run that covers each. Bench runs are named by their run name.
        synthesis settings alone move the count by half, and the planned size
        is held by the first synthesis and the choice of C.
      - sign-off size check, first synthesis recorded in runs/
+
+2 Architecture change
+=====================
+
+The engine as built differs from the reviewed plan in its middle phase. The
+plan formed R = L^-1 diagonal by diagonal in a phase of its own after the
+elimination. The RTL instead folds the triangular inversion into the
+elimination, applying each step's row operations also to the lower part of
+every working row, so that the rows of R are complete when elimination ends
+and the product follows at once (doc/specification.rst, sections 1 and 3).
+The change brings a copy of the odd rows of R from bank B to bank A, a product
+that reads only bank A and writes only bank B, a cache of T = D^-1 R in the
+columns in place of stored rows of T, exponents of R fixed at the load from
+sqrt(a_ii / s), and 1,037 cycles an inversion as measured at C = 4. The fixes
+recorded above for D1, D2 and D3 describe the plan rather than this design,
+and the choice of C = 4 departs from the rule kept in D4.
+
+This change needs the same review as the plan, by reviewers who had no part
+in the design and who work concrete cases through it against the requirements
+and the specification. Its findings will be added to the table of section 1,
+each with its failing case, severity, fix and cover, when that review is done.

@@ -86,8 +86,9 @@ Interface                     Rate
 ============================  ================================================
 Gram input stream             64 beats a matrix, up to one beat a cycle
 inverse output stream         64 beats a matrix, up to one beat a cycle
-sustained inversions          one per 1,100 ``clk`` cycles at C = 4, which is
-                              about 0.96 million a second
+sustained inversions          one per 1,100 ``clk`` cycles or fewer at C = 4,
+                              at least 0.96 million a second (1,037 cycles
+                              measured on the workload)
 sample bus                    one beat a cycle, passed through with a latency
                               of two ``clk`` cycles
 ============================  ================================================
@@ -104,8 +105,9 @@ about 93% of the cycles at 1.06 GHz.
 6 Placement
 ===========
 
-The block is about 186 um by 116 um (planned), long east-west, and is placed
-with its pins facing their neighbours as listed below.
+The block is about 235 um by 148 um (planned from the first synthesis at
+C = 4), long east-west, and is placed with its pins facing their neighbours
+as listed below.
 
 ======================  ================  ===============================
 Interface               Edge              Neighbour
@@ -144,8 +146,9 @@ with a 5 fF load.
 7 Hand-off views
 ================
 
-The Makefile builds the views below from the signed-off database. Figures
-that rest on the SRAM models, which are typical only, are estimates.
+The block is handed off with the views below, built from the signed-off
+database. None of them has been built yet. Figures that rest on the SRAM
+models, which are typical only, are estimates.
 
 =====================  ======================================================
 View                   Content

@@ -286,8 +286,11 @@ STATUS      2      BUSY         the engine holds a matrix (live, read only)
 ENABLE and SIGMA are sampled when the engine starts a matrix, and the matrix
 keeps these values to its end. Because ENABLE resets to 0, the engine starts
 no matrix after reset until software writes CTRL. BUSY is 1 from the start of
-a matrix's load until its last result is written into an output slot. A matrix
-waiting in an input slot or leaving from an output slot does not set BUSY.
+a matrix's load until its last result is written into an output slot. The one
+exception is the single ``clk`` cycle in which the engine hands a finished
+matrix to its output pass. BUSY is 0 in that cycle, so a read can return 0
+while the matrix is still in the engine. A matrix waiting in an input slot or
+leaving from an output slot does not set BUSY.
 
 4.2 Accesses
 ------------

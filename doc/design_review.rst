@@ -147,7 +147,95 @@ sqrt(a_ii / s), and 1,037 cycles an inversion as measured at C = 4. The fixes
 recorded above for D1, D2 and D3 describe the plan rather than this design,
 and the choice of C = 4 departs from the rule kept in D4.
 
-This change needs the same review as the plan, by reviewers who had no part
-in the design and who work concrete cases through it against the requirements
-and the specification. Its findings will be added to the table of section 1,
-each with its failing case, severity, fix and cover, when that review is done.
+The change was reviewed in the same way as the plan, against the
+requirements, the specification and the arithmetic. Its findings are listed
+below with their severity, the proposed fix and the test or run that should
+cover each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Proposed fix
+     - Cover
+   * - A1
+     - For 0 < SIGMA < 0x8000 the loader adds (SIGMA + 2^15) >> 16 = 0 to the
+       diagonal, but t = floor(log2 s) is taken from the unrounded s. With
+       SIGMA = 1 (t = -16) and g00 = g11 = 16384, g01 = 8192, e_R(1) = 1 and
+       R_10 = -0.5 rounds to 0, so the output gives 0 at (1,0) and 6.10e-5 at
+       (0,0) against -4.07e-5 and 8.14e-5, with ``inv_err`` low, while
+       SIGMA = 0 gives e_R(1) = -7 and an exact R_10.
+     - Serious
+     - Take t from the integer that the loader adds, floor(log2((SIGMA +
+       2^15) >> 16)), and use t = 0 when that integer is 0, so that 2^t never
+       exceeds the regularization actually in A.
+     - edges (this pair at SIGMA = 1 and 0x1000), model accuracy test with
+       s below 0.5 LSB against double precision
+   * - A2
+     - The R bound and the product reference -t - 32 assume that every
+       eigenvalue of A is at least 2^t, but the clamp only holds each pivot
+       at or above the larger of s and one LSB. The positive definite block
+       a00 = 1, a11 = a22 = 32762, a01 = a12 = 181 at SIGMA = 0 has pivots 1,
+       1 and 1 (none clamped) and a smallest eigenvalue of 9.3e-10, so
+       R_20 = 32761 saturates at 512 (e_R(2) = -7) and every product term at
+       8, against (A^-1)_00 = 1.07e9, with ``inv_err`` low.
+     - Serious
+     - Raise ``inv_err`` and count a clamp whenever an R element, an aligned
+       product term or a product element saturates, and state this in
+       doc/interface.rst. The same flag catches an input that is not
+       positive semidefinite, such as this block less I at the default SIGMA
+       of 0x00010000, which also passes with unit pivots.
+     - edges (the block at SIGMA = 0, and less I at 0x00010000, expecting
+       ``inv_err``), model check that no matrix of any set saturates with
+       ``inv_err`` low
+   * - A3
+     - The loaded diagonal saturates at 2^16 - 1 without a flag. With
+       G = 32767 I and SIGMA = 0xFFFF0000 (s = 65535 LSB) every a_ii is 65535
+       instead of 98302, no pivot falls below s_trunc = 65535, and every
+       output diagonal is 1/65535 against 1/98302 (50% high) with ``inv_err``
+       low.
+     - Minor
+     - Count a saturated diagonal as a clamp (``inv_err``, CLAMP_COUNT), and
+       state in doc/interface.rst that no diagonal can saturate while SIGMA
+       is at most 0x80007FFF.
+     - edges (32767 I at SIGMA = 0xFFFF0000, expecting ``inv_err``)
+   * - A4
+     - At C = 5 folded order puts rows 4, 5, 14 and 15 on column 4, which
+       paces the early steps and the product, so C = 5 takes 1,079 cycles
+       against the requirements' figure of about 950. C = 3 takes 1,391
+       against about 1,300.
+     - Minor
+     - At C = 3 and C = 5 deal row 0, which is never updated, to column 0
+       and fold rows 1 to 15 over the columns, in the loader and the
+       sequencer alike. Counted as in the specification this gives 385 entry
+       cycles and 34 + 224 product slots at C = 5 (about 935 cycles in all),
+       and 543 and 51 + 321 at C = 3 (about 1,287). C = 4 keeps folded order,
+       which is better there (449 entry cycles against 465).
+     - engine bench on workload at C = 3 and C = 5 against 1,300 and 950
+       cycles
+   * - A5
+     - The only stated copy of SIGMA is the latch behind ``load_sigma``,
+       which takes the next matrix's value at that matrix's ``load_start``
+       (the start of this matrix's output pass) and follows SIGMA while the
+       engine is idle. An output pass that forms e_P(x) = -t - 32 + n(x) from it gives
+       every inv_exp of a matrix 8 too low when SIGMA goes from 0x00010000
+       (t = 0) to 0x01000000 (t = 8) before the next matrix starts, and an
+       AXI reset during the output pass shifts it the same way.
+     - Minor
+     - Hold the 16 values of e_P for the output pass from the end of the
+       product, apart from the latch used by the load and the reciprocal
+       core, and state this in the specification.
+     - a bench run that writes a new SIGMA during the last matrix's output
+       pass and expects its output unchanged, and axi_reset at the same
+       point
+
+The recount at C = 4 (449 entry cycles, 126 cycles between steps and 1 for
+the last reciprocal, 36 + 14 for the copy, 40 + 260 + 13 for the product and
+1,037 in all), the bank use of the load, the steps, the copy, the product and
+the output pass, the 16-cycle pivot loop against steps of at least 24 cycles,
+the number ranges for SIGMA of 0x8000 or more with a positive semidefinite
+input, and a reset of either domain in mid-matrix were checked and found
+sound.

@@ -187,6 +187,7 @@ module minv_seq #(
 
   state_t            state;
   logic signed [7:0] sigma_floor;
+  logic signed [7:0] sigma_offset;
   logic [3:0]        pivot_count;
   logic              matrix_error;
 
@@ -209,6 +210,7 @@ module minv_seq #(
     if (load_start) begin
       sigma_latched <= config_sigma;
       sigma_floor   <= floor_log2(config_sigma);
+      sigma_offset  <= floor_log2(config_sigma) + 8'sd32;
     end
   end
 
@@ -627,14 +629,18 @@ module minv_seq #(
     return exponent_d[index];
   endfunction
 
-  logic signed [7:0] pivot_exponent_r;
   logic signed [7:0] pivot_exponent_d;
+  logic signed [7:0] pivot_exponent_sum;
   logic signed [7:0] target_exponent_d;
+  logic              index_after_step;
+  logic              index_at_step;
 
   always_ff @(posedge clk) begin
-    pivot_exponent_r  <= exponent_r[delayed[0].step];
-    pivot_exponent_d  <= exponent_d_next(delayed[0].step);
-    target_exponent_d <= exponent_d_next(delayed[0].target);
+    pivot_exponent_d   <= exponent_d_next(delayed[0].step);
+    pivot_exponent_sum <= exponent_r[delayed[0].step] + exponent_d_next(delayed[0].step);
+    target_exponent_d  <= exponent_d_next(delayed[0].target);
+    index_after_step   <= delayed[0].index > delayed[0].step;
+    index_at_step      <= delayed[0].index == delayed[0].step;
   end
 
   for (genvar column = 0; column < COLUMNS; column++) begin : decode
@@ -689,14 +695,21 @@ module minv_seq #(
       end
     end
 
+    logic [3:0]        row_next;
     logic signed [7:0] row_exponent_r;
-    logic signed [7:0] row_exponent_d;
+    logic signed [7:0] row_exponent_sum;
+    logic              row_at_index;
+    logic              row_at_target;
+
+    assign row_next = row_lookup(column, group_next);
 
     always_ff @(posedge clk) begin
-      group          <= group_next;
-      row_index      <= row_lookup(column, group_next);
-      row_exponent_r <= exponent_r[row_lookup(column, group_next)];
-      row_exponent_d <= exponent_d_next(row_lookup(column, group_next));
+      group            <= group_next;
+      row_index        <= row_next;
+      row_exponent_r   <= exponent_r[row_next];
+      row_exponent_sum <= exponent_r[row_next] + exponent_d_next(row_next);
+      row_at_index     <= row_next == delayed[0].index;
+      row_at_target    <= row_next == delayed[0].target;
     end
 
     always_comb begin
@@ -766,12 +779,12 @@ module minv_seq #(
             conjugate        = 1'b1;
             negate           = 1'b1;
             imag_zero        = row_index == current.index;
-            if (current.index > current.step) begin
+            if (index_after_step) begin
               shift = pivot_exponent_d + 8'sd24;
-            end else if (current.index == current.step) begin
+            end else if (index_at_step) begin
               shift = pivot_exponent_d + 8'sd8 - row_exponent_r;
             end else begin
-              shift = pivot_exponent_r + pivot_exponent_d + 8'sd24 - row_exponent_r;
+              shift = pivot_exponent_sum + 8'sd24 - row_exponent_r;
             end
             destination   = DEST_BANK;
             write_bank    = ~current.step[0];
@@ -837,8 +850,7 @@ module minv_seq #(
               read_enable  = 1'b1;
               read_address = {1'b0, group, current.index};
             end
-            shift = element_shift(row_index, current.target, current.index,
-                                  row_exponent_r, row_exponent_d, target_exponent_d);
+            shift = element_shift(row_at_target, row_at_index, row_exponent_r, row_exponent_sum, target_exponent_d);
           end
         end
 
@@ -904,25 +916,24 @@ module minv_seq #(
   endfunction
 
   // Shift of conj(T_mx) R_my onto the product reference exponent
-  function automatic logic [7:0] element_shift(input logic [3:0]        m,
-                                               input logic [3:0]        x,
-                                               input logic [3:0]        y,
+  function automatic logic [7:0] element_shift(input logic              m_is_x,
+                                               input logic              m_is_y,
                                                input logic signed [7:0] exponent_r_m,
-                                               input logic signed [7:0] exponent_d_m,
+                                               input logic signed [7:0] exponent_sum_m,
                                                input logic signed [7:0] exponent_d_x);
     logic signed [7:0] cache_exponent;
     logic signed [7:0] operand_exponent;
-    if (m == x) begin
+    if (m_is_x) begin
       cache_exponent = exponent_d_x;
     end else begin
-      cache_exponent = exponent_r_m + exponent_d_m + 8'sd16;
+      cache_exponent = exponent_sum_m + 8'sd16;
     end
-    if (m == y) begin
+    if (m_is_y) begin
       operand_exponent = -8'sd15;
     end else begin
       operand_exponent = exponent_r_m;
     end
-    return cache_exponent + operand_exponent + sigma_floor + 8'sd32;
+    return cache_exponent + operand_exponent + sigma_offset;
   endfunction
 
   // ==========================================================================

@@ -1,3 +1,4 @@
 run,commit,stage reached,WNS (ps),TNS (ns),hold WNS (ps),overflow,DRC,cell area (um2),record
 R01,e57ed6d,"synthesis at C = 3, 4, 5",,,,,,"12,158 at C = 4",r01_first_synthesis.rst
 R02,15cddae,RTL bench and mutants,,,,,,,r02_synthesis_reading.rst
+R03,8ea38c8,"synthesis at C = 3, 4, 5",+110.4 without dc2 at 600 ps; -310.2 with the project's recipe,0; -95.4,,,,"11,614 at C = 4",r03_rtl_timing.rst

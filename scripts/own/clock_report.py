@@ -344,9 +344,9 @@ def main():
     verdict.judge(not unrouted, f"every trunk net routed ({len(unrouted)} of {len(routing)} without wires)")
     outside = [entry for entry in routing if entry["outside"]]
     for entry in outside[:20]:
-        layer, length, x, y = entry["outside"][0]
+        layer, length, x, y = max(entry["outside"], key=lambda segment: segment[1])
         verdict.say(f"FAIL  {entry['net']}: {len(entry['outside'])} segments outside M6/M7, "
-                    f"first {layer} {length} um at ({x}, {y})")
+                    f"longest {layer} {length} um at ({x}, {y})")
     verdict.judge(not outside, f"trunk wire on M6 and M7 only ({len(outside)} of {len(routing)} trunk nets "
                   f"have wire elsewhere; pin access within {ACCESS_UM:g} um of a pin is allowed)")
     verdict.finish()

@@ -141,8 +141,8 @@ def write_bench(ports, cycles, work):
     inputs = [name for name, (direction, _) in ports.items()
               if direction == "input" and name not in ("clk", "axi_clk", "scan_en", "scan_in", "rst_n", "axi_rst_n")]
     lines += ["    initial begin",
-              '        $readmemb("pattern.txt", pattern);',
-              '        output_file = $fopen("scan_out.txt", "w");']
+              f'        $readmemb("{work / "pattern.txt"}", pattern);',
+              f'        output_file = $fopen("{work / "scan_out.txt"}", "w");']
     lines += [f"        {name} = '0;" for name in inputs]
     lines += ["        rst_n = 1'b1;",
               "        axi_rst_n = 1'b1;",
@@ -258,7 +258,8 @@ def main():
     output = run_tool(verdict, ["vvp", "-n", str(image)], work / "vvp.log", args.timeout)
     if "scan_shift_bench: done" not in output:
         verdict.stop("the simulation did not finish")
-    observed = [line.strip() for line in (work / "scan_out.txt").read_text().splitlines()]
+    observed_path = need_file(verdict, work / "scan_out.txt", "scan_out record")
+    observed = [line.strip() for line in observed_path.read_text().splitlines()]
     if len(observed) != cycles or any(not re.fullmatch(r"[01xz]{8}", line) for line in observed):
         verdict.stop(f"scan_out.txt has {len(observed)} readable lines, expected {cycles}")
 

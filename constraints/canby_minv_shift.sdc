@@ -107,12 +107,16 @@ set_output_delay {*}$axi_reference -min 0    $axi_outputs
 # Resets
 # ----------------------------------------------------------------------------
 # rst_n is asynchronous and feeds only the first stage of its two-flop
-# synchronizer. Bound its wire to one core period to keep that stage near the pin.
+# synchronizer. It gets an arrival at the clock edge, without which the bound
+# below is not applied, and its wire is held to one core period so that the
+# first stage sits near the pin.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n changes at any time relative to clk, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
 # axi_rst_n feeds only the first stage of its own synchronizer, bounded as rst_n.
+set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
 set_max_delay 943 -ignore_clock_latency -from [get_ports axi_rst_n]
 # axi_rst_n changes at any time relative to axi_clk, so it has no hold check.
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -12,6 +12,13 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 # only from the netlist.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# Timing-driven placement rebuffers the worst nets at each reweighting, which
+# takes tens of minutes a round while the RTL misses timing by far, so the
+# rounds are few and can be switched off.
+set options [list -density $::env(PLACE_DENSITY)]
+if {$::env(PLACE_TIMING_DRIVEN)} {
+    lappend options -timing_driven -timing_driven_net_reweight_overflow $::env(PLACE_REWEIGHT_OVERFLOW)
+}
+global_placement {*}$options
 
 write_db $::env(FLOW_OUT)/global.odb

@@ -88,6 +88,7 @@ def output_net(inst):
 
 
 buffer_master = db.findMaster("BUFx2_ASAP7_75t_L")
+scan_enable = block.findBTerm("scan_en").getNet()
 for index, chain in enumerate(chains):
     if not chain:
         fail(f"chain {index} is empty")
@@ -105,6 +106,7 @@ for index, chain in enumerate(chains):
         if serial.getNet() is not None:
             fail(f"{inst.getName()} already has a scan input")
         serial.connect(previous)
+        inst.findITerm("SE").connect(scan_enable)
         previous = output_net(inst)
 
     # scan_out is tied low in the netlist: drop its tie or buffer and drive

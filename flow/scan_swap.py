@@ -21,14 +21,15 @@ design.evalTclString(f"read_db {FLOW_OUT}/pdn.odb")
 block = design.getBlock()
 db = design.getDb()
 
-scan_enable = block.findBTerm("scan_en").getNet()
 synchronizers = synchronizer_flops(block)
 
 # ----------------------------------------------------------------------------
 # Swap
 # ----------------------------------------------------------------------------
-# Synchronizer stages keep their plain flops, since they join no chain. The
-# scan input stays open until the chains are stitched after global placement.
+# Synchronizer stages keep their plain flops, since they join no chain. Scan
+# input and enable stay open until the chains are stitched after global
+# placement, because a 13,000-pin enable net stalls timing-driven placement in
+# its rebuffering and the enable is constant in every timed mode.
 # swapMaster refuses a master with more pins, so each flop is rebuilt under
 # its own name with the same nets.
 plain = [inst for inst in block.getInsts()
@@ -46,7 +47,6 @@ for inst in plain:
     flop = odb.dbInst_create(block, twin, name)
     for pin, net in nets.items():
         flop.findITerm(pin).connect(net)
-    flop.findITerm("SE").connect(scan_enable)
     swapped[twin.getName()] += 1
 
 if not swapped:

@@ -12,8 +12,9 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from own_common import (BUILD, INSIDE, KIT, ROOT, Verdict, graded_libraries, inside_openroad,  # noqa: E402
-                        need_file, open_database, tcl, write_result)
+from own_common import (BUILD, CLOCK_GATE, INSIDE, KIT, ROOT, TREE_FANOUT_MAX, Verdict, clock_network,  # noqa: E402
+                        graded_libraries, inside_openroad, is_register, need_file, open_database, sdc_clocks,
+                        tcl, write_result)
 
 SKEW_MAX_PS = 80.0
 PORT_TARGET_PS = 25.0
@@ -23,48 +24,11 @@ TRUNK_LAYERS = ("M6", "M7")
 # each of its pins. Wire below M6 that stays within this distance of one of
 # the net's own pins is counted as pin access, not as trunk routing.
 ACCESS_UM = 1.0
-BUFFER = re.compile(r"(BUF|HB|INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
-CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_(L|R|SL)$")
 
 
 # ----------------------------------------------------------------------------
 # Clock network inside openroad
 # ----------------------------------------------------------------------------
-def clock_network(design, block, clock_ports):
-    """Trunk nets, leaf nets and register clock pins of each clock port."""
-    network = {}
-    for port in clock_ports:
-        bterm = block.findBTerm(port)
-        if bterm is None or bterm.getNet() is None:
-            raise RuntimeError(f"no clock port {port}")
-        trunks, leaves, sinks = [], [], []
-        pending = [bterm.getNet()]
-        seen = set()
-        while pending:
-            net = pending.pop()
-            if net.getId() in seen:
-                continue
-            seen.add(net.getId())
-            drives_tree = False
-            for iterm in net.getITerms():
-                if iterm.getIoType() != "INPUT":
-                    continue
-                inst = iterm.getInst()
-                master = inst.getMaster()
-                if BUFFER.match(master.getName()) or CLOCK_GATE.match(master.getName()):
-                    if CLOCK_GATE.match(master.getName()) and iterm.getMTerm().getName() != "CLK":
-                        continue
-                    drives_tree = True
-                    for output in inst.getITerms():
-                        if output.getIoType() == "OUTPUT" and output.getNet() is not None:
-                            pending.append(output.getNet())
-                elif is_register(design, master):
-                    sinks.append(iterm)
-            (trunks if drives_tree else leaves).append(net)
-        network[port] = {"trunks": trunks, "leaves": leaves, "sinks": sinks}
-    return network
-
-
 def wire_shapes(net):
     """(layer, box) of every wire segment of a routed net; vias left out."""
     import odb
@@ -126,10 +90,6 @@ def trunk_routing(block, network):
     return report, routed_nets
 
 
-def is_register(design, master):
-    return master.isBlock() or (design.isSequential(master) and not CLOCK_GATE.match(master.getName()))
-
-
 def registers_on_ports(design, block, skip):
     """Registers reached from an input port or reaching an output port
     through combinational cells only."""
@@ -182,8 +142,9 @@ def measure(args):
     # Sequential cells are known only once Liberty is read.
     clock_ports = args.clocks.split(",")
     network = clock_network(design, block, clock_ports)
-    tree_buffers = sum(len(parts["trunks"]) for parts in network.values())
-    result = {"corner": args.corner, "tree": tree_buffers > 0, "clocks": {}, "routing": None}
+    fanout = max(parts["fanout"] for parts in network.values())
+    result = {"corner": args.corner, "tree": fanout <= TREE_FANOUT_MAX, "fanout": fanout, "clocks": {},
+              "routing": None}
     if args.routing:
         result["routing"], result["routed_nets"] = trunk_routing(block, network)
 
@@ -203,9 +164,11 @@ def measure(args):
     timing = Timing(design)
     for port, parts in network.items():
         arrivals = {}
+        untimed = []
         for iterm in parts["sinks"]:
             value = timing.getPinArrival(iterm, Timing.Rise, Timing.Max)
             if timing.isTimeInf(value):
+                untimed.append(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
                 continue
             arrivals[iterm.getInst().getName()] = value * 1e12
         if not arrivals:
@@ -222,7 +185,7 @@ def measure(args):
             "trunks": len(parts["trunks"]), "leaves": len(parts["leaves"]),
             "mean": mean, "min": arrivals[early], "max": arrivals[late], "early": early, "late": late,
             "port_registers": len(ports), "worst_port": worst,
-            "worst_deviation": ports[worst] if worst else None,
+            "worst_deviation": ports[worst] if worst else None, "untimed": untimed[:5],
         }
     return result
 
@@ -230,19 +193,6 @@ def measure(args):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
-def sdc_clocks(verdict, sdc):
-    ports = []
-    for line in Path(sdc).read_text().splitlines():
-        if line.strip().startswith("create_clock"):
-            match = re.search(r"\[get_ports\s+\{?(\w+)\}?\]", line)
-            if not match:
-                verdict.stop(f"create_clock line not understood: {line.strip()}")
-            ports.append(match.group(1))
-    if not ports:
-        verdict.stop(f"no create_clock in {sdc}")
-    return ports
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="database with a built clock tree, routed for the layer report")
@@ -305,13 +255,14 @@ def main():
 
     verdict.say(f"database {odb_path}")
     verdict.say(f"parasitics {'from ' + str(spef) if spef else 'estimated from placement'}, clocks propagated")
-    if not results["slow"]["tree"]:
-        verdict.stop("no clock tree: no clock net drives a buffer or gate")
+    tree = verdict.judge(results["slow"]["tree"], f"clock tree built (largest clock-net fanout "
+                         f"{results['slow']['fanout']}, at most {TREE_FANOUT_MAX})")
 
     # Skew and port registers
-    verdict.say(f"{'clock':8s} {'corner':6s} {'sinks':>6s} {'min ps':>8s} {'max ps':>8s} {'mean ps':>8s} "
-                f"{'skew ps':>8s} {'port regs':>9s} {'worst dev ps':>12s}")
-    for corner in ("slow", "fast"):
+    if tree:
+        verdict.say(f"{'clock':8s} {'corner':6s} {'sinks':>6s} {'min ps':>8s} {'max ps':>8s} {'mean ps':>8s} "
+                    f"{'skew ps':>8s} {'port regs':>9s} {'worst dev ps':>12s}")
+    for corner in ("slow", "fast") if tree else ():
         for clock, entry in results[corner]["clocks"].items():
             if entry is None:
                 verdict.judge(False, f"{clock} {corner}: no register clock pin is timed")
@@ -322,7 +273,8 @@ def main():
                         f"{entry['mean']:8.1f} {skew:8.1f} {entry['port_registers']:9d} "
                         f"{deviation if deviation is not None else float('nan'):12.1f}")
             verdict.judge(entry["timed"] == entry["sinks"],
-                          f"{clock} {corner}: {entry['timed']} of {entry['sinks']} clock pins timed")
+                          f"{clock} {corner}: {entry['timed']} of {entry['sinks']} clock pins timed"
+                          + (f" (not {', '.join(entry['untimed'])})" if entry["untimed"] else ""))
             verdict.judge(skew <= SKEW_MAX_PS, f"{clock} {corner}: skew {skew:.1f} ps (at most {SKEW_MAX_PS:g}), "
                           f"earliest {entry['early']}, latest {entry['late']}")
             if deviation is not None:

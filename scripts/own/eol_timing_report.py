@@ -11,8 +11,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from own_common import (BUILD, INSIDE, KIT, ROOT, Verdict, graded_libraries, inside_openroad,  # noqa: E402
-                        need_file, open_database, tcl, write_result)
+from own_common import (BUILD, INSIDE, KIT, ROOT, TREE_FANOUT_MAX, Verdict, clock_network,  # noqa: E402
+                        graded_libraries, inside_openroad, need_file, open_database, sdc_clocks, tcl, write_result)
 
 MODES = {
     "func": ROOT / "constraints" / "canby_minv_func.sdc",
@@ -40,11 +40,14 @@ def measure(args):
 
     for lib in graded_libraries(args.corner):
         tcl(design, f"read_liberty {lib}")
+    network = clock_network(design, block, args.clocks.split(","))
+    result["fanout"] = max(parts["fanout"] for parts in network.values())
+    result["propagated"] = result["fanout"] <= TREE_FANOUT_MAX
     tcl(design, f"source {KIT}/setRC.tcl")
-    if args.propagated:
+    if result["propagated"]:
         tcl(design, "set ::clock_tree_built 1")
     tcl(design, f"read_sdc {args.sdc}")
-    if args.propagated:
+    if result["propagated"]:
         tcl(design, "set_propagated_clock [all_clocks]")
     if args.spef:
         tcl(design, f"read_spef {args.spef}")
@@ -77,37 +80,6 @@ def measure(args):
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
-def has_clock_tree(verdict, odb_path, work, timeout):
-    """True when a clock net of the database drives a buffer or gate."""
-    probe = work / "tree_probe.py"
-    probe.write_text(
-        "import sys\n"
-        f"sys.path.insert(0, {str(Path(__file__).resolve().parent)!r})\n"
-        "from own_common import open_database\n"
-        "import re\n"
-        f"design, block = open_database({str(odb_path)!r})\n"
-        "found = 0\n"
-        "for name in ('clk', 'axi_clk'):\n"
-        "    bterm = block.findBTerm(name)\n"
-        "    if bterm is None or bterm.getNet() is None:\n"
-        "        continue\n"
-        "    for iterm in bterm.getNet().getITerms():\n"
-        "        if re.match(r'(BUF|CKINV|INV)', iterm.getInst().getMaster().getName()):\n"
-        "            found += 1\n"
-        "print(f'tree_probe: {found}')\n")
-    env = dict(os.environ)
-    env.pop("COLUMNS", None)
-    try:
-        output = subprocess.run(["openroad", "-python", "-no_splash", str(probe)], capture_output=True, text=True,
-                                timeout=timeout, env=env).stdout
-    except subprocess.TimeoutExpired:
-        verdict.stop("the clock tree probe timed out")
-    for line in output.splitlines():
-        if line.startswith("tree_probe: "):
-            return int(line.split()[1]) > 0
-    verdict.stop("the clock tree probe gave no answer")
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="placed, clock-tree or routed database")
@@ -118,7 +90,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--corner", help=argparse.SUPPRESS)
     parser.add_argument("--sdc", help=argparse.SUPPRESS)
-    parser.add_argument("--propagated", action="store_true", help=argparse.SUPPRESS)
+    parser.add_argument("--clocks", help=argparse.SUPPRESS)
     args = parser.parse_args()
 
     if inside_openroad():
@@ -138,7 +110,6 @@ def main():
         modes[name] = need_file(verdict, sdc, f"SDC of mode {name}").resolve()
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    propagated = has_clock_tree(verdict, odb_path, work, 600)
 
     # Sessions, at most three at once
     jobs = [(mode, corner) for mode in modes for corner in ("slow", "fast")]
@@ -150,8 +121,9 @@ def main():
             result_path = work / f"{mode}_{corner}.json"
             if result_path.exists():
                 result_path.unlink()
-            arguments = ["--odb", odb_path, "--corner", corner, "--sdc", modes[mode]]
-            arguments += (["--spef", spef] if spef else []) + (["--propagated"] if propagated else [])
+            arguments = ["--odb", odb_path, "--corner", corner, "--sdc", modes[mode],
+                         "--clocks", ",".join(sdc_clocks(verdict, modes[mode]))]
+            arguments += ["--spef", spef] if spef else []
             env = dict(os.environ, **{INSIDE: "1", "OWN_CHECK_RESULT": str(result_path), "SIGNOFF_ROLE": corner})
             env.pop("COLUMNS", None)
             log = (work / f"{mode}_{corner}.log").open("w")
@@ -176,6 +148,9 @@ def main():
         verdict.stop(f"the database is not placed ({next(iter(results.values()))['unplaced']} instances unplaced)")
 
     # Report
+    propagated = all(result["propagated"] for result in results.values())
+    if propagated != any(result["propagated"] for result in results.values()):
+        verdict.stop("the sessions disagree on whether the clock tree is built")
     parasitics = f"SPEF {spef}" if spef else "estimated from placement"
     clocks = "propagated" if propagated else "ideal (no clock tree yet)"
     lines = [

@@ -222,3 +222,67 @@ def design_ports(text, top="canby_minv"):
         width = abs(int(match.group(2)) - int(match.group(3))) + 1 if match.group(2) else 1
         ports[match.group(4)] = (match.group(1), width)
     return ports
+
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+# Synthesis may leave a buffer on the clock port, so a tree is taken as built
+# only once no clock net fans out to more pins than this.
+TREE_FANOUT_MAX = 200
+BUFFER = re.compile(r"(BUF|HB|INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
+CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_(L|R|SL)$")
+
+
+def is_register(design, master):
+    return master.isBlock() or (design.isSequential(master) and not CLOCK_GATE.match(master.getName()))
+
+
+def clock_network(design, block, clock_ports):
+    """Trunk nets, leaf nets and register clock pins of each clock port."""
+    network = {}
+    for port in clock_ports:
+        bterm = block.findBTerm(port)
+        if bterm is None or bterm.getNet() is None:
+            raise RuntimeError(f"no clock port {port}")
+        trunks, leaves, sinks = [], [], []
+        fanout = 0
+        pending = [bterm.getNet()]
+        seen = set()
+        while pending:
+            net = pending.pop()
+            if net.getId() in seen:
+                continue
+            seen.add(net.getId())
+            drives_tree = False
+            for iterm in net.getITerms():
+                if iterm.getIoType() != "INPUT":
+                    continue
+                inst = iterm.getInst()
+                master = inst.getMaster()
+                if BUFFER.match(master.getName()) or CLOCK_GATE.match(master.getName()):
+                    if CLOCK_GATE.match(master.getName()) and iterm.getMTerm().getName() != "CLK":
+                        continue
+                    drives_tree = True
+                    for output in inst.getITerms():
+                        if output.getIoType() == "OUTPUT" and output.getNet() is not None:
+                            pending.append(output.getNet())
+                elif is_register(design, master):
+                    sinks.append(iterm)
+            (trunks if drives_tree else leaves).append(net)
+            fanout = max(fanout, sum(1 for iterm in net.getITerms() if iterm.getIoType() == "INPUT"))
+        network[port] = {"trunks": trunks, "leaves": leaves, "sinks": sinks, "fanout": fanout}
+    return network
+
+
+def sdc_clocks(verdict, sdc):
+    ports = []
+    for line in Path(sdc).read_text().splitlines():
+        if line.strip().startswith("create_clock"):
+            match = re.search(r"\[get_ports\s+\{?(\w+)\}?\]", line)
+            if not match:
+                verdict.stop(f"create_clock line not understood: {line.strip()}")
+            ports.append(match.group(1))
+    if not ports:
+        verdict.stop(f"no create_clock in {sdc}")
+    return ports

@@ -9,8 +9,9 @@ export SYNTH_VT       = LVT RVT SLVT
 export PRIMARY_VT     = LVT
 export PRIMARY_VT_TAG = L
 # ABC's own delay target: the clk period less uncertainty, clock-to-output,
-# setup and the end-of-life derate, with no wires.
-export ABC_DELAY_PS   = 750
+# setup and the end-of-life derate, with no wires. ABC meets its target
+# without the derate, so 600 ps leaves about +110 ps in STA at SS.
+export ABC_DELAY_PS   = 600
 
 # ----------------------------------------------------------------------------
 # Floorplan

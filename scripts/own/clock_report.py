@@ -254,9 +254,10 @@ def main():
         results[corner] = json.loads(result_path.read_text())
 
     verdict.say(f"database {odb_path}")
-    verdict.say(f"parasitics {'from ' + str(spef) if spef else 'estimated from placement'}, clocks propagated")
     tree = verdict.judge(results["slow"]["tree"], f"clock tree built (largest clock-net fanout "
                          f"{results['slow']['fanout']}, at most {TREE_FANOUT_MAX})")
+    if tree:
+        verdict.say(f"parasitics {'from ' + str(spef) if spef else 'estimated from placement'}, clocks propagated")
 
     # Skew and port registers
     if tree:

@@ -88,6 +88,7 @@ def main():
     parser.add_argument("--report", default=str(BUILD / "eol_timing.txt"))
     parser.add_argument("--work", default=str(BUILD / "eol_timing"))
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--jobs", type=int, default=3, help="sessions at once, one thread each")
     parser.add_argument("--corner", help=argparse.SUPPRESS)
     parser.add_argument("--sdc", help=argparse.SUPPRESS)
     parser.add_argument("--clocks", help=argparse.SUPPRESS)
@@ -111,12 +112,12 @@ def main():
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
-    # Sessions, at most three at once
+    # Sessions
     jobs = [(mode, corner) for mode in modes for corner in ("slow", "fast")]
     results = {}
     running = []
     while jobs or running:
-        while jobs and len(running) < 3:
+        while jobs and len(running) < max(1, args.jobs):
             mode, corner = jobs.pop(0)
             result_path = work / f"{mode}_{corner}.json"
             if result_path.exists():

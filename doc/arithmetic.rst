@@ -28,22 +28,22 @@ model is ``model/minv_model.py``, and the RTL matches it bit for bit.
 
 The formats of the stored and moving values are listed below.
 
-==========================  ==================  ==================================
-Value                       Mantissa            Exponent
-==========================  ==================  ==================================
-loaded element a_ij         17-bit I, Q         0
-working row, pivot part     17-bit I, Q         0
-working row, R part         17-bit I, Q         e_R(i), per row
-pivot d_k                   17-bit real         0
-reciprocal r_k              16-bit, [2^15,2^16)  rho_k, from the reciprocal core
-scaled pivot row W_kj       17-bit I, Q         rho_k + 16 (j > k), e_R(k) + rho_k + 16 (j < k)
-squared magnitude q_k       16-bit, [2^15,2^16)  e_q, from its leading one
-column term                 36-bit I, Q         reference of the sum
-column accumulator          40-bit I, Q         reference of the sum
-adder tree sum              43-bit I, Q         reference of the sum
-product element P_xy        17-bit I, Q         e_P(x), per row
-output element              16-bit I, Q         inv_exp - 15, per row
-==========================  ==================  ==================================
+=======================  ===================  ===============================================
+Value                    Mantissa             Exponent
+=======================  ===================  ===============================================
+loaded element a_ij      17-bit I, Q          0
+working row, pivot part  17-bit I, Q          0
+working row, R part      17-bit I, Q          e_R(i), per row
+pivot d_k                17-bit real          0
+reciprocal r_k           16-bit, [2^15,2^16)  rho_k, from the reciprocal core
+scaled pivot row W_kj    17-bit I, Q          rho_k + 16 (j > k), e_R(k) + rho_k + 16 (j < k)
+squared magnitude q_k    16-bit, [2^15,2^16)  e_q, from its leading one
+column term              36-bit I, Q          reference of the sum
+column accumulator       40-bit I, Q          reference of the sum
+adder tree sum           43-bit I, Q          reference of the sum
+product element P_xy     17-bit I, Q          e_P(x), per row
+output element           16-bit I, Q          inv_exp - 15, per row
+=======================  ===================  ===============================================
 
 3 Elimination
 =============
@@ -52,8 +52,14 @@ output element              16-bit I, Q         inv_exp - 15, per row
 --------
 
 Off-diagonal elements are the 16-bit inputs sign-extended to 17 bits. The
-diagonal real part is g + ((SIGMA + 2^15) >> 16), saturated to 2^16 - 1, and
-its imaginary part is 0.
+diagonal real part is g + S, where S = (SIGMA + 2^15) >> 16 is the integer
+regularization, saturated to 2^16 - 1, and its imaginary part is 0.
+
+Because g is at most 2^15 - 1, no diagonal saturates while S is at most 2^15,
+which holds for SIGMA up to 0x80007FFF. For larger S the engine sees only the
+loaded value, so a diagonal that equals 2^16 - 1 is counted as saturated
+(section 5). This includes the single input g = 2^16 - 1 - S that lands on
+full scale exactly.
 
 3.2 Pivot and reciprocal
 ------------------------
@@ -86,16 +92,16 @@ which starts column k of R. The diagonal keeps a zero imaginary part.
 
 The shift s_ij is the term exponent less the reference, as listed below.
 
-=====================  =========================  ======================
-Element                Term exponent              Reference
-=====================  =========================  ======================
-pivot part, j >= i     rho_k + 16                 -8
-R part, j < k          e_R(k) + rho_k + 16        e_R(i) - 8
-R part, j = k          rho_k                      e_R(i) - 8
-next pivot, i = j = k+1  e_q + rho_k              -8
-=====================  =========================  ======================
+=======================  ===================  ==========
+Element                  Term exponent        Reference
+=======================  ===================  ==========
+pivot part, j >= i       rho_k + 16           -8
+R part, j < k            e_R(k) + rho_k + 16  e_R(i) - 8
+R part, j = k            rho_k                e_R(i) - 8
+next pivot, i = j = k+1  e_q + rho_k          -8
+=======================  ===================  ==========
 
-The next pivot d_(k+1) is formed as a_ii - q_k r_k, where q_k = |P_(k,k+1)|^2
+The next pivot d_(k+1) is formed as a_ii - q_k r_k, where q_k = abs(P_(k,k+1))^2
 is normalized to 16 bits by its leading one (e_q = bit length - 16, bits below
 truncated). The squared magnitude is ready before the reciprocal, so this
 update closes the pivot loop in 16 cycles.
@@ -104,15 +110,19 @@ update closes the pivot loop in 16 cycles.
 ------------------
 
 The exponent of the R part of row i is fixed at the load, before the first
-step, from the bound |R_ij| <= sqrt(a_ii / s). The bound holds for every
+step, from the bound abs(R_ij) <= sqrt(a_ii / s). The bound holds for every
 intermediate value of the row, because every eigenvalue of A is at least s and
 the diagonal of the remaining matrix only shrinks. With p the position of the
-leading one of the loaded a_ii and t = floor(log2 s) (t = 0 when SIGMA = 0),
+leading one of the loaded a_ii and t = floor(log2 S), taken from the integer
+that the load adds (t = 0 when S = 0),
 
    e_R(i) = max(1, ceil((p + 1 - t) / 2)) - 15
 
-so that R mantissas stay below 2^15 with one bit of headroom. With SIGMA = 0
-the bound assumes s of one LSB and values beyond it saturate.
+so that R mantissas stay below 2^15 with one bit of headroom. Taking t from S
+rather than from SIGMA keeps 2^t at or below the regularization actually in A,
+so t lies between 0 and 16. With S = 0 the bound assumes an eigenvalue of at
+least one LSB. An input whose smallest eigenvalue is below 2^t breaks the
+bound, and the values beyond it saturate and are flagged (section 5).
 
 4 Product
 =========
@@ -142,15 +152,45 @@ rounded with
 
    n(x) = max(0, ceil((D + M + 2) / 2) - 15),    e_P(x) = -t - 32 + n(x)
 
-because |X_xy| <= sqrt(X_xx X_yy). Every element of the row is rounded half
+because abs(X_xy) <= sqrt(X_xx X_yy). Every element of the row is rounded half
 up by n(x) bits and saturated to 17 bits, and the diagonal keeps a zero
 imaginary part.
 
-5 Output scale
+5 Clamps and saturation
+=======================
+
+Every event below adds to CLAMP_COUNT, sets STATUS.CLAMP and raises
+``inv_err`` on every beat of the matrix.
+
+==================================================  ==========================
+Event                                               CLAMP_COUNT increment
+==================================================  ==========================
+pivot clamped by the reciprocal core (section 3.2)  1 for each pivot
+loaded diagonal at 2^16 - 1 with S above 2^15       1 for each diagonal
+saturation in the elimination or the product        1 for the matrix
+==================================================  ==========================
+
+A saturation is any of the following, however many times it occurs in the
+matrix:
+
+* an update result of the elimination (pivot part or R part, or the next
+  pivot) outside 17 bits after rounding, the forced-zero imaginary part of a
+  diagonal excepted,
+* an aligned term of the elimination, the cache fill or the product outside
+  36 bits,
+* a cache entry T_mx outside 17 bits after rounding,
+* a product element P_xy outside 17 bits after rounding at n(x), the
+  imaginary part of the diagonal excepted.
+
+The saturated value is still used, so the result of such a matrix is not
+accurate. The rounding of output elements to 16 bits (section 6) can reach
+2^15 at the largest element and saturate by one LSB, which is not counted.
+
+6 Output scale
 ==============
 
 Output row i holds P_iy for y <= i and conj(P_yi) for y > i. Its exponent
-inv_exp is the largest of bit_length(max(|I|, |Q|)) + e_P over the 16
+inv_exp is the largest of bit_length(max(abs(I), abs(Q))) + e_P over the 16
 elements, so that every element is below 2^inv_exp. A row of zeros has
 inv_exp = -128. Each element is shifted by inv_exp - 15 - e_P, rounded half up
 and saturated to 16 bits. The value of an output element is
@@ -159,7 +199,11 @@ and saturated to 16 bits. The value of an output element is
 
 in units of 1/(input LSB).
 
-6 Accuracy
+The values of e_P(x), and with them the reference -t - 32, are held for each
+row from the product of the matrix to the end of its output pass. A SIGMA
+write or an AXI reset during the output pass changes only the next matrix.
+
+7 Accuracy
 ==========
 
 The model was compared with ``numpy.linalg.inv`` in double precision on the
@@ -173,17 +217,21 @@ the command below.
 The errors are the largest element error over the largest reference element,
 per matrix and per row, as listed below.
 
-======================================  =========  ==========  ==========  ========  ========
-Matrices                                Condition  Matrix      Matrix      Row       Row
-                                        median     median      worst       median    worst
-======================================  =========  ==========  ==========  ========  ========
-64 antennas, 16 users, s = 1 LSB        6.5        1.00e-02    1.95e-02    8.70e-03  2.55e-02
-64 antennas, 16 users, s = 16 LSB       6.4        2.45e-03    4.17e-03    2.18e-03  6.26e-03
-64 antennas, 16 users, s = 256 LSB      6.2        6.57e-04    1.10e-03    5.65e-04  1.60e-03
-24 antennas, correlation 0.5, s = 16    234.5      3.38e-03    7.38e-03    3.67e-03  1.64e-02
-======================================  =========  ==========  ==========  ========  ========
+=====================================  =========  ========  ========  ========  ========
+Matrices                               Condition  Matrix    Matrix    Row       Row
+                                       median     median    worst     median    worst
+=====================================  =========  ========  ========  ========  ========
+64 antennas, 16 users, s = 1 LSB       6.5        1.00e-02  1.95e-02  8.70e-03  2.55e-02
+64 antennas, 16 users, s = 16 LSB      6.4        2.45e-03  4.17e-03  2.18e-03  6.26e-03
+64 antennas, 16 users, s = 256 LSB     6.2        6.57e-04  1.10e-03  5.65e-04  1.60e-03
+24 antennas, correlation 0.5, s = 16   234.5      3.38e-03  7.38e-03  3.67e-03  1.64e-02
+64 antennas, 16 users, s = 1/16 LSB    6.5        9.90e-03  1.74e-02  8.60e-03  2.62e-02
+=====================================  =========  ========  ========  ========  ========
 
 The diagonal of the Gram matrices is scaled to 2^14. The error falls by about
 a factor of four for every factor of sixteen in s, because the bound of
 section 3.4 reserves about log2(sqrt(a_ii / s)) bits of each R mantissa for
-headroom that a well-conditioned matrix never uses.
+headroom that a well-conditioned matrix never uses. Below half an LSB the
+load adds nothing and t stays at 0, so s = 1/16 LSB is as accurate as
+s = 1 LSB. With t taken from s itself, as before, the same matrices gave a
+median of 3.67e-02 and a worst case of 6.36e-02.

@@ -66,7 +66,8 @@ Name           Width  Dir    Clock  Meaning
 =============  =====  =====  =====  ===========================================
 ``inv_data``   128    out    clk    four elements of a row of the inverse
 ``inv_exp``    8      out    clk    exponent of the row, two's complement
-``inv_err``    1      out    clk    a pivot of this matrix was clamped
+``inv_err``    1      out    clk    a clamped pivot or a saturation in this
+                                    matrix
 ``inv_last``   1      out    clk    beat 64 of a matrix
 ``inv_valid``  1      out    clk    a beat is offered
 ``inv_ready``  1      in     clk    the sink can take a beat
@@ -181,11 +182,14 @@ of the row, the same on its four beats, and every element of the row is below
 2^inv_exp in magnitude. For example, m = 0x4000 with inv_exp = -4 is
 2^-5 per input LSB.
 
-``inv_err`` is 1 on all 64 beats of a matrix in which at least one pivot was
-clamped, and 0 on all beats of any other matrix. A pivot is clamped when it
-falls below the larger of s and one LSB. The rounding, the choice of
-exponent, the clamp threshold and the accuracy are defined in
-doc/arithmetic.rst. The testbench compares each beat bit for bit, ``inv_exp``
+``inv_err`` is 1 on all 64 beats of a matrix in which a pivot was clamped, a
+loaded diagonal saturated or a value saturated in the elimination or the
+product, and 0 on all beats of any other matrix. A pivot is clamped when it
+falls below the larger of s and one LSB. No loaded diagonal saturates while
+SIGMA is at most 0x80007FFF. A saturation means that the input is not
+positive definite or that its smallest eigenvalue lies far below s. The
+rounding, the choice of exponent, the clamp and saturation rules and the
+accuracy are defined in doc/arithmetic.rst. The testbench compares each beat bit for bit, ``inv_exp``
 and ``inv_err`` included, with the reference model's vectors.
 
 3.4 Framing
@@ -264,7 +268,8 @@ Offset   Name            Access   Reset         Meaning
 0x008    SIGMA           RW       0x00010000    regularization, s = SIGMA * 2^-16
                                                 input LSB
 0x00C    STATUS          RO, W1C  0x00000000    sticky flags and BUSY
-0x010    CLAMP_COUNT     RO       0x00000000    clamped pivots, bits [15:0]
+0x010    CLAMP_COUNT     RO       0x00000000    clamped pivots and saturations,
+                                                bits [15:0]
 0x014    FRAME_ERRORS    RO       0x00000000    dropped input frames, bits [15:0]
 0x018    MATRIX_COUNT    RO       0x00000000    inversions completed, bits [31:0]
 0x01C    COLUMNS         RO       C             number of grid columns
@@ -277,7 +282,8 @@ ignore writes.
 Register    Bit    Field        Meaning
 ==========  =====  ===========  ==============================================
 CTRL        0      ENABLE       the engine starts a new matrix only while 1
-STATUS      0      CLAMP        a pivot was clamped (sticky, write 1 to clear)
+STATUS      0      CLAMP        a pivot was clamped or a value saturated
+                                (sticky, write 1 to clear)
 STATUS      1      FRAME_ERROR  an input frame was dropped (sticky, write 1 to
                                 clear)
 STATUS      2      BUSY         the engine holds a matrix (live, read only)
@@ -286,11 +292,9 @@ STATUS      2      BUSY         the engine holds a matrix (live, read only)
 ENABLE and SIGMA are sampled when the engine starts a matrix, and the matrix
 keeps these values to its end. Because ENABLE resets to 0, the engine starts
 no matrix after reset until software writes CTRL. BUSY is 1 from the start of
-a matrix's load until its last result is written into an output slot. The one
-exception is the single ``clk`` cycle in which the engine hands a finished
-matrix to its output pass. BUSY is 0 in that cycle, so a read can return 0
-while the matrix is still in the engine. A matrix waiting in an input slot or
-leaving from an output slot does not set BUSY.
+a matrix's load until its last result is written into an output slot. A
+matrix waiting in an input slot or leaving from an output slot does not set
+BUSY.
 
 4.2 Accesses
 ------------
@@ -331,14 +335,18 @@ accepted after the point given below always includes the event.
 Event                             Registers                       Included in any read accepted after
 ================================  ==============================  ==================================
 pivot clamped                     CLAMP_COUNT +1, STATUS.CLAMP    the ``inv_last`` beat of its matrix
+loaded diagonal saturated         CLAMP_COUNT +1, STATUS.CLAMP    the ``inv_last`` beat of its matrix
+saturation in a matrix            CLAMP_COUNT +1, STATUS.CLAMP    the ``inv_last`` beat of the matrix
 matrix completed                  MATRIX_COUNT +1                 the ``inv_last`` beat of the matrix
 input frame dropped               FRAME_ERRORS +1,                the ``inv_last`` beat of any later
                                   STATUS.FRAME_ERROR              kept frame
 ================================  ==============================  ==================================
 
 A matrix with ``inv_err`` set adds at least one to CLAMP_COUNT, and a matrix
-without it adds none. The reference model gives the number of clamped pivots
-of each matrix.
+without it adds none. Each clamped pivot and each saturated diagonal counts
+once, and any number of saturations in one matrix count once together. The
+reference model gives the count of each matrix, and every case set gives the
+total of its matrices.
 
 5 Sample bus
 ============

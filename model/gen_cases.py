@@ -58,6 +58,19 @@ def diagonal_matrix(values):
     return {(i, i): complex(values[i], 0) for i in range(N)}
 
 
+def small_pair():
+    entries = diagonal_matrix([16384] * N)
+    entries[(0, 1)] = complex(8192, 0)
+    return entries
+
+
+def near_singular_block(less):
+    entries = diagonal_matrix([1 - less, 32762 - less, 32762 - less] + [16384 - less] * (N - 3))
+    entries[(0, 1)] = complex(181, 0)
+    entries[(1, 2)] = complex(181, 0)
+    return entries
+
+
 # ============================================================================
 # Case sets
 # ============================================================================
@@ -113,6 +126,9 @@ def edges_set(rng):
     entries[(2, 3)] = complex(6000, 0)
     matrices.append(hermitian(entries))
 
+    # s below half an LSB, so the exponents of R take t = 0
+    matrices.append(hermitian(small_pair()))
+
     return 0x00001000, matrices
 
 
@@ -127,7 +143,27 @@ def nosigma_set(rng):
     for j in range(N):
         entries[(min(j, 15), max(j, 15))] = complex(0, 0)
     matrices.append(hermitian(entries))
+
+    # Unit pivots with an eigenvalue near 1e-9, so R and the product saturate
+    matrices.append(hermitian(near_singular_block(0)))
+
+    # All zero, every pivot clamped
+    matrices.append(hermitian({}))
     return 0x00000000, matrices
+
+
+def tinysigma_set(rng):
+    return 0x00000001, [hermitian(small_pair())]
+
+
+def unitsigma_set(rng):
+    # The near-singular block less I, which is not positive semidefinite
+    return 0x00010000, [hermitian(near_singular_block(1))]
+
+
+def fullsigma_set(rng):
+    # Every diagonal saturates; the zero matrix lands on full scale exactly
+    return 0xFFFF0000, [hermitian(diagonal_matrix([32767] * N)), hermitian({})]
 
 
 SETS = {
@@ -135,6 +171,9 @@ SETS = {
     "basic": basic_set,
     "edges": edges_set,
     "nosigma": nosigma_set,
+    "tinysigma": tinysigma_set,
+    "unitsigma": unitsigma_set,
+    "fullsigma": fullsigma_set,
 }
 
 
@@ -155,10 +194,7 @@ def beats(row_values):
 
 
 def write_set(directory, name, sigma, matrices):
-    with open(os.path.join(directory, name + ".info.hex"), "w") as info:
-        info.write(HEADER)
-        info.write(f"{len(matrices):x}\n{sigma:08x}\n")
-
+    clamps = 0
     with open(os.path.join(directory, name + ".gram.hex"), "w") as gram_file, \
          open(os.path.join(directory, name + ".inv.hex"), "w") as inv_file:
         gram_file.write(HEADER)
@@ -167,11 +203,17 @@ def write_set(directory, name, sigma, matrices):
             for row in g:
                 for _, word in beats(row):
                     gram_file.write(f"{word:032x}\n")
-            rows, error, _ = minv_model.invert(g, sigma)
+            rows, error, count = minv_model.invert(g, sigma)
+            clamps += count
             for exponent, values in rows:
                 for _, word in beats(values):
                     top = (int(error) << 8) | (exponent & 0xFF)
                     inv_file.write(f"{top:03x}{word:032x}\n")
+
+    with open(os.path.join(directory, name + ".info.hex"), "w") as info:
+        info.write(HEADER)
+        info.write(f"{len(matrices):x}\n{sigma:08x}\n{clamps:08x}\n")
+    return clamps
 
 
 def main():
@@ -184,8 +226,8 @@ def main():
     for name, builder in SETS.items():
         sigma, matrices = builder(rng)
         assert len(matrices) <= 16
-        write_set(args.out, name, sigma, matrices)
-        print(f"{name}: {len(matrices)} matrices, SIGMA {sigma:08x}")
+        clamps = write_set(args.out, name, sigma, matrices)
+        print(f"{name}: {len(matrices)} matrices, SIGMA {sigma:08x}, {clamps} clamp counts")
 
 
 if __name__ == "__main__":

@@ -28,6 +28,17 @@ def saturate(value, bits):
     return max(low, min(high, value))
 
 
+class Saturation:
+    def __init__(self):
+        self.seen = False
+
+    def check(self, value, bits):
+        result = saturate(value, bits)
+        if result != value:
+            self.seen = True
+        return result
+
+
 def round_shift(value, shift):
     if shift <= 0:
         return value << -shift
@@ -44,10 +55,12 @@ def lead(value):
     return value.bit_length() - 1
 
 
-def align(value, shift):
+def align(value, shift, flag=None):
     shift = max(SHIFT_MIN, min(SHIFT_MAX, shift))
     wide = (value << SHIFT_MAX) >> (SHIFT_MAX - shift)
-    return saturate(wide, TERM_BITS)
+    if flag is None:
+        return saturate(wide, TERM_BITS)
+    return flag.check(wide, TERM_BITS)
 
 
 def product(x, y, conjugate):
@@ -63,31 +76,44 @@ def scale_real(value, factor):
             saturate(round_shift(value[1] * factor, 16), 17))
 
 
-def column_round(accumulator):
-    return saturate(round_shift(accumulator, GUARD), 17)
+def column_round(accumulator, flag=None):
+    if flag is None:
+        return saturate(round_shift(accumulator, GUARD), 17)
+    return flag.check(round_shift(accumulator, GUARD), 17)
 
 
 # ============================================================================
 # Exponent rules
 # ============================================================================
 
+def sigma_integer(sigma):
+    return (sigma + (1 << 15)) >> 16
+
+
 def sigma_floor(sigma):
-    if sigma == 0:
+    add = sigma_integer(sigma)
+    if add == 0:
         return 0
-    return sigma.bit_length() - 1 - 16
+    return add.bit_length() - 1
 
 
 def regularize(gram, sigma):
-    add = (sigma + (1 << 15)) >> 16
+    add = sigma_integer(sigma)
+    full_scale = (1 << 16) - 1
     a = [[(0, 0)] * N for _ in range(N)]
+    saturated = 0
     for i in range(N):
         for j in range(i, N):
             re, im = gram[i][j]
             if i == j:
-                a[i][j] = (min(re + add, (1 << 16) - 1), 0)
+                a[i][j] = (min(re + add, full_scale), 0)
+                # The engine sees only the loaded value, so a diagonal that
+                # lands on full scale exactly also counts once add > 2^15.
+                if a[i][j][0] == full_scale and add > (1 << 15):
+                    saturated += 1
             else:
                 a[i][j] = (re, im)
-    return a
+    return a, saturated
 
 
 def r_exponent(diagonal, tau):
@@ -109,7 +135,7 @@ def square_normalize(value):
 # Elimination with the lower part carrying R = L^-1
 # ============================================================================
 
-def eliminate(a, sigma):
+def eliminate(a, sigma, flag):
     tau = sigma_floor(sigma)
     rows = [list(a[i]) for i in range(N)]
     exp_r = [r_exponent(a[i][i][0], tau) for i in range(N)]
@@ -156,10 +182,10 @@ def eliminate(a, sigma):
                     term = product(multiplier, scaled[j], True)
                     term_exp = scaled_exp[j]
                 shift = term_exp - reference
-                acc_re = (addend[0] << GUARD) - align(term[0], shift)
-                acc_im = (addend[1] << GUARD) - align(term[1], shift)
-                re = column_round(acc_re)
-                im = column_round(acc_im) if j != i else 0
+                acc_re = (addend[0] << GUARD) - align(term[0], shift, flag)
+                acc_im = (addend[1] << GUARD) - align(term[1], shift, flag)
+                re = column_round(acc_re, flag)
+                im = column_round(acc_im, flag) if j != i else 0
                 new_rows[i][j] = (re, im)
         rows = new_rows
 
@@ -170,7 +196,7 @@ def eliminate(a, sigma):
 # Product X = R^H D^-1 R over the lower half
 # ============================================================================
 
-def multiply(rows, exp_r, recip, sigma):
+def multiply(rows, exp_r, recip, sigma, flag):
     reference = -sigma_floor(sigma) - REFERENCE_OFFSET
     lower = [[None] * N for _ in range(N)]
     exp_p = [0] * N
@@ -185,8 +211,8 @@ def multiply(rows, exp_r, recip, sigma):
                 cache[m] = ((mantissa, 0), rho)
             else:
                 term = product(rows[m][x], (mantissa, 0), False)
-                value = (column_round(align(term[0], -GUARD)),
-                         column_round(align(term[1], -GUARD)))
+                value = (column_round(align(term[0], -GUARD, flag), flag),
+                         column_round(align(term[1], -GUARD, flag), flag))
                 cache[m] = (value, exp_r[m] + rho + 16)
 
         for y in [x] + list(range(0, x)):
@@ -202,18 +228,18 @@ def multiply(rows, exp_r, recip, sigma):
                     operand_exp = exp_r[m]
                 term = product(cached, operand, True)
                 shift = cached_exp + operand_exp - reference
-                total_re += align(term[0], shift)
-                total_im += align(term[1], shift)
+                total_re += align(term[0], shift, flag)
+                total_im += align(term[1], shift, flag)
             if y == x:
                 diagonal_lead = lead(total_re)
                 running_max = max(running_max, diagonal_lead)
                 shift = max(0, ceil_half(diagonal_lead + running_max + 2) - 15)
                 exp_p[x] = reference + shift
-                lower[x][x] = (saturate(round_shift(total_re, shift), 17), 0)
+                lower[x][x] = (flag.check(round_shift(total_re, shift), 17), 0)
             else:
                 shift = exp_p[x] - reference
-                lower[x][y] = (saturate(round_shift(total_re, shift), 17),
-                               saturate(round_shift(total_im, shift), 17))
+                lower[x][y] = (flag.check(round_shift(total_re, shift), 17),
+                               flag.check(round_shift(total_im, shift), 17))
 
     return lower, exp_p
 
@@ -261,11 +287,14 @@ def output_rows(lower, exp_p):
 
 def invert(gram, sigma):
     """gram: 16x16 list of (re, im) 16-bit integers, upper triangle used.
-    Returns (rows, error) with rows a list of (exponent, [16 x (re, im)])."""
-    a = regularize(gram, sigma)
-    rows, exp_r, recip, clamp_count = eliminate(a, sigma)
-    lower, exp_p = multiply(rows, exp_r, recip, sigma)
-    return output_rows(lower, exp_p), clamp_count > 0, clamp_count
+    Returns (rows, error, clamps) with rows a list of
+    (exponent, [16 x (re, im)]) and clamps the CLAMP_COUNT increments."""
+    flag = Saturation()
+    a, saturated_diagonals = regularize(gram, sigma)
+    rows, exp_r, recip, clamped_pivots = eliminate(a, sigma, flag)
+    lower, exp_p = multiply(rows, exp_r, recip, sigma, flag)
+    clamps = clamped_pivots + saturated_diagonals + int(flag.seen)
+    return output_rows(lower, exp_p), clamps > 0, clamps
 
 
 def to_float(rows):

@@ -21,7 +21,8 @@ module minv_addtree #(
   output logic [3:0]            product_row,
   output logic [3:0]            product_column,
   output logic [33:0]           product_data,
-  output logic [7:0]            product_exponent
+  output logic [7:0]            product_exponent,
+  output logic                  saturation
 );
 
   localparam int PAIRS = (COLUMNS + 1) / 2;
@@ -202,6 +203,22 @@ module minv_addtree #(
     end
     return halved[16:0] + 17'(increment);
   endfunction
+
+  function automatic logic round_overflow(input logic signed [42:0] value,
+                                         input logic               rounding);
+    logic signed [42:0] halved;
+    halved = rounding ? (value >>> 1) : value;
+    return halved[42:16] != {27{halved[42]}} || (rounding && value[0] && halved[16:0] == 17'h0FFFF);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      saturation <= 1'b0;
+    end else begin
+      saturation <= valid_pipe[4] && (round_overflow(shifted_real, round_5)
+                    || (tag_5[7:4] != tag_5[3:0] && round_overflow(shifted_imag, round_5)));
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     product_row      <= tag_5[7:4];

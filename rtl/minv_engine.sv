@@ -60,6 +60,8 @@ module minv_engine #(
   logic                  out_busy;
   logic                  out_start;
   logic                  out_error;
+  logic                  tree_saturation;
+  logic [COLUMNS-1:0]    column_saturation;
 
   logic [COLUMNS-1:0]    cmd_valid;
   logic [COLUMNS-1:0]    cmd_term;
@@ -145,6 +147,7 @@ module minv_engine #(
     .out_start            (out_start),
     .out_error            (out_error),
     .result_last          (result_last),
+    .saturation           (tree_saturation || column_saturation != '0),
     .status_clear         (status_clear[0]),
     .status_busy          (status_busy),
     .clamp_count          (clamp_count),
@@ -303,7 +306,8 @@ module minv_engine #(
       .partial_valid                 (partial_valid[column]),
       .partial_real                  (partial_real[40*column +: 40]),
       .partial_imag                  (partial_imag[40*column +: 40]),
-      .partial_tag                   (partial_tag[8*column +: 8])
+      .partial_tag                   (partial_tag[8*column +: 8]),
+      .saturation                    (column_saturation[column])
     );
 
     assign out_read_data[34*column +: 34] = bank_read_data[34*(2*column+1) +: 34];
@@ -336,7 +340,8 @@ module minv_engine #(
     .product_row        (product_row),
     .product_column     (product_column),
     .product_data       (product_data),
-    .product_exponent   (product_exponent)
+    .product_exponent   (product_exponent),
+    .saturation         (tree_saturation)
   );
 
   logic [COLUMNS-1:0]   out_read_enable;
@@ -414,36 +419,81 @@ module minv_engine #(
   end
 
   // ==========================================================================
-  // Pivot loop: from a pivot leaving the grid to the operand stage that can
-  // first take its reciprocal, two cycles after the core
+  // Pivot loop
   // ==========================================================================
 
-  localparam int PIVOT_LOOP_LIMIT = 16;
+  // The loop is measured from a pivot leaving the grid to the next pivot
+  // leaving it, as (release - leave) + SEQUENCER_LATENCY + (leave - command).
+  // The release is the reciprocal row's pivot_early, the earliest cycle in
+  // which the sequencer may issue the next update, and the command is that
+  // update at the column command register, four cycles after an issue. A
+  // step held by its own entries or the output pass issues after the
+  // release, and that wait is not counted. When the update issues at the
+  // release, the sum must equal the direct interval.
+  localparam int PIVOT_LOOP_LIMIT  = 16;
+  localparam int SEQUENCER_LATENCY = 4;
 
-  logic [5:0] pivot_interval;
-  logic       pivot_open;
   logic       pivot_leaves;
+  logic       update_command;
+  logic [5:0] since_leave;
+  logic [5:0] since_release;
+  logic [5:0] release_time;
+  logic [5:0] since_command;
+  logic       leave_seen;
+  logic       release_seen;
+  logic       command_seen;
+  logic [6:0] loop_cycles;
 
-  assign pivot_leaves = capture_valid && capture_kind == 2'd2;
+  assign pivot_leaves   = capture_valid && capture_kind == 2'd2;
+  assign update_command = (cmd_valid & cmd_pivot_shift) != '0;
+  assign loop_cycles    = 7'(release_time) + 7'(SEQUENCER_LATENCY) + 7'(since_command);
 
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      pivot_interval <= '0;
-      pivot_open     <= 1'b0;
-    end else if (pivot_leaves) begin
-      pivot_interval <= 6'd1;
-      pivot_open     <= 1'b1;
-    end else if (reciprocal_valid) begin
-      pivot_open <= 1'b0;
-    end else if (pivot_open && pivot_interval != 6'h3F) begin
-      pivot_interval <= pivot_interval + 6'd1;
+      leave_seen    <= 1'b0;
+      release_seen  <= 1'b0;
+      command_seen  <= 1'b0;
+      since_leave   <= '0;
+      since_release <= '0;
+      release_time  <= '0;
+      since_command <= '0;
+    end else begin
+      if (since_leave != 6'h3F) begin
+        since_leave <= since_leave + 6'd1;
+      end
+      if (since_release != 6'h3F) begin
+        since_release <= since_release + 6'd1;
+      end
+      if (since_command != 6'h3F) begin
+        since_command <= since_command + 6'd1;
+      end
+      if (pivot_leaves) begin
+        leave_seen   <= 1'b1;
+        release_seen <= 1'b0;
+        command_seen <= 1'b0;
+        since_leave  <= 6'd1;
+      end else begin
+        if (leave_seen && !release_seen && pivot_early) begin
+          release_seen  <= 1'b1;
+          release_time  <= since_leave;
+          since_release <= 6'd1;
+        end
+        if (release_seen && update_command) begin
+          command_seen  <= 1'b1;
+          since_command <= 6'd1;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n_sync && pivot_open && reciprocal_valid) begin
-      assert (32'(pivot_interval) + 2 <= PIVOT_LOOP_LIMIT)
-        else $error("pivot loop: reciprocal usable %0d cycles after the pivot left the grid", pivot_interval + 2);
+    if (rst_n_sync && pivot_leaves && command_seen) begin
+      assert (32'(loop_cycles) <= PIVOT_LOOP_LIMIT)
+        else $error("pivot loop: %0d cycles from one pivot leaving the grid to the next", loop_cycles);
+      if (since_release == 6'(SEQUENCER_LATENCY) + since_command) begin
+        assert (7'(since_leave) == loop_cycles)
+          else $error("pivot loop: measured %0d cycles directly against %0d in parts", since_leave, loop_cycles);
+      end
     end
   end
 

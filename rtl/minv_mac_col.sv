@@ -65,7 +65,10 @@ module minv_mac_col #(
   output logic        partial_valid,
   output logic [39:0] partial_real,
   output logic [39:0] partial_imag,
-  output logic [7:0]  partial_tag
+  output logic [7:0]  partial_tag,
+
+  // An aligned term or a written result saturated
+  output logic        saturation
 );
 
   localparam int ROW_BITS     = $clog2(ROWS);
@@ -386,13 +389,19 @@ module minv_mac_col #(
     return 6'(8'sd15 - clamped);
   endfunction
 
-  function automatic logic signed [35:0] align(input logic signed [34:0] value,
-                                                input logic [5:0]         right);
+  function automatic logic signed [49:0] align_move(input logic signed [34:0] value,
+                                                     input logic [5:0]         right);
     logic signed [49:0] wide;
-    logic signed [49:0] moved;
-    wide  = 50'(value) <<< 15;
-    moved = wide >>> right;
-    if (moved[49:35] != {15{moved[49]}}) begin
+    wide = 50'(value) <<< 15;
+    return wide >>> right;
+  endfunction
+
+  function automatic logic align_overflow(input logic signed [49:0] moved);
+    return moved[49:35] != {15{moved[49]}};
+  endfunction
+
+  function automatic logic signed [35:0] align_saturate(input logic signed [49:0] moved);
+    if (align_overflow(moved)) begin
       return moved[49] ? -36'sh8_0000_0000 : 36'sh7_FFFF_FFFF;
     end
     return moved[35:0];
@@ -429,11 +438,26 @@ module minv_mac_col #(
     addend_s1  <= addend_m2;
   end
 
+  logic signed [49:0] moved_real;
+  logic signed [49:0] moved_imag;
+  logic               term_saturated;
+
+  assign moved_real = align_move(sum_real, right_c);
+  assign moved_imag = align_move(sum_imag, right_c);
+
   always_ff @(posedge gated_clk) begin
-    term_real <= align(sum_real, right_c);
-    term_imag <= align(sum_imag, right_c);
+    term_real <= align_saturate(moved_real);
+    term_imag <= align_saturate(moved_imag);
     command_c <= command_s1;
     addend_c  <= addend_s1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      term_saturated <= 1'b0;
+    end else begin
+      term_saturated <= valid_s1 && command_s1.term && (align_overflow(moved_real) || align_overflow(moved_imag));
+    end
   end
 
   // ==========================================================================
@@ -484,12 +508,28 @@ module minv_mac_col #(
     return rounded[16:0];
   endfunction
 
+  // Same range test as the rounding, taken on the accumulator before the add
+  function automatic logic round_overflow(input logic signed [39:0] value);
+    return value >= 40'sd16777088 || value < -40'sd16777344;
+  endfunction
+
+  logic result_saturated;
+
   always_ff @(posedge gated_clk) begin
     result[33:17] <= round_saturate(accumulator_real);
     result[16:0]  <= command_s.imag_zero ? 17'd0 : round_saturate(accumulator_imag);
     partial_real  <= accumulator_real;
     partial_imag  <= accumulator_imag;
     command_r     <= command_s;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      result_saturated <= 1'b0;
+    end else begin
+      result_saturated <= valid_s && command_s.destination != DEST_NONE[1:0]
+                          && (round_overflow(accumulator_real) || (!command_s.imag_zero && round_overflow(accumulator_imag)));
+    end
   end
 
   assign write_valid   = result_valid && command_r.destination == DEST_BANK[1:0];
@@ -499,5 +539,6 @@ module minv_mac_col #(
   assign write_capture = write_valid ? command_r.capture : 2'd0;
   assign partial_valid = result_valid && command_r.emit;
   assign partial_tag   = command_r.tag;
+  assign saturation    = term_saturated || result_saturated;
 
 endmodule

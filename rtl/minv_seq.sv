@@ -70,6 +70,9 @@ module minv_seq #(
   output logic                  out_error,
   input  logic                  result_last,
 
+  // Saturation in the columns or the adder tree
+  input  logic                  saturation,
+
   // Status
   input  logic                  status_clear,
   output logic                  status_busy,
@@ -188,30 +191,44 @@ module minv_seq #(
   state_t            state;
   logic signed [7:0] sigma_floor;
   logic signed [7:0] sigma_offset;
+  logic              sigma_large;
   logic [3:0]        pivot_count;
   logic              matrix_error;
+  logic              matrix_saturated;
 
-  function automatic logic signed [7:0] floor_log2(input logic [31:0] value);
+  function automatic logic signed [7:0] floor_log2(input logic [16:0] value);
     logic signed [7:0] position;
-    position = 8'sd16;
-    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+    position = 8'sd0;
+    for (int bit_index = 0; bit_index < 17; bit_index++) begin
       if (value[bit_index]) begin
         position = 8'(bit_index);
       end
     end
-    return position - 8'sd16;
+    return position;
   endfunction
 
   assign load_start = rst_n_sync && state == IDLE && config_enable && in_matrix_ready;
 
   logic [31:0] sigma_latched;
+  logic [32:0] sigma_rounded;
 
   always_ff @(posedge clk) begin
     if (load_start) begin
       sigma_latched <= config_sigma;
-      sigma_floor   <= floor_log2(config_sigma);
-      sigma_offset  <= floor_log2(config_sigma) + 8'sd32;
     end
+  end
+
+  // The exponents follow the integer that the loader adds, so t is taken a
+  // cycle after the start, ahead of the first diagonal the loader can send.
+  assign sigma_rounded = {1'b0, sigma_latched} + 33'h0_0000_8000;
+
+  always_ff @(posedge clk) begin
+    sigma_floor  <= floor_log2(sigma_rounded[32:16]);
+    sigma_large  <= sigma_rounded[32:16] > 17'd32768;
+  end
+
+  always_ff @(posedge clk) begin
+    sigma_offset <= sigma_floor + 8'sd32;
   end
 
   // The loader may sample SIGMA in the start cycle itself.
@@ -219,18 +236,46 @@ module minv_seq #(
 
   assign reference_exponent = -sigma_floor - 8'sd32;
 
+  // Saturated diagonals, one flag a lane
+  logic [COLUMNS-1:0] diagonal_full;
+  logic [2:0]         diagonal_clamps;
+  logic               saturation_seen;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < COLUMNS; lane++) begin
+      diagonal_full[lane] <= load_valid[lane] && load_row[4*lane +: 4] == load_col[4*lane +: 4]
+                             && load_data[34*lane+17 +: 17] == 17'h0FFFF && sigma_large;
+    end
+  end
+
+  always_comb begin
+    diagonal_clamps = '0;
+    for (int lane = 0; lane < COLUMNS; lane++) begin
+      diagonal_clamps = diagonal_clamps + 3'(diagonal_full[lane]);
+    end
+  end
+
+  // Clamp events: pivots, saturated diagonals, and one for a saturated matrix
+  logic [2:0] clamp_increment;
+  logic       saturation_count;
+
+  assign saturation_count = out_start && matrix_saturated;
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
-      clamp_count  <= '0;
-      clamp_sticky <= 1'b0;
-      matrix_count <= '0;
-      matrix_error <= 1'b0;
-      pivot_count  <= '0;
+      clamp_count      <= '0;
+      clamp_sticky     <= 1'b0;
+      clamp_increment  <= '0;
+      saturation_seen  <= 1'b0;
+      matrix_count     <= '0;
+      matrix_error     <= 1'b0;
+      matrix_saturated <= 1'b0;
+      pivot_count      <= '0;
     end else begin
-      if (reciprocal_valid && reciprocal_clamped) begin
-        clamp_count <= clamp_count + 16'd1;
-      end
-      if (reciprocal_valid && reciprocal_clamped) begin
+      clamp_increment <= diagonal_clamps + 3'(reciprocal_valid && reciprocal_clamped) + 3'(saturation_count);
+      saturation_seen <= saturation;
+      clamp_count     <= clamp_count + 16'(clamp_increment);
+      if (clamp_increment != '0) begin
         clamp_sticky <= 1'b1;
       end else if (status_clear) begin
         clamp_sticky <= 1'b0;
@@ -239,11 +284,19 @@ module minv_seq #(
         matrix_count <= matrix_count + 32'd1;
       end
       if (load_start) begin
-        matrix_error <= 1'b0;
-        pivot_count  <= '0;
-      end else if (reciprocal_valid) begin
-        matrix_error <= matrix_error || reciprocal_clamped;
-        pivot_count  <= pivot_count + 4'd1;
+        matrix_error     <= 1'b0;
+        matrix_saturated <= 1'b0;
+        pivot_count      <= '0;
+      end else begin
+        if (reciprocal_valid) begin
+          pivot_count <= pivot_count + 4'd1;
+        end
+        if ((reciprocal_valid && reciprocal_clamped) || diagonal_full != '0) begin
+          matrix_error <= 1'b1;
+        end
+        if (saturation_seen) begin
+          matrix_saturated <= 1'b1;
+        end
       end
     end
   end
@@ -593,7 +646,7 @@ module minv_seq #(
     end
   end
 
-  assign out_error = matrix_error;
+  assign out_error = matrix_error || matrix_saturated;
 
   // ==========================================================================
   // Slot delay to match the reciprocal row's scaled element
@@ -953,7 +1006,8 @@ module minv_seq #(
   end
 
   assign datapath_enable = busy_tail != '0 || load_start;
-  assign status_busy     = state != IDLE || out_busy;
+  // The hand-over cycle to the output pass counts as busy
+  assign status_busy     = state != IDLE || out_busy || out_start;
 
   // ==========================================================================
   // Pivot loop: a waiting update issues with the early reciprocal signal

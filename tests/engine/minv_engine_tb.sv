@@ -19,7 +19,7 @@ module minv_engine_tb;
   // Vectors
   // ==========================================================================
 
-  logic [31:0]  info [2];
+  logic [31:0]  info [3];
   logic [127:0] gram [1024];
   logic [139:0] expected [1024];
   int           matrices;
@@ -30,6 +30,7 @@ module minv_engine_tb;
     if (!$value$plusargs("set=%s", set_name)) begin
       set_name = "workload";
     end
+    info[2] = 32'hFFFF_FFFF;
     $readmemh({"tests/cases/", set_name, ".info.hex"}, info);
     $readmemh({"tests/cases/", set_name, ".gram.hex"}, gram);
     $readmemh({"tests/cases/", set_name, ".inv.hex"}, expected);
@@ -58,6 +59,7 @@ module minv_engine_tb;
   logic                  result_error;
   logic                  result_last;
   logic                  status_busy;
+  logic [31:0]           config_sigma;
   logic [15:0]           clamp_count;
   logic                  clamp_sticky;
   logic [31:0]           matrix_count;
@@ -69,7 +71,7 @@ module minv_engine_tb;
     .rst_n_sync      (rst_n_sync),
     .scan_en         (1'b0),
     .config_enable   (1'b1),
-    .config_sigma    (sigma),
+    .config_sigma    (config_sigma),
     .status_clear    (2'b00),
     .status_busy     (status_busy),
     .clamp_count     (clamp_count),
@@ -191,6 +193,34 @@ module minv_engine_tb;
 
   assign out_slot_free = 1'b1;
 
+  // SIGMA changes under the last output pass, which must not move its exponents
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      config_sigma <= sigma;
+    end else if (result_valid && finished == matrices - 1) begin
+      config_sigma <= sigma ^ 32'h7100_0000;
+    end
+  end
+
+  // BUSY holds from the start of a load to the last result of the matrix
+  int in_engine;
+  int busy_errors;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      in_engine   <= 0;
+      busy_errors <= 0;
+    end else begin
+      in_engine <= in_engine + int'(load_start) - int'(result_last);
+      if (in_engine > 0 && !status_busy) begin
+        if (busy_errors < 4) begin
+          $display("BENCH FAIL status_busy low at cycle %0d with a matrix in the engine", cycle);
+        end
+        busy_errors <= busy_errors + 1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
     if (load_start) begin
@@ -242,7 +272,11 @@ module minv_engine_tb;
     end
     $display("set %s: %0d matrices, %0d beats checked, %0d mismatches, clamps %0d",
              set_name, finished, checked, errors, clamp_count);
-    if (errors == 0 && finished == matrices && checked == 64 * matrices) begin
+    if (info[2] != 32'hFFFF_FFFF && 32'(clamp_count) != info[2]) begin
+      $display("BENCH FAIL clamp count %0d against %0d from the model", clamp_count, info[2]);
+      errors = errors + 1;
+    end
+    if (errors == 0 && busy_errors == 0 && finished == matrices && checked == 64 * matrices) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");

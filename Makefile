@@ -127,20 +127,22 @@ $(FLOW_OUT)/stitched.odb: $(FLOW_OUT)/stitch.inputs | $(LOG_DIR)
 	$(RUN_ODB) flow/scan_stitch.py > $(LOG_DIR)/scan_stitch.log 2>&1 || (tail -20 $(LOG_DIR)/scan_stitch.log; exit 1)
 	grep "^scan:" $(LOG_DIR)/scan_stitch.log
 
-place: $(FLOW_OUT)/place.odb
+place: $(FLOW_OUT)/place.odb $(FLOW_OUT)/place_timing_func.txt $(FLOW_OUT)/place_timing_shift.txt $(FLOW_OUT)/place.png
 
 $(FLOW_OUT)/place.inputs: $(FLOW_OUT)/stitched.odb FORCE
 	@$(STAMP) $@ $(FLOW_OUT)/stitched.odb flow/place.tcl flow/common.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.inputs | $(LOG_DIR)
 	$(RUN_OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl > /dev/null || (tail -20 $(LOG_DIR)/place.log; exit 1)
-	for mode in func shift; do \
-	    TIMING_STAGE=place TIMING_MODE=$$mode $(RUN_OPENROAD) -log $(LOG_DIR)/place_timing_$$mode.log flow/report_timing.tcl > /dev/null \
-	        || (tail -20 $(LOG_DIR)/place_timing_$$mode.log; exit 1) || exit 1; \
-	    head -4 $(FLOW_OUT)/place_timing_$$mode.txt; \
-	done
-	$(RUN_ODB) flow/layout_shapes.py $@ $(FLOW_OUT)/place.json > /dev/null
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_OUT)/place.json $(FLOW_OUT)/place.png
+
+$(FLOW_OUT)/place_timing_%.txt: $(FLOW_OUT)/place.odb flow/report_timing.tcl constraints/canby_minv_%.sdc
+	TIMING_STAGE=place TIMING_MODE=$* $(RUN_OPENROAD) -log $(LOG_DIR)/place_timing_$*.log flow/report_timing.tcl > /dev/null \
+	    || (tail -20 $(LOG_DIR)/place_timing_$*.log; exit 1)
+	head -4 $@
+
+$(FLOW_OUT)/place.png: $(FLOW_OUT)/place.odb
+	$(RUN_ODB) flow/layout_shapes.py $< $(FLOW_OUT)/place.json > /dev/null
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_OUT)/place.json $@
 
 # ----------------------------------------------------------------------------
 # Checks

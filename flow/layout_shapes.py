@@ -18,7 +18,7 @@ def box(shape):
 
 
 shapes = {"dbu": block.getDbUnitsPerMicron(), "die": box(block.getDieArea()), "core": box(block.getCoreArea())}
-groups = {"macro": [], "flop": [], "tap": [], "cell": [], "pin": [], "M5": [], "M8": [], "M9": []}
+groups = {"macro": [], "flop": [], "tap": [], "cell": [], "pin": []}
 for inst in block.getInsts():
     if not inst.isPlaced():
         continue
@@ -33,16 +33,11 @@ for inst in block.getInsts():
     else:
         groups["cell"].append(box(inst.getBBox()))
 for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
     for pin in bterm.getBPins():
         for shape in pin.getBoxes():
             groups["pin"].append(box(shape))
-for net in block.getNets():
-    if not net.isSpecial():
-        continue
-    for swire in net.getSWires():
-        for shape in swire.getWires():
-            if not shape.isVia() and shape.getTechLayer().getName() in ("M5", "M8", "M9"):
-                groups[shape.getTechLayer().getName()].append(box(shape))
 shapes.update(groups)
 with open(sys.argv[2], "w") as handle:
     json.dump(shapes, handle)

@@ -24,14 +24,24 @@ set handle [open $report w]
 # ----------------------------------------------------------------------------
 puts $handle "$::env(TIMING_STAGE) timing, mode $mode, corner SS, ideal clocks"
 puts $handle [format "%-10s %10s %10s %10s" clock "WNS (ps)" "TNS (ps)" "hold (ps)"]
+# A path list is freed by the next search, so each figure is read at once.
 foreach clock {clk axi_clk} {
-    set setup_paths [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1]
-    set hold_paths [find_timing_paths -path_delay min -to [get_clocks $clock] -group_path_count 1]
-    set wns [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : "none"}]
-    set hold [expr {[llength $hold_paths] ? [get_property [lindex $hold_paths 0] slack] : "none"}]
+    set wns none
+    foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 1] {
+        set wns [get_property $path slack]
+    }
+    set hold none
+    foreach path [find_timing_paths -path_delay min -to [get_clocks $clock] -group_path_count 1] {
+        set hold [get_property $path slack]
+    }
     set tns 0.0
-    foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 100000 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
         set tns [expr {$tns + [get_property $path slack]}]
+    }
+    foreach name {wns hold} {
+        if {[set $name] ne "none"} {
+            set $name [format %.1f [set $name]]
+        }
     }
     puts $handle [format "%-10s %10s %10.1f %10s" $clock $wns $tns $hold]
 }

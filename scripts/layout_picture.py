@@ -15,9 +15,6 @@ STYLE = [
     ("flop", 0x30a030, 0),
     ("tap", 0x404040, 0),
     ("macro", 0xc03030, 1),
-    ("M5", 0xd0a000, 1),
-    ("M8", 0xe06000, 1),
-    ("M9", 0x808080, 1),
     ("pin", 0x000000, 0),
 ]
 
@@ -51,7 +48,6 @@ def main():
         properties.fill_color = colour
         properties.frame_color = colour
         properties.dither_pattern = dither
-        properties.transparent = group in ("M5", "M8", "M9")
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_fit()

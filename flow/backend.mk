@@ -1,0 +1,133 @@
+# ============================================================================
+# backend.mk : clock tree, routing, finish, GDS and hand-off views
+# ============================================================================
+
+# Runs repeat exactly only at a fixed thread count, so the stages after
+# placement pin their own.
+BACKEND_THREADS := 6
+VIEW_OUT        := $(CURDIR)/build/views
+
+RUN_BACKEND    = env -u COLUMNS THREADS=$(BACKEND_THREADS) $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit
+RUN_BACKEND_PY = env -u COLUMNS $(OPENROAD) -python -no_splash -threads 1
+BACKEND_COMMON = flow/backend_common.tcl $(GRADE_OUT)/grade.inputs
+
+.PHONY: cts grt route finish gds views backend
+
+backend: views
+
+# Clock and slack summary of a stage in one mode
+define backend_report
+REPORT_STAGE=$(1) REPORT_MODE=$(2) $(RUN_BACKEND) -log $(LOG_DIR)/$(1)_report_$(2).log flow/backend_report.tcl > /dev/null \
+    || (tail -20 $(LOG_DIR)/$(1)_report_$(2).log; exit 1)
+head -13 $(FLOW_OUT)/$(1)_report_$(2).txt
+endef
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+cts: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/cts_report_func.txt $(FLOW_OUT)/cts_report_shift.txt
+
+$(FLOW_OUT)/cts.inputs: $(FLOW_OUT)/place.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/place.odb flow/cts.tcl $(BACKEND_COMMON) $(SDC_FILES)
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.inputs | $(LOG_DIR)
+	$(RUN_BACKEND) -log $(LOG_DIR)/cts.log flow/cts.tcl > /dev/null || (tail -20 $(LOG_DIR)/cts.log; exit 1)
+	grep "^cts:" $(LOG_DIR)/cts.log | grep -v " on " || true
+
+$(FLOW_OUT)/cts_report_%.txt: $(FLOW_OUT)/cts.odb flow/backend_report.tcl constraints/canby_minv_%.sdc
+	$(call backend_report,cts,$*)
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+grt: $(FLOW_OUT)/grt.odb $(FLOW_OUT)/grt_report_func.txt $(FLOW_OUT)/grt_report_shift.txt
+
+$(FLOW_OUT)/grt.inputs: $(FLOW_OUT)/cts.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/cts.odb flow/route.tcl $(BACKEND_COMMON) $(SDC_FILES)
+
+$(FLOW_OUT)/grt.odb: $(FLOW_OUT)/grt.inputs | $(LOG_DIR)
+	ROUTE_STEP=global $(RUN_BACKEND) -log $(LOG_DIR)/grt.log flow/route.tcl > /dev/null \
+	    || (grep -A14 "Final congestion report" $(LOG_DIR)/grt.log; tail -20 $(LOG_DIR)/grt.log; exit 1)
+	grep -A14 "Final congestion report" $(LOG_DIR)/grt.log | tail -15
+	$(RUN_BACKEND_PY) flow/sample_bus_report.py $@ $(FLOW_OUT)/grt_sample_bus.txt
+
+$(FLOW_OUT)/grt_report_%.txt: $(FLOW_OUT)/grt.odb flow/backend_report.tcl constraints/canby_minv_%.sdc
+	$(call backend_report,grt,$*)
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+route: $(FLOW_OUT)/route.odb $(FLOW_OUT)/route_report_func.txt $(FLOW_OUT)/route_report_shift.txt
+
+$(FLOW_OUT)/route.inputs: $(FLOW_OUT)/grt.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/grt.odb flow/route.tcl $(BACKEND_COMMON)
+
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.inputs | $(LOG_DIR)
+	ROUTE_STEP=detailed $(RUN_BACKEND) -log $(LOG_DIR)/route.log flow/route.tcl > /dev/null \
+	    || (tail -20 $(LOG_DIR)/route.log; exit 1)
+	grep "Total wire length\|Total number of vias\|Number of violations" $(LOG_DIR)/route.log | tail -3
+	$(RUN_BACKEND_PY) flow/sample_bus_report.py $@ $(FLOW_OUT)/route_sample_bus.txt
+
+$(FLOW_OUT)/route_report_%.txt: $(FLOW_OUT)/route.odb flow/backend_report.tcl constraints/canby_minv_%.sdc
+	$(call backend_report,route,$*)
+
+# ----------------------------------------------------------------------------
+# Fill, final database, netlist and parasitics
+# ----------------------------------------------------------------------------
+finish: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final_report_func.txt $(FLOW_OUT)/final_report_shift.txt
+
+$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/route.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/route.odb flow/finish.tcl $(BACKEND_COMMON)
+
+$(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef &: $(FLOW_OUT)/final.inputs | $(LOG_DIR)
+	$(RUN_BACKEND) -log $(LOG_DIR)/finish.log flow/finish.tcl > /dev/null || (tail -20 $(LOG_DIR)/finish.log; exit 1)
+
+$(FLOW_OUT)/final_report_%.txt: $(FLOW_OUT)/final.odb flow/backend_report.tcl constraints/canby_minv_%.sdc
+	$(call backend_report,final,$*)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+gds: $(FLOW_OUT)/final.gds
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/stream_gds.py
+	$(PYTHON_EXE) flow/stream_gds.py $< $@ canby_minv > $(LOG_DIR)/gds.log 2>&1 || (tail -20 $(LOG_DIR)/gds.log; exit 1)
+	tail -1 $(LOG_DIR)/gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+VIEW_CORNERS := SS TT FF
+VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(VIEW_OUT)/canby_minv_$(corner).lib) \
+                $(VIEW_OUT)/canby_minv.lef $(VIEW_OUT)/canby_minv.gds $(VIEW_OUT)/canby_minv.v \
+                $(VIEW_OUT)/canby_minv.spef $(patsubst constraints/%,$(VIEW_OUT)/%,$(SDC_FILES))
+
+views: $(VIEW_FILES)
+
+$(VIEW_OUT):
+	mkdir -p $@
+
+# One session a corner, and the LEF abstract from the SS session
+$(VIEW_OUT)/canby_minv_SS.lib $(VIEW_OUT)/canby_minv.lef &: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef flow/views.tcl | $(VIEW_OUT)
+	VIEW_ROLE=slow VIEW_CORNER=SS VIEW_OUT=$(VIEW_OUT) $(RUN_BACKEND) -log $(LOG_DIR)/views_SS.log flow/views.tcl > /dev/null \
+	    || (tail -20 $(LOG_DIR)/views_SS.log; exit 1)
+
+$(VIEW_OUT)/canby_minv_TT.lib: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef flow/views.tcl | $(VIEW_OUT)
+	VIEW_ROLE=typical VIEW_CORNER=TT VIEW_OUT=$(VIEW_OUT) $(RUN_BACKEND) -log $(LOG_DIR)/views_TT.log flow/views.tcl > /dev/null \
+	    || (tail -20 $(LOG_DIR)/views_TT.log; exit 1)
+
+$(VIEW_OUT)/canby_minv_FF.lib: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef flow/views.tcl | $(VIEW_OUT)
+	VIEW_ROLE=fast VIEW_CORNER=FF VIEW_OUT=$(VIEW_OUT) $(RUN_BACKEND) -log $(LOG_DIR)/views_FF.log flow/views.tcl > /dev/null \
+	    || (tail -20 $(LOG_DIR)/views_FF.log; exit 1)
+
+$(VIEW_OUT)/canby_minv.gds: $(FLOW_OUT)/final.gds | $(VIEW_OUT)
+	cp $< $@
+
+$(VIEW_OUT)/canby_minv.v: $(FLOW_OUT)/final.v | $(VIEW_OUT)
+	cp $< $@
+
+$(VIEW_OUT)/canby_minv.spef: $(FLOW_OUT)/final.spef | $(VIEW_OUT)
+	cp $< $@
+
+$(VIEW_OUT)/%.sdc: constraints/%.sdc | $(VIEW_OUT)
+	cp $< $@

@@ -1,0 +1,44 @@
+# ============================================================================
+# finish.tcl : fill, final database, netlist and parasitics
+# ============================================================================
+
+source $::env(FLOW_DIR)/backend_common.tcl
+read_db $::env(FLOW_OUT)/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_DIR)/../constraints/canby_minv_func.sdc
+backend_parasitics
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fillers only. Decap cells carry M1 shapes of their own, which break
+# spacing to wires that are already routed.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+# Both are written before extraction, which drops the router's patches.
+write_db  $::env(FLOW_OUT)/final.odb
+write_def $::env(FLOW_OUT)/final.def
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $::env(FLOW_OUT)/final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so the SS and FF corners share
+# one SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_OUT)/final.spef

@@ -1,0 +1,72 @@
+# ============================================================================
+# route.tcl : global route with repair, then detailed route
+# ============================================================================
+
+source $::env(FLOW_DIR)/backend_common.tcl
+set step $::env(ROUTE_STEP)
+set sdc  $::env(FLOW_DIR)/../constraints/canby_minv_func.sdc
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+if {$step eq "global"} {
+    read_db $::env(FLOW_OUT)/cts.odb
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    backend_parasitics
+    bar_cells
+    set_global_routing_layer_adjustment M2-M7 0.25
+
+    # Overflow stops the stage here, with the congestion map written.
+    set congestion $::env(FLOW_OUT)/grt_congestion.rpt
+    pin_access
+    global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
+
+    # Repair on routed parasitics
+    estimate_parasitics -global_routing
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+
+    estimate_parasitics -global_routing
+    repair_timing -setup -repair_tns 100 -setup_margin 5
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion
+
+    # The kit has no antenna rules and no diode cell, so the check stands
+    # alone and must find nothing.
+    check_antennas -report_file $::env(FLOW_OUT)/grt_antennas.txt
+
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    write_db $::env(FLOW_OUT)/grt.odb
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+if {$step eq "detailed"} {
+    read_db $::env(FLOW_OUT)/grt.odb
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    backend_parasitics
+    if {![grt::have_routes]} {
+        error "route: grt.odb holds no global routes"
+    }
+
+    detailed_route \
+        -output_drc $::env(FLOW_OUT)/route_drc.rpt \
+        -output_maze $::env(FLOW_OUT)/route_maze.log \
+        -bottom_routing_layer M2 -top_routing_layer M7 \
+        -drc_report_iter_step 5 \
+        -verbose 1
+    check_antennas -report_file $::env(FLOW_OUT)/route_antennas.txt
+    if {![design_is_routed]} {
+        error "route: the design has unrouted nets"
+    }
+    write_db $::env(FLOW_OUT)/route.odb
+}

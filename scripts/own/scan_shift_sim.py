@@ -11,7 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from own_common import (BUILD, Verdict, cell_models, design_ports, inside_openroad, need_file, open_database,  # noqa: E402
-                        run_inside_openroad, run_tool, write_result)
+                        run_inside_openroad, run_tool, tcl, write_result)
 
 CHAINS = 8
 AXI_CHAIN = 7
@@ -111,7 +111,7 @@ def trace(odb_path, netlist_path):
     outside = sorted(set(scan_flops) - in_chain)
 
     if netlist_path:
-        design.evalTclString(f"write_verilog {netlist_path}")
+        tcl(design, f"write_verilog {netlist_path}")
     return {"chains": chains, "scan_flops": len(scan_flops), "outside": outside}
 
 

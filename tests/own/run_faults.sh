@@ -53,7 +53,7 @@ python3 tests/own/plant_fault.py slow-leaf "$case_dir/routed_good.odb" "$out/clo
 
 # Placed design, the best stage present
 placed=""
-for stage in final route cts place; do
+for stage in final route cts place stitched; do
     if [[ -f $flow/$stage.odb ]]; then
         placed=$flow/$stage.odb
         break

@@ -14,12 +14,20 @@ module canby_minv_tb;
     localparam int AXI_TIMEOUT   = 200;
     localparam int MATRIX_CYCLES = 4000;
     localparam int HOLD_CYCLES   = 3000;
+    localparam int FLAG_CYCLES   = 40;
 
-    localparam int SET_WORKLOAD = 0;
-    localparam int SET_BASIC    = 1;
-    localparam int SET_EDGES    = 2;
-    localparam int SET_NOSIGMA  = 3;
-    localparam int SETS         = 4;
+    // steady-state cycles an inversion, measured and limit, for C = 3, 4, 5
+    localparam int INVERSION_CYCLES [3] = '{1391, 1037, 1079};
+    localparam int INVERSION_LIMIT  [3] = '{1300, 1100, 950};
+
+    localparam int SET_WORKLOAD  = 0;
+    localparam int SET_BASIC     = 1;
+    localparam int SET_EDGES     = 2;
+    localparam int SET_NOSIGMA   = 3;
+    localparam int SET_TINYSIGMA = 4;
+    localparam int SET_UNITSIGMA = 5;
+    localparam int SET_FULLSIGMA = 6;
+    localparam int SETS          = 7;
 
     localparam logic [11:0] ADDR_ID           = 12'h000;
     localparam logic [11:0] ADDR_CTRL         = 12'h004;
@@ -41,6 +49,10 @@ module canby_minv_tb;
     localparam int ORDER_TOGETHER = 0;
     localparam int ORDER_AW_FIRST = 1;
     localparam int ORDER_W_FIRST  = 2;
+
+    localparam int OPEN_ADDRESS  = 0;
+    localparam int OPEN_DATA     = 1;
+    localparam int OPEN_RESPONSE = 2;
 
     localparam logic [15:0] NO_PAUSE = 16'hFFFF;
 
@@ -218,10 +230,14 @@ module canby_minv_tb;
     int           outputs_done          = 0;
     int           outputs_since_reset   = 0;
     int           error_matrices        = 0;
+    int           matrix_outputs [SETS*MAX_MATRICES] = '{default: 0};
     longint       last_beat_cycle [$];
     int           inv_ready_percent     = 100;
     bit           inv_hold_pending      = 1'b0;
     logic [137:0] inv_hold_value        = '0;
+    bit           hold_last_beat        = 1'b0;
+    int           flag_window           = 0;
+    bit           was_in_reset          = 1'b0;
 
     // Histories start at all ones so that nothing is judged on the first
     // three edges, before the power-up reset has reached the registers.
@@ -304,18 +320,22 @@ module canby_minv_tb;
     // ========================================================================
     // Test vectors
     // ========================================================================
-    logic [31:0]  info_words  [0:1];
+    logic [31:0]  info_words  [0:2];
     logic [127:0] gram_vector [0:SETS*SET_SPAN-1];
     logic [139:0] inv_vector  [0:SETS*SET_SPAN-1];
     int           set_matrices [SETS];
     logic [31:0]  set_sigma    [SETS];
+    int           set_clamps   [SETS] = '{default: -1};
 
     function automatic string set_name(input int set);
         case (set)
-            SET_WORKLOAD: return "workload";
-            SET_BASIC:    return "basic";
-            SET_EDGES:    return "edges";
-            default:      return "nosigma";
+            SET_WORKLOAD:  return "workload";
+            SET_BASIC:     return "basic";
+            SET_EDGES:     return "edges";
+            SET_NOSIGMA:   return "nosigma";
+            SET_TINYSIGMA: return "tinysigma";
+            SET_UNITSIGMA: return "unitsigma";
+            default:       return "fullsigma";
         endcase
     endfunction
 
@@ -329,12 +349,16 @@ module canby_minv_tb;
         base = {"tests/cases/", set_name(set)};
         info_words[0] = 32'hFFFF_FFFF;
         info_words[1] = 32'hFFFF_FFFF;
+        info_words[2] = 32'hFFFF_FFFF;
         $readmemh({base, ".info.hex"}, info_words);
         count = int'(info_words[0]);
         if (count < 1 || count > MAX_MATRICES)
             fatal($sformatf("%s.info.hex: unreadable or out of range matrix count 0x%08x", base, info_words[0]));
+        if (info_words[2] > 32'd16 * 32'(count))
+            fatal($sformatf("%s.info.hex: clamp total missing or above 16 a matrix (0x%08x)", base, info_words[2]));
         set_matrices[set] = count;
         set_sigma[set]    = info_words[1];
+        set_clamps[set]   = int'(info_words[2]);
 
         first = set * SET_SPAN;
         for (int index = 0; index < SET_SPAN; index++)
@@ -345,7 +369,8 @@ module canby_minv_tb;
             if (inv_vector[first + index][139:137] != 3'b000)
                 fatal($sformatf("%s.inv.hex: line for beat %0d missing or malformed", base, index));
 
-        $display("cases %s: %0d matrices, SIGMA 0x%08x", set_name(set), count, set_sigma[set]);
+        $display("cases %s: %0d matrices, SIGMA 0x%08x, %0d clamped pivots", set_name(set), count, set_sigma[set],
+                 set_clamps[set]);
     endtask
 
     // ========================================================================
@@ -476,6 +501,7 @@ module canby_minv_tb;
                 error_matrices++;
                 expected_clamp_sticky = 1'b1;
             end
+            matrix_outputs[matrix_id]++;
             // stop at the first wrong inverse
             if (output_mismatch)
                 finish_run();
@@ -494,6 +520,7 @@ module canby_minv_tb;
         output_mismatch       = 1'b0;
         outputs_since_reset   = 0;
         error_matrices        = 0;
+        matrix_outputs        = '{default: 0};
         expected_frame_errors = 0;
         expected_frame_sticky = 1'b0;
         expected_clamp_sticky = 1'b0;
@@ -512,6 +539,18 @@ module canby_minv_tb;
             fail("gram_ready high while the core is in reset");
         if (core_in_reset && inv_valid)
             fail("inv_valid high while the core is in reset");
+
+        // No inverse can be ready within FLAG_CYCLES of a core reset, since
+        // a whole new frame must enter first, so the flags must read 0 too.
+        if (was_in_reset && !core_in_reset)
+            flag_window = FLAG_CYCLES;
+        if (flag_window > 0) begin
+            if (inv_valid || inv_last || inv_err)
+                fail($sformatf("inv_valid %b inv_last %b inv_err %b on edge %0d after the core reset",
+                               inv_valid, inv_last, inv_err, FLAG_CYCLES - flag_window + 1));
+            flag_window--;
+        end
+        was_in_reset = core_in_reset;
 
         // held output beat
         if (inv_hold_pending && rst_history == 4'hF && rst_n) begin
@@ -534,7 +573,10 @@ module canby_minv_tb;
             flush_core_state();
 
         drive_gram();
-        inv_ready <= ($urandom_range(99) < inv_ready_percent);
+        if (hold_last_beat && output_beat == BEATS - 1)
+            inv_ready <= 1'b0;
+        else
+            inv_ready <= ($urandom_range(99) < inv_ready_percent);
 
         rst_history = {rst_history[2:0], rst_n};
     end
@@ -736,6 +778,59 @@ module canby_minv_tb;
         s_axil_rready = 1'b0;
     endtask
 
+    // Offers a write in part or in whole and a read, and leaves them
+    // unanswered with bready and rready low, for an AXI reset to cut off.
+    task automatic open_transfers(input int kind);
+        bit address_open;
+        bit data_open;
+        bit read_open;
+        bit wait_response;
+        int waited;
+
+        @(posedge axi_clk);
+        @(negedge clk);
+        address_open  = (kind != OPEN_DATA);
+        data_open     = (kind != OPEN_ADDRESS);
+        read_open     = 1'b1;
+        wait_response = (kind == OPEN_RESPONSE);
+        s_axil_bready = 1'b0;
+        s_axil_rready = 1'b0;
+        if (address_open) begin
+            s_axil_awvalid = 1'b1;
+            s_axil_awaddr  = ADDR_SIGMA;
+        end
+        if (data_open) begin
+            s_axil_wvalid = 1'b1;
+            s_axil_wdata  = 32'hFFFF_FFFF;
+            s_axil_wstrb  = 4'hF;
+        end
+        s_axil_arvalid = 1'b1;
+        s_axil_araddr  = ADDR_ID;
+
+        waited = 0;
+        while (address_open || data_open || read_open || (wait_response && !s_axil_bvalid) || !s_axil_rvalid) begin
+            @(posedge axi_clk);
+            if (s_axil_awvalid && s_axil_awready)
+                address_open = 1'b0;
+            if (s_axil_wvalid && s_axil_wready)
+                data_open = 1'b0;
+            if (s_axil_arvalid && s_axil_arready)
+                read_open = 1'b0;
+            @(negedge clk);
+            if (!address_open)
+                s_axil_awvalid = 1'b0;
+            if (!data_open)
+                s_axil_wvalid = 1'b0;
+            if (!read_open)
+                s_axil_arvalid = 1'b0;
+            waited++;
+            if (waited > AXI_TIMEOUT)
+                fatal($sformatf("transfers to leave open (case %0d) not taken", kind));
+        end
+        if (s_axil_bvalid && !wait_response)
+            fail("B response for a write that has no data or no address");
+    endtask
+
     // ========================================================================
     // Register access
     // ========================================================================
@@ -794,9 +889,16 @@ module canby_minv_tb;
             expected_frame_sticky = 1'b0;
     endtask
 
-    task automatic check_reset_values();
-        int expected_columns;
+    // the design's default column count, unless a run names another
+    function automatic int design_columns();
+        int columns;
 
+        if (!$value$plusargs("columns=%d", columns))
+            columns = 4;
+        return columns;
+    endfunction
+
+    task automatic check_reset_values();
         expect_register(ADDR_ID, ID_VALUE);
         expect_register(ADDR_CTRL, 32'd0);
         expect_register(ADDR_SIGMA, SIGMA_DEFAULT);
@@ -804,10 +906,7 @@ module canby_minv_tb;
         expect_register(ADDR_CLAMP_COUNT, 32'd0);
         expect_register(ADDR_FRAME_ERRORS, 32'd0);
         expect_register(ADDR_MATRIX_COUNT, 32'd0);
-        // the design's default column count, unless a run names another
-        if (!$value$plusargs("columns=%d", expected_columns))
-            expected_columns = 4;
-        expect_register(ADDR_COLUMNS, 32'(expected_columns));
+        expect_register(ADDR_COLUMNS, 32'(design_columns()));
     endtask
 
     task automatic wait_busy(input bit level, input int limit);
@@ -826,8 +925,35 @@ module canby_minv_tb;
 
     // Every event is in the registers once the last inverse has left, so the
     // counters are read only when the block is drained.
+    // The info files give one clamp total a set, and matrices without
+    // inv_err add none. The count is known exactly when every inv_err matrix
+    // of a set has left the same number of times since the last core reset.
+    function automatic int expected_clamp_count();
+        int total;
+        int runs;
+        int first;
+
+        total = 0;
+        for (int set = 0; set < SETS; set++) begin
+            runs = -1;
+            for (int matrix = 0; matrix < set_matrices[set]; matrix++) begin
+                first = set * SET_SPAN + matrix * BEATS;
+                if (inv_vector[first][136]) begin
+                    if (runs < 0)
+                        runs = matrix_outputs[set * MAX_MATRICES + matrix];
+                    else if (runs != matrix_outputs[set * MAX_MATRICES + matrix])
+                        return -1;
+                end
+            end
+            if (runs > 0)
+                total += runs * set_clamps[set];
+        end
+        return total;
+    endfunction
+
     task automatic check_status();
         logic [31:0] value;
+        int          expected_clamps;
 
         @(negedge clk);
         if (expected_queue.size() != 0 || frame_active || frame_queue.size() != 0)
@@ -840,6 +966,9 @@ module canby_minv_tb;
             fail($sformatf("CLAMP_COUNT %0d with no inverse marked inv_err", value));
         if (error_matrices != 0 && (value < 32'(error_matrices) || value > 32'(16 * error_matrices)))
             fail($sformatf("CLAMP_COUNT %0d for %0d inverses marked inv_err", value, error_matrices));
+        expected_clamps = expected_clamp_count();
+        if (expected_clamps >= 0 && value != 32'(expected_clamps % 65536))
+            fail($sformatf("CLAMP_COUNT %0d, the sets' clamp totals give %0d", value, expected_clamps));
         expect_register(ADDR_STATUS, {30'd0, expected_frame_sticky, expected_clamp_sticky});
         $display("status: MATRIX_COUNT %0d, FRAME_ERRORS %0d, CLAMP_COUNT %0d, %0d inverses with inv_err",
                  outputs_since_reset, expected_frame_errors, value, error_matrices);
@@ -848,6 +977,15 @@ module canby_minv_tb;
     // ========================================================================
     // Sequencing helpers
     // ========================================================================
+    task automatic find_error_matrix(input int set, output int found);
+        found = -1;
+        for (int matrix = 0; matrix < set_matrices[set] && found < 0; matrix++)
+            if (inv_vector[set * SET_SPAN + matrix * BEATS][136])
+                found = matrix;
+        if (found < 0)
+            fatal($sformatf("no matrix of the %s set is marked inv_err", set_name(set)));
+    endtask
+
     task automatic wait_outputs(input int count);
         longint deadline;
 
@@ -881,6 +1019,7 @@ module canby_minv_tb;
         longint interval;
         longint largest;
         string  intervals;
+        int     columns;
 
         load_set(SET_WORKLOAD);
         count = set_matrices[SET_WORKLOAD];
@@ -910,6 +1049,19 @@ module canby_minv_tb;
         end
         $display("inv_last intervals after the first two matrices:%s", intervals);
         $display("FIGURE inversion_cycles %0d", largest);
+
+        // against the stated figure and limit for this column count
+        columns = design_columns();
+        if (columns < 3 || columns > 5)
+            fatal($sformatf("no cycle figure for C = %0d", columns));
+        if (largest > longint'(INVERSION_LIMIT[columns - 3]))
+            fail($sformatf("%0d cycles an inversion, limit %0d at C = %0d", largest, INVERSION_LIMIT[columns - 3], columns));
+        for (int matrix = 2; matrix < count; matrix++) begin
+            interval = last_beat_cycle[matrix] - last_beat_cycle[matrix - 1];
+            if (interval != longint'(INVERSION_CYCLES[columns - 3]))
+                fail($sformatf("matrix %0d left %0d cycles after the one before, the stated figure is %0d",
+                               matrix, interval, INVERSION_CYCLES[columns - 3]));
+        end
     endtask
 
     // random gaps on both streams and a full output
@@ -954,9 +1106,10 @@ module canby_minv_tb;
         longint      fell;
         int          partial;
         int          base;
+        int          flagged;
 
         load_set(SET_BASIC);
-        watchdog_cycles = MATRIX_CYCLES * 10;
+        watchdog_cycles = MATRIX_CYCLES * 16;
         configure(SET_BASIC);
         @(negedge clk);
         inv_ready_percent = 50;
@@ -1021,6 +1174,36 @@ module canby_minv_tb;
         if (outputs_since_reset != 3)
             fail($sformatf("%0d inverses after the core reset, expected 3", outputs_since_reset));
         check_status();
+
+        // second reset with a flagged last beat waiting at the output
+        load_set(SET_NOSIGMA);
+        find_error_matrix(SET_NOSIGMA, flagged);
+        configure(SET_NOSIGMA);
+        @(negedge clk);
+        inv_ready_percent = 100;
+        hold_last_beat    = 1'b1;
+        queue_matrix(SET_NOSIGMA, flagged);
+        for (int waited = 0; !(inv_valid && inv_last && inv_err && !inv_ready); waited++) begin
+            if (waited > 2 * MATRIX_CYCLES)
+                fatal("last beat of a clamped inverse not held at the output");
+            @(negedge clk);
+        end
+        $display("core reset with beat 64 of nosigma matrix %0d held, inv_last and inv_err set", flagged);
+        rst_n = 1'b0;
+        wait_cycles(12);
+        rst_n          = 1'b1;
+        hold_last_beat = 1'b0;
+        wait_cycles(FLAG_CYCLES);
+        if (outputs_since_reset != 0)
+            fail("the held inverse completed across the core reset");
+
+        // the whole set after it
+        @(negedge clk);
+        base = outputs_done;
+        for (int matrix = 0; matrix < set_matrices[SET_NOSIGMA]; matrix++)
+            queue_matrix(SET_NOSIGMA, matrix);
+        wait_outputs(base + set_matrices[SET_NOSIGMA]);
+        check_status();
     endtask
 
     // AXI reset alone with matrices queued
@@ -1048,6 +1231,8 @@ module canby_minv_tb;
         if (outputs_done != 0)
             fatal("matrix 0 finished before the AXI reset");
 
+        // write address and a read response open at the reset
+        open_transfers(OPEN_ADDRESS);
         @(negedge clk);
         axi_rst_n = 1'b0;
         wait_cycles(20);
@@ -1064,6 +1249,7 @@ module canby_minv_tb;
             fail($sformatf("SIGMA reads 0x%08x after the AXI reset", value));
         if (write_response != RESP_OKAY)
             fail("first write after the AXI reset not OKAY");
+        expect_register(ADDR_SIGMA, SIGMA_DEFAULT);
         expect_register(ADDR_CTRL, 32'd0);
         expect_register(ADDR_ID, ID_VALUE);
 
@@ -1077,9 +1263,39 @@ module canby_minv_tb;
         if (!frame_active)
             fail("the input took a fourth matrix with both slots full");
 
+        // AXI reset in the output pass of the last matrix
         configure(SET_BASIC);
+        wait_outputs(3);
+        for (int waited = 0; output_beat == 0; waited++) begin
+            if (waited > MATRIX_CYCLES)
+                fatal("the last inverse did not start");
+            @(negedge clk);
+        end
+        $display("AXI reset at beat %0d of the last inverse", output_beat);
+        open_transfers(OPEN_DATA);
+        @(negedge clk);
+        axi_rst_n = 1'b0;
+        wait_cycles(6);
+        axi_rst_n = 1'b1;
+        write_register(ADDR_SIGMA, 32'h2468_ACE0);
+        expect_register(ADDR_SIGMA, 32'h2468_ACE0);
+        expect_register(ADDR_CTRL, 32'd0);
         wait_outputs(4);
         check_status();
+
+        // whole write with its response open at the reset
+        open_transfers(OPEN_RESPONSE);
+        @(negedge clk);
+        axi_rst_n = 1'b0;
+        wait_cycles(6);
+        axi_rst_n = 1'b1;
+        fork
+            expect_register(ADDR_SIGMA, SIGMA_DEFAULT);
+            write_register(ADDR_CTRL, 32'd1);
+        join
+        expect_register(ADDR_CTRL, 32'd1);
+        write_register(ADDR_CTRL, 32'd0);
+        expect_register(ADDR_MATRIX_COUNT, 32'd4);
     endtask
 
     // AXI accesses that meet on one register
@@ -1097,7 +1313,7 @@ module canby_minv_tb;
 
         load_set(SET_BASIC);
         load_set(SET_NOSIGMA);
-        watchdog_cycles = MATRIX_CYCLES * 12;
+        watchdog_cycles = MATRIX_CYCLES * 14;
 
         // channel orders
         pattern = '{32'h1357_9BDF, 32'h2468_ACE0, 32'h0F0F_F0F0, 32'h8000_0001, 32'h7FFF_FFFE};
@@ -1230,6 +1446,20 @@ module canby_minv_tb;
         write_register(ADDR_CTRL, 32'd1);
         wait_outputs(5);
         check_status();
+
+        // SIGMA written in the output pass of the last matrix
+        @(negedge clk);
+        queue_matrix(SET_BASIC, 4);
+        for (int waited = 0; output_beat == 0; waited++) begin
+            if (waited > 2 * MATRIX_CYCLES)
+                fatal("the last inverse did not start");
+            @(negedge clk);
+        end
+        write_register(ADDR_SIGMA, 32'h0100_0000);
+        $display("SIGMA written by beat %0d of the last inverse", output_beat);
+        wait_outputs(6);
+        write_register(ADDR_SIGMA, set_sigma[SET_BASIC]);
+        check_status();
         if (expected_clamp_sticky) begin
             clear_status(STATUS_CLAMP);
             expect_register(ADDR_STATUS, 32'd0);
@@ -1237,21 +1467,46 @@ module canby_minv_tb;
     endtask
 
     // number-range cases, clamp and inv_err
-    task automatic run_range(input int set);
+    task automatic run_range(input int set, input bit past_sixteen);
         int          count;
+        int          base;
+        int          passes;
+        int          flagged [$];
         logic [31:0] clamps;
 
         load_set(set);
         count = set_matrices[set];
-        watchdog_cycles = MATRIX_CYCLES * (count + 2);
+        for (int matrix = 0; matrix < count; matrix++)
+            if (inv_vector[set * SET_SPAN + matrix * BEATS][136])
+                flagged.push_back(matrix);
+
+        if ((set_clamps[set] > 0) != (flagged.size() > 0))
+            fatal($sformatf("%s: %0d clamps in the info file, %0d matrices marked inv_err", set_name(set),
+                            set_clamps[set], flagged.size()));
+
+        // clamped matrices again until CLAMP_COUNT needs bit 4
+        passes = 1;
+        if (past_sixteen) begin
+            if (set_clamps[set] == 0)
+                fatal($sformatf("the %s set has no clamped pivot", set_name(set)));
+            passes = 16 / set_clamps[set] + 1;
+            $display("%s: %0d passes over the clamped matrices for %0d clamps", set_name(set), passes,
+                     passes * set_clamps[set]);
+        end
+        watchdog_cycles = int'(cycle) + MATRIX_CYCLES * (count + (passes - 1) * flagged.size() + 2);
+
         configure(set);
         @(negedge clk);
+        base = outputs_done;
         for (int matrix = 0; matrix < count; matrix++)
             queue_matrix(set, matrix);
-        wait_outputs(count);
+        for (int pass = 1; pass < passes; pass++)
+            foreach (flagged[index])
+                queue_matrix(set, flagged[index]);
+        wait_outputs(base + count + (passes - 1) * flagged.size());
         check_status();
 
-        if (error_matrices == 0)
+        if (flagged.size() == 0)
             $display("note: no inverse of the %s set is marked inv_err", set_name(set));
         read_register(ADDR_CLAMP_COUNT, clamps);
         clear_status(STATUS_CLAMP | STATUS_FRAME);
@@ -1360,8 +1615,13 @@ module canby_minv_tb;
             "core_reset":   run_core_reset();
             "axi_reset":    run_axi_reset();
             "axi_meet":     run_axi_meet();
-            "edges":        run_range(SET_EDGES);
-            "nosigma":      run_range(SET_NOSIGMA);
+            "edges": begin
+                run_range(SET_EDGES, 1'b0);
+                run_range(SET_TINYSIGMA, 1'b0);
+                run_range(SET_UNITSIGMA, 1'b0);
+                run_range(SET_FULLSIGMA, 1'b0);
+            end
+            "nosigma":      run_range(SET_NOSIGMA, 1'b1);
             "framing":      run_framing();
             "status_phase": run_status_phase();
             default:        fail($sformatf("unknown test %s", test_name));

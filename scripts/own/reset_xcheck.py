@@ -30,6 +30,7 @@ RUN_CYCLES = 160
 CONSTRUCTS = [
     (re.compile(r"'\{\s*\w+\s*:(?!:)"), "an assignment pattern with member names ('{name: value})"),
     (re.compile(r"\w+\s*\([^()]*(\([^()]*\)[^()]*)*\)\s*\["), "a bit-select of a function call result (f(...)[n])"),
+    (re.compile(r"\w+\[[^\]]+\]\.\w+"), "a member select on an element of an array of structs (a[i].field)"),
 ]
 
 
@@ -135,10 +136,11 @@ def write_bench(ports, columns, work):
 def reading_faults(log):
     """Each Icarus error with its source line and the construct it could not read."""
     faults = []
-    for match in re.finditer(r"^(\S+?):(\d+): (?:error|syntax error|sorry)(.*)$", log, re.M):
+    # "sorry" lines on timing paths and sensitivity lists are warnings only.
+    for match in re.finditer(r"^(\S+?):(\d+): (error|syntax error|assert|sorry)(.*)$", log, re.M):
         path = Path(match.group(1))
         number = int(match.group(2))
-        if "ifnone" in match.group(3):
+        if match.group(3) == "sorry" and ("ifnone" in match.group(4) or "constant selects" in match.group(4)):
             continue
         source = (ROOT / path) if not path.is_absolute() else path
         lines = source.read_text(errors="replace").splitlines() if source.is_file() else []

@@ -16,6 +16,9 @@ module canby_minv_tb;
     localparam int HOLD_CYCLES   = 3000;
     localparam int FLAG_CYCLES   = 40;
 
+    // 16 clamped pivots, 16 saturated diagonals and one count for saturation
+    localparam int MATRIX_CLAMPS = 33;
+
     // steady-state cycles an inversion, measured and limit, for C = 3, 4, 5
     localparam int INVERSION_CYCLES [3] = '{1391, 1037, 1079};
     localparam int INVERSION_LIMIT  [3] = '{1300, 1100, 950};
@@ -354,8 +357,9 @@ module canby_minv_tb;
         count = int'(info_words[0]);
         if (count < 1 || count > MAX_MATRICES)
             fatal($sformatf("%s.info.hex: unreadable or out of range matrix count 0x%08x", base, info_words[0]));
-        if (info_words[2] > 32'd16 * 32'(count))
-            fatal($sformatf("%s.info.hex: clamp total missing or above 16 a matrix (0x%08x)", base, info_words[2]));
+        if (info_words[2] > 32'(MATRIX_CLAMPS * count))
+            fatal($sformatf("%s.info.hex: clamp total missing or above %0d a matrix (0x%08x)", base, MATRIX_CLAMPS,
+                            info_words[2]));
         set_matrices[set] = count;
         set_sigma[set]    = info_words[1];
         set_clamps[set]   = int'(info_words[2]);
@@ -964,7 +968,7 @@ module canby_minv_tb;
         read_register(ADDR_CLAMP_COUNT, value);
         if (error_matrices == 0 && value != 0)
             fail($sformatf("CLAMP_COUNT %0d with no inverse marked inv_err", value));
-        if (error_matrices != 0 && (value < 32'(error_matrices) || value > 32'(16 * error_matrices)))
+        if (error_matrices != 0 && (value < 32'(error_matrices) || value > 32'(MATRIX_CLAMPS * error_matrices)))
             fail($sformatf("CLAMP_COUNT %0d for %0d inverses marked inv_err", value, error_matrices));
         expected_clamps = expected_clamp_count();
         if (expected_clamps >= 0 && value != 32'(expected_clamps % 65536))

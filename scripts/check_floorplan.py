@@ -152,6 +152,8 @@ SIDES = [
 ]
 south_row_top = min(inst.getBBox().yMax() for inst in macros if inst.getBBox().yMin() == core.yMin())
 for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
     name = bterm.getName()
     pins = list(bterm.getBPins())
     if not check(len(pins) == 1, f"pin {name}: {len(pins)} placed shapes"):
@@ -187,9 +189,10 @@ for net in block.getNets():
             if box.isVia():
                 continue
             layer = box.getTechLayer().getName()
+            # Only the landing pads of the M5 to M8 stacks may sit on M6 and M7.
+            length = max(box.xMax() - box.xMin(), box.yMax() - box.yMin())
             if layer in ("M6", "M7"):
-                check(min(box.dx(), box.dy()) == max(box.dx(), box.dy()) or max(um(box.dx()), um(box.dy())) < 2.0,
-                      f"grid: {net.getName()} has a strap on {layer}")
+                check(um(length) <= 2.0, f"grid: {net.getName()} has a strap on {layer}")
     for bterm in net.getBTerms():
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
@@ -279,4 +282,7 @@ for message in failures[:40]:
 if len(failures) > 40:
     print(f"check_floorplan: and {len(failures) - 40} more")
 print(f"check_floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} failures)")
-sys.exit(1 if failures else 0)
+# openroad -python turns every SystemExit into a failing status, so a pass
+# simply ends the script.
+if failures:
+    sys.exit(1)

@@ -1,5 +1,5 @@
 ========================================
-R03 Timing-driven global placement stalls
+R04 Timing-driven global placement stalls
 ========================================
 
 The first placements ran ``flow/global_place.tcl`` with ``global_placement
@@ -19,11 +19,12 @@ minutes::
     gpl::TimingBase::executeTimingDriven(bool)
 
 Cause. The first run had every scan flop's SE pin on ``scan_en`` already, a
-single net of 13,300 pins, and the stalled samples sat in its fan-in
-invalidation. With SE connected only at stitching, the second run still spent
-all its time in ``fullyRebuffer``, because the RTL then missed timing on
-thousands of paths and each reweighting rebuffers the worst nets one by one.
-Both runs were stopped, after 25 and 15 minutes.
+single net of 13,300 pins, and the samples sat in the iteration over a net's
+pins and in delay invalidation. Which net was being rebuffered was not seen.
+With SE connected only at stitching, the second run still spent all its time
+in ``fullyRebuffer``, because the RTL then missed timing on thousands of
+paths and each reweighting rebuffers the worst nets one by one. Both runs
+were stopped, after 25 and 15 minutes.
 
 Fix. The scan enable is now connected when the chains are stitched, after
 global placement. Timing-driven placement is a setting of its own

@@ -59,7 +59,11 @@ def edit_database(kind, source, target):
         macro = next((inst for inst in block.getInsts() if inst.getMaster().isBlock()), None)
         if macro is None:
             sys.exit("plant_fault: no macro to rotate")
+        # A fixed macro refuses a new orientation, so it is released first.
+        status = macro.getPlacementStatus()
+        macro.setPlacementStatus("PLACED")
         macro.setOrient("R180")
+        macro.setPlacementStatus(status)
         print(f"plant_fault: {macro.getName()} turned to R180")
     elif kind == "slow-leaf":
         # The buffer driving the most clock pins is swapped for a small hold

@@ -9,7 +9,9 @@ Before design work, the plan was reviewed against the requirements by working
 concrete cases through it and recomputing its budgets. Only faults that could
 be shown with a failing case were reported. The findings are listed below with
 their severity, the fix now in the plan or the reason for none, and the test or
-run that covers each. Bench runs are named by their run name.
+run that covers each. Bench runs are the runs of ``tb/canby_minv_tb.sv`` named
+in ``design.json``, and case sets are those of ``tests/cases/``. A cover marked
+(not yet run) rests on a stage or check that has not been run on this design.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,8 @@ run that covers each. Bench runs are named by their run name.
      - Serious
      - U and R share one bank of each pair and T = D^-1 R lies in the other,
        so the inversion and the product each read one operand from each bank.
-     - RTL assertion (no bank accessed twice in a cycle), workload
+     - RTL assertion in ``minv_xbar`` (one access a bank a cycle), active in
+       every bench run and the engine bench, workload run
    * - D2
      - An exponent set at the first write of a row of R cannot hold a larger
        element written at a later diagonal, and row 0 of an inverse with
@@ -36,8 +39,8 @@ run that covers each. Bench runs are named by their run name.
      - The exponents of R are fixed before the inversion from the bound
        abs(R_ij) <= sqrt(d_i / s), and an output pass sets each output row's
        exponent from all 16 elements before rounding.
-     - edges (largest element of a row last), model accuracy test against
-       double precision
+     - edges run (largest element of a row last), ``model/accuracy.py``
+       against double precision
    * - D3
      - The cycle table used the average column load and an 8-cycle drain,
        while with rows dealt r mod 4 the busiest column and the 12-cycle
@@ -46,7 +49,8 @@ run that covers each. Bench runs are named by their run name.
      - Rows are dealt in folded order, the next diagonal issues as soon as its
        operands are written, and the budget is recounted on the busiest
        column with the full depth (942 cycles in the specification).
-     - workload (``inversion_cycles`` against the 1,100-cycle limit)
+     - workload run (``inversion_cycles`` of 1,037 against the stated figure
+       and the 1,100-cycle limit)
    * - D4
      - A column of about 9,400 cells makes C = 3 the count nearest 50,000,
        which runs 1,170 to 1,300 cycles against a 1,100-cycle limit.
@@ -54,7 +58,7 @@ run that covers each. Bench runs are named by their run name.
      - The rule stays, because the requirements accept 3 to 5 columns with
        their own cycle figures. The limit follows the chosen C and is
        re-locked if C is not 4, and the design is parametric in C.
-     - synthesis for each C tried, with cell counts recorded in runs/
+     - synthesis at C = 3, 4 and 5 in R01 and R03, recorded in runs/
    * - D5
      - A sample stage gated by the input valid repeats a sample when valid
        falls, and a 10-cycle core reset drops about 12 beats of a stream
@@ -62,7 +66,8 @@ run that covers each. Bench runs are named by their run name.
      - Serious
      - The sample pipeline has no reset and no clock gate, and its output
        equals its input two cycles earlier in every cycle.
-     - core_reset and axi_reset (sample outputs checked every cycle)
+     - sample checker of every bench run, core_reset and axi_reset runs
+       (resets in mid-traffic)
    * - D6
      - Two identical users with s = 2^-4 give a pivot that rounds to 0 or
        below and makes the Newton-Raphson step diverge, and a power-of-two
@@ -71,7 +76,8 @@ run that covers each. Bench runs are named by their run name.
      - A pivot below the larger of s and one LSB is clamped, with a sticky
        bit, a counter and ``inv_err``, and the round stage renormalizes 1.0
        to 0.5 with the exponent raised by one.
-     - edges, nosigma, reciprocal unit test over every seed-table entry
+     - edges and nosigma runs, reciprocal unit bench
+       (``tests/recip/run.sh``) over every seed-table entry
    * - D7
      - After a 10-cycle core reset at Gram beat 20 the source resumes with
        beat 21, which the loader takes as beat 0, so every later matrix is
@@ -80,7 +86,7 @@ run that covers each. Bench runs are named by their run name.
      - The input frames by ``gram_last`` and its beat count, drops a frame
        whose ``gram_last`` is not on beat 64 and sets a sticky framing error,
        and the sink frames the output by ``inv_last``.
-     - core_reset, framing
+     - core_reset and framing runs
    * - D8
      - An AXI reset with two matrices queued returns s to its default and the
        queued matrices are inverted with it unmarked, and a one-cycle core
@@ -88,7 +94,7 @@ run that covers each. Bench runs are named by their run name.
      - Serious
      - An AXI reset clears ENABLE, so no matrix starts until software enables
        it again, and only levels cross between the domains.
-     - axi_reset, status_phase, axi_meet
+     - axi_reset, status_phase and axi_meet runs
    * - D9
      - Reserving M6 over the whole 42 um south macro row leaves the south
        sinks reachable only by M7 verticals, and a trunk net with pins at
@@ -97,7 +103,8 @@ run that covers each. Bench runs are named by their run name.
      - The sample band is about 26 um at the bottom of the south row, the
        clock's M6 trunks use the rest, and repeaters sit in the channels
        between the south-row macros.
-     - clock-routing report on the routed design, sign-off routing check
+     - ``scripts/own/clock_report.py`` trunk layers on the routed design,
+       sign-off routing check (not yet run)
    * - D10
      - Sign-off holds port registers to 30 ps of the mean clock arrival, and
        the plan put 514 sample registers behind two gates at the far ends of
@@ -105,7 +112,8 @@ run that covers each. Bench runs are named by their run name.
      - Serious
      - The sample stages are ungated, and the clock plan holds port
        registers to 25 ps of the mean arrival.
-     - sign-off clocks check in both modes, skew script
+     - sign-off clocks check in both modes, ``scripts/own/clock_report.py``
+       skew and port-register arrival (not yet run)
    * - D11
      - One 128x64 SRAM a slot needs two writes for each 128-bit beat, so
        ``gram_ready`` falls every other cycle and the load takes 128 cycles.
@@ -113,7 +121,8 @@ run that covers each. Bench runs are named by their run name.
      - Each beat is split across the two SRAMs of its side with the slot
        chosen by the top address bit, and the loader reorders the elements so
        that each bank takes one a cycle.
-     - workload (``gram_ready`` high while a slot is free), backpressure
+     - workload run (the first two matrices enter in 128 cycles),
+       backpressure run
    * - D12
      - A 128x64 macro's 5.7 mA on four 0.12 um M5 straps, with M8 crossings
        every 33.6 um, drops 23 mV (3.3%) before the chip grid adds its share.
@@ -121,7 +130,7 @@ run that covers each. Bench runs are named by their run name.
      - The grid is designed for 2% at the block's pins with an M8 pitch of
        15 um or less over the macro rows, and the integration notes give the
        1% left to the chip grid.
-     - sign-off ir check at the workload's power
+     - sign-off ir check at the workload's power (not yet run)
    * - D13
      - The cell ceiling of 100,000 with the size ratio of 1.5 passes a
        netlist of 150,000 cells, three times the plan.
@@ -129,7 +138,7 @@ run that covers each. Bench runs are named by their run name.
      - Not changed. The ceiling is set at twice the estimate because
        synthesis settings alone move the count by half, and the planned size
        is held by the first synthesis and the choice of C.
-     - sign-off size check, first synthesis recorded in runs/
+     - R01 and R03 cell counts in runs/, sign-off size check (not yet run)
 
 2 Architecture change
 =====================
@@ -149,17 +158,18 @@ and the choice of C = 4 departs from the rule kept in D4.
 
 The change was reviewed in the same way as the plan, against the
 requirements, the specification and the arithmetic. Its findings are listed
-below with their severity, the proposed fix and the test or run that should
-cover each.
+below with their severity, what was done about each, and the test or run that
+now covers it. The engine bench is ``tests/engine/run.sh``, which runs every
+case set through ``minv_engine`` alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 32 22
+   :widths: 5 30 7 33 25
 
    * - ID
      - Failing case
      - Severity
-     - Proposed fix
+     - Fix or reason
      - Cover
    * - A1
      - For 0 < SIGMA < 0x8000 the loader adds (SIGMA + 2^15) >> 16 = 0 to the
@@ -169,11 +179,14 @@ cover each.
        (0,0) against -4.07e-5 and 8.14e-5, with ``inv_err`` low, while
        SIGMA = 0 gives e_R(1) = -7 and an exact R_10.
      - Serious
-     - Take t from the integer that the loader adds, floor(log2((SIGMA +
-       2^15) >> 16)), and use t = 0 when that integer is 0, so that 2^t never
-       exceeds the regularization actually in A.
-     - edges (this pair at SIGMA = 1 and 0x1000), model accuracy test with
-       s below 0.5 LSB against double precision
+     - Fixed in commit 27c5f45. The sequencer takes t = floor(log2 S) from
+       S = (SIGMA + 2^15) >> 16, the integer that the loader adds, one cycle
+       after the matrix start, and uses t = 0 when S is 0. At s = 1/16 LSB
+       the median error against double precision fell from 3.67e-02 to
+       9.90e-03.
+     - edges run with the tinysigma set (this pair at SIGMA = 1) and the
+       edges set (the pair at 0x1000), engine bench on both sets,
+       ``model/accuracy.py`` at s = 1/16 LSB
    * - A2
      - The R bound and the product reference -t - 32 assume that every
        eigenvalue of A is at least 2^t, but the clamp only holds each pivot
@@ -183,14 +196,16 @@ cover each.
        R_20 = 32761 saturates at 512 (e_R(2) = -7) and every product term at
        8, against (A^-1)_00 = 1.07e9, with ``inv_err`` low.
      - Serious
-     - Raise ``inv_err`` and count a clamp whenever an R element, an aligned
-       product term or a product element saturates, and state this in
-       doc/interface.rst. The same flag catches an input that is not
-       positive semidefinite, such as this block less I at the default SIGMA
-       of 0x00010000, which also passes with unit pivots.
-     - edges (the block at SIGMA = 0, and less I at 0x00010000, expecting
-       ``inv_err``), model check that no matrix of any set saturates with
-       ``inv_err`` low
+     - Fixed in commit 27c5f45. Each column flags an aligned term outside 36
+       bits and a written result outside 17 bits, and the adder tree flags a
+       product element outside 17 bits after rounding. Any such flag raises
+       ``inv_err`` and adds one to CLAMP_COUNT for the matrix, as
+       doc/interface.rst (section 3.3) and doc/arithmetic.rst (section 5)
+       state. The same flag catches an input that is not positive
+       semidefinite.
+     - nosigma run (the block at SIGMA = 0), edges run with the unitsigma
+       set (the block less I at 0x00010000), both expecting ``inv_err`` and
+       the exact CLAMP_COUNT of each set, engine bench on both sets
    * - A3
      - The loaded diagonal saturates at 2^16 - 1 without a flag. With
        G = 32767 I and SIGMA = 0xFFFF0000 (s = 65535 LSB) every a_ii is 65535
@@ -198,39 +213,46 @@ cover each.
        output diagonal is 1/65535 against 1/98302 (50% high) with ``inv_err``
        low.
      - Minor
-     - Count a saturated diagonal as a clamp (``inv_err``, CLAMP_COUNT), and
-       state in doc/interface.rst that no diagonal can saturate while SIGMA
-       is at most 0x80007FFF.
-     - edges (32767 I at SIGMA = 0xFFFF0000, expecting ``inv_err``)
+     - Fixed in commit 27c5f45. A loaded diagonal equal to 2^16 - 1 while S
+       is above 2^15 counts as one clamp (``inv_err``, CLAMP_COUNT), and
+       doc/interface.rst (section 3.3) states that no diagonal saturates
+       while SIGMA is at most 0x80007FFF.
+     - edges run with the fullsigma set (32767 I and the zero matrix at
+       0xFFFF0000, 32 counts), engine bench on fullsigma
    * - A4
      - At C = 5 folded order puts rows 4, 5, 14 and 15 on column 4, which
        paces the early steps and the product, so C = 5 takes 1,079 cycles
        against the requirements' figure of about 950. C = 3 takes 1,391
        against about 1,300.
      - Minor
-     - At C = 3 and C = 5 deal row 0, which is never updated, to column 0
-       and fold rows 1 to 15 over the columns, in the loader and the
-       sequencer alike. Counted as in the specification this gives 385 entry
-       cycles and 34 + 224 product slots at C = 5 (about 935 cycles in all),
-       and 543 and 51 + 321 at C = 3 (about 1,287). C = 4 keeps folded order,
-       which is better there (449 entry cycles against 465).
-     - engine bench on workload at C = 3 and C = 5 against 1,300 and 950
-       cycles
+     - Not changed. The block is built at C = 4, where folded order is the
+       better deal (449 entry cycles against 465), so the column count stays
+       at 4 and folded order is kept at every count. C = 3 therefore misses
+       its figure at 1,391 cycles against 1,300, and C = 5 at 1,079 against
+       950 (doc/specification.rst, sections 4 and 6). The dealing proposed
+       for them (about 1,287 and 935 cycles) was not built.
+     - engine bench at C = 3 and C = 5 (1,391 and 1,079 cycles, R01 and
+       R03). The workload run holds each count to its own figure and limit,
+       but has been run at C = 4 only.
    * - A5
      - The only stated copy of SIGMA is the latch behind ``load_sigma``,
        which takes the next matrix's value at that matrix's ``load_start``
        (the start of this matrix's output pass) and follows SIGMA while the
-       engine is idle. An output pass that forms e_P(x) = -t - 32 + n(x) from it gives
-       every inv_exp of a matrix 8 too low when SIGMA goes from 0x00010000
-       (t = 0) to 0x01000000 (t = 8) before the next matrix starts, and an
-       AXI reset during the output pass shifts it the same way.
+       engine is idle. An output pass that forms e_P(x) = -t - 32 + n(x) from
+       it gives every inv_exp of a matrix 8 too low when SIGMA goes from
+       0x00010000 (t = 0) to 0x01000000 (t = 8) before the next matrix
+       starts, and an AXI reset during the output pass shifts it the same
+       way.
      - Minor
-     - Hold the 16 values of e_P for the output pass from the end of the
-       product, apart from the latch used by the load and the reciprocal
-       core, and state this in the specification.
-     - a bench run that writes a new SIGMA during the last matrix's output
-       pass and expects its output unchanged, and axi_reset at the same
-       point
+     - No RTL change was needed. The output pass already kept e_P of each
+       row (``product_scale`` in ``minv_out_pass``), taken from the adder
+       tree with the row's diagonal element, and its row exponents until
+       the next product starts, and it never reads the latch. Commit 27c5f45
+       states the hold in doc/arithmetic.rst (section 6) and adds the engine
+       bench check, and doc/specification.rst states it in section 3.6.
+     - engine bench (SIGMA changed during the last output pass of every
+       set), axi_meet run (SIGMA written during the last inverse), axi_reset
+       run (AXI reset during the last inverse)
 
 The recount at C = 4 (449 entry cycles, 126 cycles between steps and 1 for
 the last reciprocal, 36 + 14 for the copy, 40 + 260 + 13 for the product and

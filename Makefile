@@ -2,13 +2,13 @@
 # Makefile : flow stages and checks for canby_minv
 # ============================================================================
 
-SHELL    := /bin/bash
-PYTHON   ?= python3
+SHELL      := /bin/bash
+PYTHON     ?= python3
 PYTHON_EXE ?= python3
-OPENROAD ?= openroad
-YOSYS    ?= yosys
-COLUMNS  ?= 4
-THREADS  := 8
+OPENROAD   ?= openroad
+YOSYS      ?= yosys
+COLUMNS    ?= 4
+THREADS    := 8
 
 include flow/config.mk
 
@@ -81,7 +81,7 @@ floorplan: $(FLOW_OUT)/floorplan.odb
 
 $(FLOW_OUT)/floorplan.inputs: $(FLOW_OUT)/synth.v FORCE
 	@$(STAMP) $@ --value "columns $(COLUMNS)" \
-	    --value "$(CORE_UTILIZATION) $(CORE_ASPECT) $(DIE_MARGIN_UM) $(MACRO_HALO_UM) $(CENTRE_CHANNEL_UM) $(TAP_DISTANCE_UM)" \
+	    --value "$(CORE_UTILIZATION) $(CORE_ASPECT) $(DIE_MARGIN_UM) $(MACRO_HALO_UM) $(CENTRE_CHANNEL_UM) $(TAP_DISTANCE_UM) $(SAMPLE_STAGE_WIDTH_UM)" \
 	    --value "$(PDN_M8_WIDTH) $(PDN_M8_PITCH) $(PDN_M8_OFFSET)" \
 	    $(FLOW_OUT)/synth.v flow/floorplan.py flow/common.tcl flow/layout_shapes.py
 

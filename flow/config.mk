@@ -16,12 +16,13 @@ export ABC_DELAY_PS   = 600
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT       = 1.6
-export DIE_MARGIN_UM     = 2.16
-export MACRO_HALO_UM     = 1.08
-export CENTRE_CHANNEL_UM = 16
-export TAP_DISTANCE_UM   = 25
+export CORE_UTILIZATION      = 52
+export CORE_ASPECT           = 1.6
+export DIE_MARGIN_UM         = 2.16
+export MACRO_HALO_UM         = 1.08
+export CENTRE_CHANNEL_UM     = 16
+export TAP_DISTANCE_UM       = 25
+export SAMPLE_STAGE_WIDTH_UM = 14
 
 # ----------------------------------------------------------------------------
 # Power grid

@@ -283,6 +283,28 @@ for name, y in zip(sample_in, tracks):
 for name, y in zip(sample_out, tracks):
     place_pin(name, "M6", x1 + DIE_MARGIN, y)
 
+# Sample stages
+# The west stage sits by the input pins and the east stage by the output pins,
+# so that the wire between them is the one that crosses the die on M6. Left
+# free, the placer puts both stages at one end, since any point on the line
+# gives the same wire length.
+band_top = tracks[-1] + 1.0
+stage_regions = {
+    "west": (x0, y0, x0 + float(os.environ["SAMPLE_STAGE_WIDTH_UM"]), band_top),
+    "east": (x1 - float(os.environ["SAMPLE_STAGE_WIDTH_UM"]), y0, x1, band_top),
+}
+for side, (left, bottom, right, top) in stage_regions.items():
+    members = [inst for inst in block.getInsts() if re.search(rf"\.sample_{side}_", inst.getName())]
+    if len(members) != len(sample_in):
+        fail(f"found {len(members)} {side} sample flops, expected {len(sample_in)}")
+    region = odb.dbRegion_create(block, f"sample_{side}")
+    region.setRegionType("INCLUSIVE")
+    odb.dbBox_create(region, um(left), um(bottom), um(right), um(top))
+    group = odb.dbGroup_create(region, f"sample_{side}")
+    for inst in members:
+        group.addInst(inst)
+    print(f"floorplan: {len(members)} {side} sample flops fenced in x {left:.1f} to {right:.1f} um")
+
 missing = sorted(set(ports) - placed)
 if missing:
     fail(f"ports without a place: {' '.join(missing[:10])}")

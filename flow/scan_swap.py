@@ -43,8 +43,11 @@ for inst in plain:
         sys.exit(1)
     name = inst.getName()
     nets = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms() if iterm.getNet() is not None}
+    group = inst.getGroup()
     odb.dbInst_destroy(inst)
     flop = odb.dbInst_create(block, twin, name)
+    if group is not None:
+        group.addInst(flop)
     for pin, net in nets.items():
         flop.findITerm(pin).connect(net)
     swapped[twin.getName()] += 1

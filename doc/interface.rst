@@ -187,7 +187,8 @@ loaded diagonal saturated or a value saturated in the elimination or the
 product, and 0 on all beats of any other matrix. A pivot is clamped when it
 falls below the larger of s and one LSB. No loaded diagonal saturates while
 SIGMA is at most 0x80007FFF. A saturation means that the input is not
-positive definite or that its smallest eigenvalue lies far below s. The
+positive definite or that its smallest eigenvalue lies far below the larger
+of s and one LSB. The
 rounding, the choice of exponent, the clamp and saturation rules and the
 accuracy are defined in doc/arithmetic.rst. The testbench compares each beat bit for bit, ``inv_exp``
 and ``inv_err`` included, with the reference model's vectors.

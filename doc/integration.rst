@@ -76,8 +76,8 @@ total                              3%      21 mV
 The block's power is measured on the workload run after routing (planned).
 The macros alone take 40 mW (8 x 3 mW and 4 x 4 mW).
 
-5 Data rates
-============
+5 Data rates and status
+=======================
 
 The data rates at the ports are listed below.
 
@@ -102,12 +102,21 @@ the chip must count those two cycles in the path from the FFT block to
 channel estimation. At 32 bits a sample, 64 antennas at 122.88 Msps fill
 about 93% of the cycles at 1.06 GHz.
 
+``inv_err`` marks an inverse that is not accurate, because a pivot was
+clamped, a loaded diagonal saturated or a value saturated in the elimination
+or the product (doc/interface.rst, section 3.3). The detector that takes the
+inverse must read ``inv_err`` with each matrix. CLAMP_COUNT and STATUS.CLAMP
+give software the same events. No loaded diagonal saturates while SIGMA is at
+most 0x80007FFF, which covers s up to 32,768 input LSB.
+
 6 Placement
 ===========
 
-The block is about 235 um by 148 um (planned from the first synthesis at
-C = 4), long east-west, and is placed with its pins facing their neighbours
-as listed below.
+The block is long east-west. In its first placement (R05, at C = 4) the die
+is 231.1 um by 146.3 um, a core of 226.8 um by 142.0 um with a margin of
+2.16 um on each side, and the size follows the synthesized area as the RTL
+changes (doc/specification.rst, section 8.1). The block is placed with its
+pins facing their neighbours as listed below.
 
 ======================  ================  ===============================
 Interface               Edge              Neighbour
@@ -147,8 +156,9 @@ with a 5 fF load.
 ================
 
 The block is handed off with the views below, built from the signed-off
-database. None of them has been built yet. Figures that rest on the SRAM
-models, which are typical only, are estimates.
+database. None of them has been built yet, and the placed block does not yet
+meet timing on ``clk`` (doc/specification.rst, section 10.3). Figures that
+rest on the SRAM models, which are typical only, are estimates.
 
 =====================  ======================================================
 View                   Content

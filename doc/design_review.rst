@@ -154,7 +154,8 @@ that reads only bank A and writes only bank B, a cache of T = D^-1 R in the
 columns in place of stored rows of T, exponents of R fixed at the load from
 sqrt(a_ii / s), and 1,037 cycles an inversion as measured at C = 4. The fixes
 recorded above for D1, D2 and D3 describe the plan rather than this design,
-and the choice of C = 4 departs from the rule kept in D4.
+but their covers run on the design as built. The choice of C = 4 departs from
+the rule kept in D4.
 
 The change was reviewed in the same way as the plan, against the
 requirements, the specification and the arithmetic. Its findings are listed

@@ -179,6 +179,19 @@ for bterm in block.getBTerms():
         check(abs(x - centre) < core.dx() / 8, f"pin {name}: not at the centre of its edge")
 
 # ----------------------------------------------------------------------------
+# Sample stages
+# ----------------------------------------------------------------------------
+stage_width = float(config.get("SAMPLE_STAGE_WIDTH_UM", 0)) * dbu
+for side in ("west", "east"):
+    flops = [inst for inst in cells if re.search(rf"\.sample_{side}_", inst.getName())]
+    check(len(flops) == 257, f"sample: {len(flops)} {side} stage flops, not 257")
+    for inst in flops:
+        box = inst.getBBox()
+        inside = box.xMax() <= core.xMin() + stage_width if side == "west" else box.xMin() >= core.xMax() - stage_width
+        if not check(inside and box.yMax() <= south_row_top, f"sample: {inst.getName()} outside the {side} stage"):
+            break
+
+# ----------------------------------------------------------------------------
 # Power layers
 # ----------------------------------------------------------------------------
 for net in block.getNets():

@@ -6,7 +6,6 @@
 import argparse
 import os
 import re
-import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -31,17 +30,20 @@ def cut_chain(source, target):
 
 def drop_reset(source, target):
     """Copies the RTL with the reset of the AXI write-response valid removed."""
+    # Files are rewritten only when they change, so that the copy's netlist
+    # is synthesized again only after an RTL change.
     target = Path(target)
     target.mkdir(parents=True, exist_ok=True)
     for path in Path(source).glob("*.sv"):
-        shutil.copy(path, target / path.name)
-    axil = target / "minv_axil.sv"
-    text = axil.read_text()
-    faulty, count = re.subn(r"^\s*bvalid\s*<=\s*1'b0;\s*\n", "", text, flags=re.M)
-    if count != 1:
-        sys.exit(f"plant_fault: expected one reset of bvalid in {axil}, found {count}")
-    axil.write_text(faulty)
-    print(f"plant_fault: reset of bvalid removed in {axil}")
+        text = path.read_text()
+        if path.name == "minv_axil.sv":
+            text, count = re.subn(r"^\s*bvalid\s*<=\s*1'b0;\s*\n", "", text, flags=re.M)
+            if count != 1:
+                sys.exit(f"plant_fault: expected one reset of bvalid in {path}, found {count}")
+        copy = target / path.name
+        if not copy.is_file() or copy.read_text() != text:
+            copy.write_text(text)
+    print(f"plant_fault: reset of bvalid removed in {target / 'minv_axil.sv'}")
 
 
 # ----------------------------------------------------------------------------

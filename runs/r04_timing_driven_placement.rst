@@ -26,23 +26,35 @@ in ``fullyRebuffer``, because the RTL then missed timing on thousands of
 paths and each reweighting rebuffers the worst nets one by one. Both runs
 were stopped, after 25 and 15 minutes.
 
+A third run on the netlist of commit 27c5f45 kept a single reweighting, at
+40% overflow. It reached it at iteration 330 and then rebuffered every driver
+of the design, 80,275 pins, at about 8,000 pins in three minutes::
+
+    [INFO GPL-0100] Timing-driven iteration 1/1, virtual: false.
+    [INFO RSZ-0038] Inserted 10015 buffers in 3771 nets.
+       Iter   |    Area   | Removed | Inserted |   Pins
+        40000 |     +0.0% |    1837 |     1737 |     40275
+
+It was stopped after 15 minutes with half the pins done, so one reweighting
+alone takes about half an hour at this size.
+
 Fix. The scan enable is now connected when the chains are stitched, after
 global placement. Timing-driven placement is a setting of its own
 (``PLACE_TIMING_DRIVEN``, with the reweighting points in
-``PLACE_REWEIGHT_OVERFLOW``), off for now so that the flow through placement
-fits the time of CI. It will be switched on again once placed slack is near
-the period, when the reweighting has few nets to rebuffer.
+``PLACE_REWEIGHT_OVERFLOW``), off for now so that the flow through global
+placement fits the time of CI.
 
 The table below compares the runs.
 
-================================  ==============  ==============  ================
+================================  ==============  ==============  ==================
 Run                               Scan enable     Timing-driven   Global placement
-================================  ==============  ==============  ================
-first                             before placing  yes             stopped at 25 min
-second                            at stitching    yes             stopped at 15 min
-third                             at stitching    no              2 min
-================================  ==============  ==============  ================
+================================  ==============  ==============  ==================
+first                             before placing  default rounds  stopped at 25 min
+second                            at stitching    default rounds  stopped at 15 min
+third                             at stitching    1 round at 40%  stopped at 15 min
+without timing weights            at stitching    no              2 min
+================================  ==============  ==============  ==================
 
-Not checked: whether timing-driven placement would have given a better
-placed slack. That comparison waits for an RTL whose placed slack is near the
-period.
+Not checked: whether timing-driven placement gives a better placed slack. A
+run of about 40 minutes outside CI would show it, once the RTL's own paths
+fit the period.

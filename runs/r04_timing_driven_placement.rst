@@ -3,9 +3,8 @@ R04 Timing-driven global placement stalls
 ========================================
 
 The first placements ran ``flow/global_place.tcl`` with ``global_placement
--timing_driven`` on the scan-swapped netlist of 92,252 cells (C = 4). Neither
-run reached its first Nesterov report. The log stopped after the initial
-placement::
+-timing_driven`` on the scan-swapped netlist of 92,252 cells (C = 4). The
+log of neither run showed more than the initial placement::
 
     [InitialPlace]  Iter: 19 conjugate gradient residual: 0.00001373 HPWL: 303109203
     [InitialPlace]  Iter: 20 conjugate gradient residual: 0.00001446 HPWL:

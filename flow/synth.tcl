@@ -16,9 +16,7 @@ foreach lib $libs {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-# Some pipeline registers are declared below their first use, which slang
-# rejects by default and simulators accept.
-set slang_args [list -D SYNTHESIS --ignore-assertions --allow-use-before-declare --top $top -G COLUMNS=$::env(SYNTH_COLUMNS)]
+set slang_args [list -D SYNTHESIS --ignore-assertions --top $top -G COLUMNS=$::env(SYNTH_COLUMNS)]
 foreach macro {fakeram7_256x34 fakeregfile_128x64} {
     lappend slang_args --blackboxed-module $macro
 }

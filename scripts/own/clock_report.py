@@ -27,7 +27,7 @@ ACCESS_UM = 1.0
 
 
 # ----------------------------------------------------------------------------
-# Clock network inside openroad
+# Trunk wires and arrivals inside openroad
 # ----------------------------------------------------------------------------
 def wire_shapes(net):
     """(layer, box) of every wire segment of a routed net; vias left out."""

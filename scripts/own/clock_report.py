@@ -163,21 +163,25 @@ def measure(args):
 
     timing = Timing(design)
     for port, parts in network.items():
+        # Keyed by pin, since a 1R1W macro has two clock pins.
         arrivals = {}
+        owners = {}
         untimed = []
         for iterm in parts["sinks"]:
+            pin = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
             value = timing.getPinArrival(iterm, Timing.Rise, Timing.Max)
             if timing.isTimeInf(value):
-                untimed.append(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+                untimed.append(pin)
                 continue
-            arrivals[iterm.getInst().getName()] = value * 1e12
+            arrivals[pin] = value * 1e12
+            owners[pin] = iterm.getInst().getName()
         if not arrivals:
             result["clocks"][port] = None
             continue
         mean = sum(arrivals.values()) / len(arrivals)
         early = min(arrivals, key=arrivals.get)
         late = max(arrivals, key=arrivals.get)
-        ports = {name: arrivals[name] - mean for name in arrivals if name in port_registers}
+        ports = {pin: arrivals[pin] - mean for pin in arrivals if owners[pin] in port_registers}
         worst = max(ports, key=lambda name: abs(ports[name])) if ports else None
         macros = [iterm.getInst().getName() for iterm in parts["sinks"] if iterm.getInst().getMaster().isBlock()]
         result["clocks"][port] = {
@@ -282,6 +286,13 @@ def main():
                 verdict.judge(abs(deviation) <= PORT_TARGET_PS,
                               f"{clock} {corner}: port registers within {abs(deviation):.1f} ps of the mean "
                               f"(target {PORT_TARGET_PS:g}, sign-off {PORT_SIGNOFF_PS:g}), worst {entry['worst_port']}")
+
+    # Both trees are meant to reach the same insertion delay.
+    for corner in ("slow", "fast") if tree else ():
+        means = {clock: entry["mean"] for clock, entry in results[corner]["clocks"].items() if entry}
+        if len(means) > 1:
+            verdict.say(f"info  {corner} mean arrivals " + ", ".join(f"{clock} {mean:.1f} ps" for clock, mean in means.items())
+                        + f", apart by {max(means.values()) - min(means.values()):.1f} ps")
 
     # Trunk layers
     routing = results["slow"]["routing"]

@@ -5,3 +5,4 @@ R03,8ea38c8,"synthesis at C = 3, 4, 5",+110.4 without dc2 at 600 ps; -310.2 with
 R04,a4f5eba,"global placement (timing-driven), stopped",,,,,,,r04_timing_driven_placement.rst
 R05,27c5f45,placement (func and shift at SS),-356.2,-74.0,-0.9,,,"13,863 placed",r05_first_placement.rst
 R06,27c5f45,placement (func and shift at SS),-318.5,-26.0,-6.9,,,"13,920 placed",r06_sample_stage_fences.rst
+R07,27c5f45,"synthesis at C = 3, 4, 5",,,,,,"11,591 at C = 4",r07_column_counts.rst

@@ -126,7 +126,7 @@ repair_clock_nets
 # ----------------------------------------------------------------------------
 # axi_clk has a small tree and would be clocked well ahead of clk, which every
 # crossing would lose to hold or setup. Buffers are added at its root until
-# its mean register arrival at SS is within one buffer of clk's.
+# its mean register arrival at SS is within half a buffer of clk's.
 set ::clock_tree_built 1
 read_sdc $sdc
 estimate_parasitics -placement
@@ -137,17 +137,35 @@ lassign [[$axi_root getInst] getLocation] axi_x axi_y
 set core_arrival [mean_clock_arrival clk SS]
 set axi_arrival  [mean_clock_arrival axi_clk SS]
 puts [format "cts: mean arrival at SS before balancing: clk %.1f ps, axi_clk %.1f ps" $core_arrival $axi_arrival]
-set added 0
-while {$core_arrival - $axi_arrival > 10.0 && $added < 40} {
-    insert_buffer -net [$axi_port getNet] -buffer_cell BUFx12f_ASAP7_75t_L \
-        -location [list [expr {$axi_x / double($dbu)}] [expr {$axi_y / double($dbu) - 0.27 * $added}]] \
-        -buffer_name axi_clk_delay_$added -net_name axi_clk_delay_net_$added
-    incr added
-    estimate_parasitics -placement
+
+# Each arrival measure times the whole design, so the chain grows in a few
+# rounds, each sized from the average stage delay so far. A round adds only
+# 70% of the estimate, because a lone buffer reads faster than one in a
+# chain, and the chain must not overshoot.
+proc add_root_buffers {port count first} {
+    global axi_x axi_y dbu
+    for {set index $first} {$index < $first + $count} {incr index} {
+        insert_buffer -net [[$port getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_L \
+            -location [list [expr {$axi_x / double($dbu)}] [expr {$axi_y / double($dbu) - 0.27 * $index}]] \
+            -buffer_name axi_clk_delay_$index -net_name axi_clk_delay_net_$index
+    }
+    return [expr {$first + $count}]
+}
+
+set unbalanced $axi_arrival
+set added [add_root_buffers $axi_port 1 0]
+set axi_arrival [mean_clock_arrival axi_clk SS]
+for {set round 0} {$round < 5} {incr round} {
+    set stage_delay [expr {max(5.0, ($axi_arrival - $unbalanced) / $added)}]
+    set missing [expr {($core_arrival - $axi_arrival) / $stage_delay}]
+    if {$missing < 0.5} {
+        break
+    }
+    set added [add_root_buffers $axi_port [expr {max(1, int(0.7 * $missing))}] $added]
     set axi_arrival [mean_clock_arrival axi_clk SS]
 }
-puts [format "cts: %d root buffers on axi_clk, mean arrival at SS: clk %.1f ps, axi_clk %.1f ps" \
-    $added $core_arrival $axi_arrival]
+puts [format "cts: %d root buffers on axi_clk at %.1f ps each, mean arrival at SS: clk %.1f ps, axi_clk %.1f ps" \
+    $added $stage_delay $core_arrival $axi_arrival]
 
 detailed_placement
 estimate_parasitics -placement
@@ -159,8 +177,12 @@ estimate_parasitics -placement
 read_sdc $sdc
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+
+# Setup repair works on the worst endpoints only. While the RTL misses the
+# period by hundreds of picoseconds, repairing every endpoint runs for hours
+# and gains little, so TNS is left to the RTL.
+repair_timing -setup -repair_tns 0 -setup_margin 5
+repair_timing -hold -hold_margin 10
 
 # ----------------------------------------------------------------------------
 # Legalize and write

@@ -32,7 +32,7 @@ RUN_YOSYS    = env -u COLUMNS SYNTH_COLUMNS=$(COLUMNS) $(YOSYS)
 RUN_OPENROAD = env -u COLUMNS $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 RUN_ODB      = env -u COLUMNS $(OPENROAD) -python
 
-.PHONY: all grade synth floorplan pdn scan place ci-flow check-floorplan synth-columns clean-flow FORCE
+.PHONY: all grade synth floorplan pdn scan place ci-flow ci-checks check-floorplan synth-columns clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -147,8 +147,13 @@ $(FLOW_OUT)/place.png: $(FLOW_OUT)/place.odb
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+# CI places without timing weights in a folder of its own, because its checks
+# do not depend on them and a timing-driven round costs 20 minutes.
+ci-flow:
+	$(MAKE) ci-checks FLOW_OUT=$(FLOW_OUT)/ci PLACE_TIMING_DRIVEN=0
+
 # A pattern that matches nothing only warns while the SDC is read.
-ci-flow: $(FLOW_OUT)/stitched.odb
+ci-checks: $(FLOW_OUT)/stitched.odb
 	for mode in func shift; do \
 	    CI_MODE=$$mode $(RUN_OPENROAD) -log $(LOG_DIR)/ci_$$mode.log flow/ci_checks.tcl > /dev/null; \
 	    status=$$?; \

@@ -42,7 +42,7 @@ export PDN_M9_OFFSET = 7.2
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY           = 0.62
-export PLACE_TIMING_DRIVEN     = 0
+export PLACE_TIMING_DRIVEN     = 1
 export PLACE_REWEIGHT_OVERFLOW = 40
 export SCAN_CHAINS   = 8
 

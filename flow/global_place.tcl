@@ -12,9 +12,9 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 # only from the netlist.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
-# Timing-driven placement rebuffers the worst nets at each reweighting, which
-# takes tens of minutes a round while the RTL misses timing by far, so the
-# rounds are few and can be switched off.
+# Each timing-driven reweighting rebuffers every driver of the design, about
+# 20 minutes at this size, so there is a single round, and CI places without
+# timing weights.
 set options [list -density $::env(PLACE_DENSITY)]
 if {$::env(PLACE_TIMING_DRIVEN)} {
     lappend options -timing_driven -timing_driven_net_reweight_overflow $::env(PLACE_REWEIGHT_OVERFLOW)

@@ -44,7 +44,7 @@ Slack    Depth  Wire share  Start                                               
 -83.6    27     226 ps      ``engine.grid[3].mac_col.multiply_ii.stored[3][0]``  ``engine.grid[3].mac_col.multiply_ii.product[32]``
 -75.5    26     247 ps      ``engine.seq.delayed[0][13]``                        ``engine.seq.decode[2].row_exponent_sum[7]``
 -59.8    24                 ``gram_input.regularization[7]``                     ``gram_input.load_data[126]``
--23.4    10     421 ps      ``inv_ready`` (port, 380 ps outside)                 ``inverse_output.entry_data[1][9]``
+-23.4    10     371 ps      ``inv_ready`` (port, 380 ps outside)                 ``inverse_output.entry_data[1][9]``
 =======  =====  ==========  ===================================================  ===============================================
 
 The multiplier's second stage has 20 logic cells (677 ps), and the decode's
@@ -52,7 +52,7 @@ exponent sum 20 cells (640 ps) ending in a MAJ chain, each already over the
 budget of about 735 ps less the wire. The regularization add of R06 improved
 by 259 ps with its registers closer, and still fails. ``inv_ready`` enters
 at 380 ps and, through one AND gate, enables about 200 entry flops of the
-output buffer, so its buffer tree alone takes 421 ps. Registering the port
+output buffer, so its buffer tree alone takes 371 ps. Registering the port
 before it fans out removes the path.
 
 Fix. The flow now places with one timing-driven round by default. CI places

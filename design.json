@@ -5,6 +5,7 @@
     "rtl/minv_clock_gate.sv",
     "rtl/minv_sram_sp_256x34.sv",
     "rtl/minv_sram_1r1w_128x64.sv",
+    "rtl/minv_prefix_adder.sv",
     "rtl/minv_sample_pipe.sv",
     "rtl/minv_axil.sv",
     "rtl/minv_gram_in.sv",

@@ -316,7 +316,6 @@ module minv_gram_in #(
     logic [COLUMNS-1:0] fetch_lane;
     logic [3:0]         fetch_row;
     logic [1:0]         fetch_beat;
-    logic [16:0]        regularization;
 
     assign read_enable  = issue_valid;
     assign read_address = {read_slot, issue_row, issue_beat};
@@ -346,10 +345,6 @@ module minv_gram_in #(
 
     assign sigma_rounded = {1'b0, load_sigma} + 33'h0_0000_8000;
 
-    always_ff @(posedge clk) begin
-        regularization <= sigma_rounded[32:16];
-    end
-
     for (genvar column = 0; column < COLUMNS; column++) begin : lane
         localparam int LAST_GROUP = group_count(column) - 1;
 
@@ -365,6 +360,7 @@ module minv_gram_in #(
         logic         is_diagonal;
         logic [15:0]  element_i;
         logic [15:0]  element_q;
+        logic [16:0]  regularization;
         logic [17:0]  diagonal_sum;
         logic [16:0]  diagonal_real;
 
@@ -430,8 +426,23 @@ module minv_gram_in #(
         assign is_diagonal   = row == col;
         assign element_i     = elements[127:112];
         assign element_q     = elements[111:96];
-        assign diagonal_sum  = {{2{element_i[15]}}, element_i} + {1'b0, regularization};
         assign diagonal_real = (!diagonal_sum[17] && diagonal_sum[16]) ? 17'h0_FFFF : diagonal_sum[16:0];
+
+        // Each lane keeps its own copy of the regularization, placed beside
+        // its output stage, because one register cannot reach every lane and
+        // still leave the 18-bit add a cycle.
+        always_ff @(posedge clk) begin
+            regularization <= sigma_rounded[32:16];
+        end
+
+        minv_prefix_adder #(
+            .WIDTH (18)
+        ) diagonal_adder (
+            .a        ({{2{element_i[15]}}, element_i}),
+            .b        ({1'b0, regularization}),
+            .carry_in (1'b0),
+            .sum      (diagonal_sum)
+        );
 
         always_ff @(posedge clk) begin
             if (!rst_n_sync) begin

@@ -255,6 +255,29 @@ module minv_seq #(
     end
   end
 
+  // Matrix count
+  // The count follows result_last a cycle later, so that the wire from the
+  // output pass and the 32-bit increment take a cycle each.
+  logic        count_matrix;
+  logic [31:0] matrix_count_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      count_matrix <= 1'b0;
+    end else begin
+      count_matrix <= result_last;
+    end
+  end
+
+  minv_prefix_adder #(
+    .WIDTH (32)
+  ) matrix_counter (
+    .a        (matrix_count),
+    .b        (32'd0),
+    .carry_in (1'b1),
+    .sum      (matrix_count_next)
+  );
+
   // Clamp events: pivots, saturated diagonals, and one for a saturated matrix
   logic [2:0] clamp_increment;
   logic       saturation_count;
@@ -280,8 +303,8 @@ module minv_seq #(
       end else if (status_clear) begin
         clamp_sticky <= 1'b0;
       end
-      if (result_last) begin
-        matrix_count <= matrix_count + 32'd1;
+      if (count_matrix) begin
+        matrix_count <= matrix_count_next;
       end
       if (load_start) begin
         matrix_error     <= 1'b0;

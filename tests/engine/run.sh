@@ -15,7 +15,7 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
     tests/engine/minv_engine_tb.sv \
     rtl/minv_engine.sv rtl/minv_seq.sv rtl/minv_xbar.sv rtl/minv_mac_col.sv \
     rtl/minv_recip.sv rtl/minv_recip_core.sv rtl/minv_recip_seed.sv \
-    rtl/minv_multiplier.sv rtl/minv_addtree.sv rtl/minv_out_pass.sv \
+    rtl/minv_multiplier.sv rtl/minv_prefix_adder.sv rtl/minv_addtree.sv rtl/minv_out_pass.sv \
     rtl/minv_sram_sp_256x34.sv rtl/minv_clock_gate.sv \
     tb/models/fakeram7_256x34.v tests/periphery/ICGx1_ASAP7_75t_R.v > "$build/build.log" 2>&1 \
     || { tail -30 "$build/build.log"; exit 1; }

@@ -36,7 +36,7 @@ run_test() {
     fi
 }
 
-wrappers="rtl/minv_sram_sp_256x34.sv rtl/minv_sram_1r1w_128x64.sv rtl/minv_clock_gate.sv rtl/minv_reset_sync.sv"
+wrappers="rtl/minv_sram_sp_256x34.sv rtl/minv_sram_1r1w_128x64.sv rtl/minv_clock_gate.sv rtl/minv_reset_sync.sv rtl/minv_prefix_adder.sv"
 models="tb/models/fakeram7_256x34.v tb/models/fakeregfile_128x64.v"
 
 run_test wrappers wrappers_tb tests/periphery/wrappers_tb.sv tests/periphery/ICGx1_ASAP7_75t_R.v $wrappers $models

@@ -60,7 +60,7 @@ register ``result_last`` beside the counter and split the counter with a
 registered carry, use the prefix adder for the accumulator and for the
 regularization add, and register the exponent compare before its select.
 On the flow side, timing-driven global placement is tried again on the same
-netlist (R06) to shorten the long wires.
+netlist (R08) to shorten the long wires.
 
 Not checked: clock trees, parasitics from routing and the fast corner. Hold is
 at ideal clocks only. In shift mode the clock gates' SE pins are held at 0 in

@@ -170,3 +170,6 @@ clean-flow:
 	rm -rf $(FLOW_OUT)
 
 FORCE:
+
+include flow/backend.mk
+include checks.mk

@@ -38,10 +38,11 @@ It was stopped after 15 minutes with half the pins done, so one reweighting
 alone takes about half an hour at this size.
 
 Fix. The scan enable is now connected when the chains are stitched, after
-global placement. Timing-driven placement is a setting of its own
+global placement. Timing-driven placement became a setting of its own
 (``PLACE_TIMING_DRIVEN``, with the reweighting points in
-``PLACE_REWEIGHT_OVERFLOW``), off for now so that the flow through global
-placement fits the time of CI.
+``PLACE_REWEIGHT_OVERFLOW``) and was off for R05 and R06. R08 let a single
+round finish in 20 minutes, which is now the default, and CI places without
+timing weights.
 
 The table below compares the runs.
 
@@ -54,6 +55,5 @@ third                             at stitching    1 round at 40%  stopped at 15 
 without timing weights            at stitching    no              2 min
 ================================  ==============  ==============  ==================
 
-Not checked: whether timing-driven placement gives a better placed slack. A
-run of about 40 minutes outside CI would show it, once the RTL's own paths
-fit the period.
+Not checked: the default rounds to their end, which would take hours at
+this size.

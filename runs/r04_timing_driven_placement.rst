@@ -55,5 +55,4 @@ third                             at stitching    1 round at 40%  stopped at 15 
 without timing weights            at stitching    no              2 min
 ================================  ==============  ==============  ==================
 
-Not checked: the default rounds to their end, which would take hours at
-this size.
+Not checked: a run with the default rounds to its end.

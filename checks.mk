@@ -20,18 +20,38 @@ ci:
 final: gds views
 
 signoff: final
-	$(MAKE) signoff-command own-checks
+	$(MAKE) -k signoff-command own-checks
 
 signoff-command:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-# Each own check runs even when an earlier one fails, and the target fails
-# if any did.
-own-checks:
-	@status=0; \
-	$(PYTHON) scripts/own/scan_shift_sim.py --odb $(FLOW_OUT)/final.odb --chains $(FLOW_OUT)/scan_chains.txt || status=1; \
-	$(PYTHON) scripts/own/reset_xcheck.py --netlist $(FLOW_OUT)/final.v || status=1; \
-	$(PYTHON) scripts/own/clock_report.py --odb $(FLOW_OUT)/final.odb --spef $(FLOW_OUT)/final.spef || status=1; \
-	$(PYTHON) scripts/own/design_targets.py --odb $(FLOW_OUT)/final.odb --netlist $(FLOW_OUT)/synth.v || status=1; \
-	$(PYTHON) scripts/own/eol_timing_report.py --odb $(FLOW_OUT)/final.odb --spef $(FLOW_OUT)/final.spef || status=1; \
-	exit $$status
+# The own checks, each a target of its own, so that `make -k own-checks`
+# reports every one. The four-state reset check reads the final netlist:
+# Icarus cannot read three constructs of the engine's RTL (struct assignment
+# patterns, a bit-select of a function result, a member of a struct array
+# element).
+OWN_ODB     ?= $(FLOW_OUT)/final.odb
+OWN_NETLIST ?= $(FLOW_OUT)/final.v
+OWN_SPEF     = $(if $(wildcard $(FLOW_OUT)/final.spef),--spef $(FLOW_OUT)/final.spef)
+
+.PHONY: own-scan own-reset own-clock own-targets own-timing own-faults
+
+own-checks: own-scan own-reset own-clock own-targets own-timing
+
+own-scan:
+	$(PYTHON) scripts/own/scan_shift_sim.py --odb $(OWN_ODB) --chains $(FLOW_OUT)/scan_chains.txt
+
+own-reset:
+	$(PYTHON) scripts/own/reset_xcheck.py --netlist $(OWN_NETLIST)
+
+own-clock:
+	$(PYTHON) scripts/own/clock_report.py --odb $(OWN_ODB) $(OWN_SPEF)
+
+own-targets:
+	$(PYTHON) scripts/own/design_targets.py --odb $(OWN_ODB) --netlist $(FLOW_OUT)/synth.v
+
+own-timing:
+	$(PYTHON) scripts/own/eol_timing_report.py --odb $(OWN_ODB) $(OWN_SPEF)
+
+own-faults:
+	bash tests/own/run_faults.sh

@@ -131,8 +131,12 @@ module minv_axil #(
         end
     end
 
+    // The responses are reset so that no response output is unknown before
+    // the first transfer.
     always_ff @(posedge axi_clk) begin
-        if (write_go) begin
+        if (!axi_rst_n_sync) begin
+            bresp <= RESP_OKAY;
+        end else if (write_go) begin
             bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
         end
     end
@@ -209,6 +213,13 @@ module minv_axil #(
     always_ff @(posedge axi_clk) begin
         if (read_pending) begin
             rdata <= read_value;
+        end
+    end
+
+    always_ff @(posedge axi_clk) begin
+        if (!axi_rst_n_sync) begin
+            rresp <= RESP_OKAY;
+        end else if (read_pending) begin
             rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
         end
     end

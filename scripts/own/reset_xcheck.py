@@ -15,12 +15,14 @@ from own_common import BUILD, KIT, ROOT, Verdict, cell_models, design_ports, nee
 CONTROL = [
     "gram_ready", "inv_valid", "inv_last", "inv_err",
     "s_axil_awready", "s_axil_wready", "s_axil_bvalid", "s_axil_bresp",
-    "s_axil_arready", "s_axil_rvalid", "s_axil_rresp", "scan_out",
+    "s_axil_arready", "s_axil_rvalid", "s_axil_rresp",
 ]
 # The sample pipeline has no reset by design, so its valid is known only
 # once the input has passed both stages.
 EXEMPT = ["smp_out_valid"]
-DATA = ["inv_data", "inv_exp", "smp_out_data", "s_axil_rdata"]
+# scan_out shows the last flop of each chain, a data register outside shift
+# mode; scan_shift_sim.py checks it in shift mode.
+DATA = ["inv_data", "inv_exp", "smp_out_data", "s_axil_rdata", "scan_out"]
 
 CLOCK_NS = 10
 RESET_CYCLES = 32

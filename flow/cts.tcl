@@ -187,7 +187,13 @@ repair_timing -hold -hold_margin 10
 # ----------------------------------------------------------------------------
 # Legalize and write
 # ----------------------------------------------------------------------------
-detailed_placement
+# After hold repair some 200 buffers found no legal site within the default
+# window of 500 sites by 100 rows (DPL-0036). The window is widened, and a
+# failure leaves a database to look at.
+if {[catch {detailed_placement -max_displacement {2000 400}} message]} {
+    write_db $::env(FLOW_OUT)/cts_failed.odb
+    error "cts: legalization after repair failed: $message"
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew -setup

@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/canby_minv_func.sdc",
-      "constraints/canby_minv_shift.sdc"
+      "constraints/canby_minv_func.sdc"
     ]
   },
   "goal": {

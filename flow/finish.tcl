@@ -11,9 +11,14 @@ backend_parasitics
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
-# Plain fillers only. Decap cells carry M1 shapes of their own, which break
-# spacing to wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only, in each threshold flavour so that every gap can match
+# its neighbours' implant. Decap cells carry M1 shapes of their own, which
+# break spacing to wires that are already routed.
+filler_placement {
+    FILLER_ASAP7_75t_L  FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R  FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 global_connect
 check_placement -verbose
 

@@ -7,3 +7,4 @@ R05,27c5f45,placement (func and shift at SS),-356.2,-74.0,-0.9,,,"13,863 placed"
 R06,27c5f45,placement (func and shift at SS),-318.5,-26.0,-6.9,,,"13,920 placed",r06_sample_stage_fences.rst
 R07,27c5f45,"synthesis at C = 3, 4, 5",,,,,,"11,591 at C = 4",r07_column_counts.rst
 R08,27c5f45,placement (func and shift at SS),-83.6,-1.8,-7.0,,,"13,792 placed",r08_timing_driven_round.rst
+R09,665757b,"RTL freeze: bench, coverage, mutants",,,,,,,r09_rtl_freeze.rst

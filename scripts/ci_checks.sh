@@ -40,7 +40,7 @@ step periphery_unit  bash tests/periphery/run.sh
 # ----------------------------------------------------------------------------
 # Sign-off groups on the sources
 # ----------------------------------------------------------------------------
-step signoff_function signoff_only function --only lock,design,bench,mutants
+step signoff_function signoff_only function --only lock,design,bench,coverage,mutants
 
 # ----------------------------------------------------------------------------
 # Flow through global placement, its early sign-off and the floorplan targets

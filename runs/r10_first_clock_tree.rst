@@ -91,7 +91,9 @@ ports to one or two each. Setup repair should also run once more after the
 last legalization. Neither change has been run yet.
 
 Not run: global and detailed routing, fill, GDS, the views and the layout
-sign-off groups on this design. ``flow/finish.tcl``, ``flow/stream_gds.py``
+sign-off groups on this design. A global-route trial on the second
+``cts.odb`` at 3 threads was still in pin access after 20 minutes and was
+stopped. ``flow/finish.tcl``, ``flow/stream_gds.py``
 and ``flow/views.tcl`` were run only on an unrouted copy of the placed
 database, which found the missing filler flavours (DPL-0050), gave 453,504
 fillers, a GDS of 178 cells with both SRAMs as black boxes, the LEF abstract

@@ -147,10 +147,11 @@ $(FLOW_OUT)/place.png: $(FLOW_OUT)/place.odb
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# CI places without timing weights in a folder of its own, because its checks
-# do not depend on them and a timing-driven round costs 20 minutes.
+# CI places in a folder of its own with the same single timing-driven round
+# as the main flow. Placement without timing weights diverged on the frozen
+# netlist (GPL-0307 in the west sample fence), so it is not used.
 ci-flow:
-	$(MAKE) ci-checks FLOW_OUT=$(FLOW_OUT)/ci PLACE_TIMING_DRIVEN=0
+	$(MAKE) ci-checks FLOW_OUT=$(FLOW_OUT)/ci
 
 # A pattern that matches nothing only warns while the SDC is read.
 ci-checks: $(FLOW_OUT)/stitched.odb

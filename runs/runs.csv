@@ -8,5 +8,5 @@ R06,27c5f45,placement (func and shift at SS),-318.5,-26.0,-6.9,,,"13,920 placed"
 R07,27c5f45,"synthesis at C = 3, 4, 5",,,,,,"11,591 at C = 4",r07_column_counts.rst
 R08,27c5f45,placement (func and shift at SS),-83.6,-1.8,-7.0,,,"13,792 placed",r08_timing_driven_round.rst
 R09,665757b,"RTL freeze: bench, coverage, mutants",,,,,,,r09_rtl_freeze.rst
-R10,3156284,clock tree (func and shift at SS and FF),-223.2,-4.67,+2.9,,,,r10_first_clock_tree.rst
 R10,665757b,placement (func and shift at SS),-74.3,-1.6,-6.9,,,"11,605 synthesized",r10_frozen_placement.rst
+R11,3156284,clock tree (func and shift at SS and FF),-223.2,-4.67,+2.9,,,,r11_first_clock_tree.rst

@@ -1,5 +1,5 @@
 ==================================================
-R10 First clock tree: balancing, hold and legality
+R11 First clock tree: balancing, hold and legality
 ==================================================
 
 The clock-tree stage (``flow/cts.tcl``) ran twice on the full design, at

@@ -388,7 +388,9 @@ input slots     emptied, beat count to 0          kept
 output slots    emptied, partial inverse never    kept, streaming continues
                 completed
 ``gram_ready``  0 during reset                    not affected
-``inv_valid``   0 during reset                    not affected
+``inv_valid``,  0 during reset and until the       not affected
+``inv_last``,   first beat of a new inverse
+``inv_err``
 CTRL, SIGMA     kept                              reset (ENABLE to 0)
 STATUS,         reset to 0, read as 0 during      kept, and counting continues
 counters        reset

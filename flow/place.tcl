@@ -14,6 +14,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 estimate_parasitics -placement
 repair_design
 
+# A fifth of the failing endpoints is enough: the worst paths share their
+# cells with the rest, and a repair over all of them ran for over half an hour.
+repair_timing -setup -repair_tns 20
+
 # ----------------------------------------------------------------------------
 # Legalize
 # ----------------------------------------------------------------------------

@@ -10,3 +10,4 @@ R08,27c5f45,placement (func and shift at SS),-83.6,-1.8,-7.0,,,"13,792 placed",r
 R09,665757b,"RTL freeze: bench, coverage, mutants",,,,,,,r09_rtl_freeze.rst
 R10,665757b,placement (func and shift at SS),-74.3,-1.6,-6.9,,,"11,605 synthesized",r10_frozen_placement.rst
 R11,3156284,clock tree (func and shift at SS and FF),-223.2,-4.67,+2.9,,,,r11_first_clock_tree.rst
+R12,665757b,placement with setup repair (func and shift at SS),-4.7,-0.016,-6.9,,,"11,605 synthesized",r12_placement_repair.rst

@@ -29,7 +29,7 @@ their table in `runs/runs.csv`. Timing is at SS (0.63 V, 100 C) with the
 | Cells | 50,000 planned, 150,000 ceiling | 85,262 (79,555 without buffers and ties) | R10, 665757b |
 | SLVT share | 32% of cells at most | 9.4% synthesized | R10, 665757b |
 | Outline, utilization | 1.6:1, 52% at start | core 227.3 x 142.0 um, 51.9% | R10, 665757b |
-| Placed setup, clk | -47 ps or better (5% of the period) | -74.3 ps, TNS -1.6 ns | R10, 665757b |
+| Placed setup, clk | -47 ps or better (5% of the period) | -4.7 ps, TNS -0.016 ns | R12, 665757b |
 | Routed setup and hold, both modes | no negative slack | not routed | open |
 | Clock skew | 80 ps | 66.1 ps at SS, 54.3 ps at FF (after the tree) | R11, 3156284 |
 | Clock trunks on M6 and M7 | every trunk segment | not routed | open |
@@ -53,11 +53,12 @@ Closed, on the frozen RTL (commit 665757b, R09):
 - the synthesized netlist through the testbench from four starts (gatesim's
   synthesis half, on commit 15cddae);
 - the design review table (D1 to D13) and the review of the architecture
-  change (A1 to A5, four fixed), in `doc/design_review.rst`.
+  change (A1 to A5, four fixed), in `doc/design_review.rst`;
+- placement on the planned floorplan with setup at SS within 5% of the period:
+  WNS -4.7 ps (R12).
 
 Open:
 
-- placed setup at SS misses the 5% target: WNS -74.3 ps against -47 ps (R10);
 - the clock tree builds with 66 ps of skew, but hold repair and legalization
   leave setup at -223 ps (R11, on the earlier R08 placement);
 - global and detailed routing, fill, GDS and the hand-off views are scripted

@@ -83,7 +83,7 @@ $(FLOW_OUT)/floorplan.inputs: $(FLOW_OUT)/synth.v FORCE
 	@$(STAMP) $@ --value "columns $(COLUMNS)" \
 	    --value "$(CORE_UTILIZATION) $(CORE_ASPECT) $(DIE_MARGIN_UM) $(MACRO_HALO_UM) $(CENTRE_CHANNEL_UM) $(TAP_DISTANCE_UM) $(SAMPLE_STAGE_WIDTH_UM)" \
 	    --value "$(PDN_M8_WIDTH) $(PDN_M8_PITCH) $(PDN_M8_OFFSET)" \
-	    $(FLOW_OUT)/synth.v flow/floorplan.py flow/common.tcl flow/layout_shapes.py
+	    $(FLOW_OUT)/synth.v flow/floorplan.py flow/common.tcl flow/kit_views.tcl flow/layout_shapes.py
 
 $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.inputs | $(LOG_DIR)
 	$(RUN_ODB) flow/floorplan.py > $(LOG_DIR)/floorplan.log 2>&1 || (tail -20 $(LOG_DIR)/floorplan.log; exit 1)
@@ -97,7 +97,7 @@ $(FLOW_OUT)/pdn.inputs: $(FLOW_OUT)/floorplan.odb FORCE
 	@$(STAMP) $@ --value "$(PDN_M5_WIDTH) $(PDN_M5_PITCH) $(PDN_M5_OFFSET)" \
 	    --value "$(PDN_M8_WIDTH) $(PDN_M8_PITCH) $(PDN_M8_OFFSET)" \
 	    --value "$(PDN_M9_WIDTH) $(PDN_M9_PITCH) $(PDN_M9_OFFSET)" \
-	    $(FLOW_OUT)/floorplan.odb flow/pdn.tcl flow/common.tcl
+	    $(FLOW_OUT)/floorplan.odb flow/pdn.tcl flow/common.tcl flow/kit_views.tcl
 
 $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.inputs | $(LOG_DIR)
 	$(RUN_OPENROAD) -log $(LOG_DIR)/pdn.log flow/pdn.tcl > /dev/null || (tail -20 $(LOG_DIR)/pdn.log; exit 1)
@@ -105,7 +105,7 @@ $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.inputs | $(LOG_DIR)
 scan: $(FLOW_OUT)/scan.odb
 
 $(FLOW_OUT)/scan.inputs: $(FLOW_OUT)/pdn.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/pdn.odb flow/scan_swap.py flow/scan_common.py flow/common.tcl
+	@$(STAMP) $@ $(FLOW_OUT)/pdn.odb flow/scan_swap.py flow/scan_common.py flow/common.tcl flow/kit_views.tcl
 
 $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.inputs | $(LOG_DIR)
 	$(RUN_ODB) flow/scan_swap.py > $(LOG_DIR)/scan.log 2>&1 || (tail -20 $(LOG_DIR)/scan.log; exit 1)
@@ -115,7 +115,7 @@ $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.inputs | $(LOG_DIR)
 # Placement
 # ----------------------------------------------------------------------------
 $(FLOW_OUT)/global.inputs: $(FLOW_OUT)/scan.odb FORCE
-	@$(STAMP) $@ --value "$(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(PLACE_REWEIGHT_OVERFLOW) $(SIGNAL_LAYERS)" $(FLOW_OUT)/scan.odb flow/global_place.tcl flow/common.tcl $(SDC_FILES)
+	@$(STAMP) $@ --value "$(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(PLACE_REWEIGHT_OVERFLOW) $(SIGNAL_LAYERS)" $(FLOW_OUT)/scan.odb flow/global_place.tcl flow/common.tcl flow/kit_views.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/global.odb: $(FLOW_OUT)/global.inputs | $(LOG_DIR)
 	$(RUN_OPENROAD) -log $(LOG_DIR)/global_place.log flow/global_place.tcl > /dev/null || (tail -20 $(LOG_DIR)/global_place.log; exit 1)
@@ -130,7 +130,7 @@ $(FLOW_OUT)/stitched.odb: $(FLOW_OUT)/stitch.inputs | $(LOG_DIR)
 place: $(FLOW_OUT)/place.odb $(FLOW_OUT)/place_timing_func.txt $(FLOW_OUT)/place_timing_shift.txt $(FLOW_OUT)/place.png
 
 $(FLOW_OUT)/place.inputs: $(FLOW_OUT)/stitched.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/stitched.odb flow/place.tcl flow/common.tcl $(SDC_FILES)
+	@$(STAMP) $@ $(FLOW_OUT)/stitched.odb flow/place.tcl flow/common.tcl flow/kit_views.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.inputs | $(LOG_DIR)
 	$(RUN_OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl > /dev/null || (tail -20 $(LOG_DIR)/place.log; exit 1)

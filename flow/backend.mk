@@ -9,7 +9,7 @@ VIEW_OUT        := $(CURDIR)/build/views
 
 RUN_BACKEND    = env -u COLUMNS THREADS=$(BACKEND_THREADS) $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 RUN_BACKEND_PY = env -u COLUMNS $(OPENROAD) -python -no_splash -threads 1
-BACKEND_COMMON = flow/backend_common.tcl $(GRADE_OUT)/grade.inputs
+BACKEND_COMMON = flow/backend_common.tcl flow/kit_views.tcl $(GRADE_OUT)/grade.inputs
 
 .PHONY: cts grt route finish gds views backend
 
@@ -108,15 +108,15 @@ $(VIEW_OUT):
 	mkdir -p $@
 
 # One session a corner, and the LEF abstract from the SS session
-$(VIEW_OUT)/canby_minv_SS.lib $(VIEW_OUT)/canby_minv.lef &: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef flow/views.tcl | $(VIEW_OUT)
+$(VIEW_OUT)/canby_minv_SS.lib $(VIEW_OUT)/canby_minv.lef &: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef flow/views.tcl flow/kit_views.tcl | $(VIEW_OUT)
 	VIEW_ROLE=slow VIEW_CORNER=SS VIEW_OUT=$(VIEW_OUT) $(RUN_BACKEND) -log $(LOG_DIR)/views_SS.log flow/views.tcl > /dev/null \
 	    || (tail -20 $(LOG_DIR)/views_SS.log; exit 1)
 
-$(VIEW_OUT)/canby_minv_TT.lib: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef flow/views.tcl | $(VIEW_OUT)
+$(VIEW_OUT)/canby_minv_TT.lib: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef flow/views.tcl flow/kit_views.tcl | $(VIEW_OUT)
 	VIEW_ROLE=typical VIEW_CORNER=TT VIEW_OUT=$(VIEW_OUT) $(RUN_BACKEND) -log $(LOG_DIR)/views_TT.log flow/views.tcl > /dev/null \
 	    || (tail -20 $(LOG_DIR)/views_TT.log; exit 1)
 
-$(VIEW_OUT)/canby_minv_FF.lib: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef flow/views.tcl | $(VIEW_OUT)
+$(VIEW_OUT)/canby_minv_FF.lib: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef flow/views.tcl flow/kit_views.tcl | $(VIEW_OUT)
 	VIEW_ROLE=fast VIEW_CORNER=FF VIEW_OUT=$(VIEW_OUT) $(RUN_BACKEND) -log $(LOG_DIR)/views_FF.log flow/views.tcl > /dev/null \
 	    || (tail -20 $(LOG_DIR)/views_FF.log; exit 1)
 

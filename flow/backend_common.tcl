@@ -2,19 +2,7 @@
 # backend_common.tcl : views and both corners after placement
 # ============================================================================
 
-source $::env(GRADE_TCL)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count $::env(THREADS)
-
-# ----------------------------------------------------------------------------
-# Physical views
-# ----------------------------------------------------------------------------
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram7_256x34.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
+source $::env(FLOW_DIR)/kit_views.tcl
 
 # ----------------------------------------------------------------------------
 # Timing views
@@ -23,7 +11,6 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 # corner role, and with both corners in one session it takes the slow role,
 # so FF hold is checked against the late SS derate on the capture clock. That
 # is pessimistic by a few picoseconds and is left so.
-source $platform/liberty_suppressions.tcl
 define_corners SS FF
 foreach lib $grade_libs(slow) {
     read_liberty -corner SS $lib

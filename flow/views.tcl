@@ -2,23 +2,13 @@
 # views.tcl : timing model and abstract of one corner
 # ============================================================================
 
-source $::env(GRADE_TCL)
-set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/kit_views.tcl
 set role   $::env(VIEW_ROLE)
 set corner $::env(VIEW_CORNER)
 set views  $::env(VIEW_OUT)
 
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram7_256x34.lef
-read_lef $platform/lef/fakeregfile_128x64.lef
-
 # One corner a session. With several loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
-source $platform/liberty_suppressions.tcl
 foreach lib $grade_libs($role) {
     read_liberty $lib
 }

@@ -45,9 +45,11 @@ step signoff_function signoff_only function --only lock,design,bench,coverage,mu
 # ----------------------------------------------------------------------------
 # Flow through global placement, its early sign-off and the floorplan targets
 # ----------------------------------------------------------------------------
+# The floorplan check needs legal cells, so it takes CI's stitched database
+# through the placement stage first.
 step flow_place      make ci-flow
 step signoff_early   signoff_only early --early build/flow/ci/stitched.odb
-step floorplan       env -u COLUMNS openroad -python scripts/check_floorplan.py build/flow/ci/stitched.odb
+step floorplan       make check-floorplan FLOW_OUT="$PWD/build/flow/ci"
 
 echo "ci: ${missed[*]:-nothing} missed"
 echo "$passed passed, $failed failed"

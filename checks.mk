@@ -3,8 +3,6 @@
 # ============================================================================
 
 SIGNOFF_CONFIG := signoff/canby_minv.toml
-SIGNOFF_OUT    := $(CURDIR)/build/signoff/canby_minv
-OWN_OUT        := $(CURDIR)/build/own
 
 .PHONY: ci final signoff signoff-command own-checks
 

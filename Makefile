@@ -136,7 +136,7 @@ $(FLOW_OUT)/ports.odb: $(FLOW_OUT)/ports.inputs | $(LOG_DIR)
 place: $(FLOW_OUT)/place.odb $(FLOW_OUT)/place_timing_func.txt $(FLOW_OUT)/place_timing_shift.txt $(FLOW_OUT)/place.png
 
 $(FLOW_OUT)/place.inputs: $(FLOW_OUT)/ports.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/ports.odb flow/place.tcl flow/common.tcl flow/kit_views.tcl $(SDC_FILES)
+	@$(STAMP) $@ --value "$(SLEW_MARGIN_PCT)" $(FLOW_OUT)/ports.odb flow/place.tcl flow/common.tcl flow/kit_views.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.inputs | $(LOG_DIR)
 	$(RUN_OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl > /dev/null || (tail -20 $(LOG_DIR)/place.log; exit 1)

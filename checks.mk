@@ -32,9 +32,9 @@ OWN_ODB     ?= $(FLOW_OUT)/final.odb
 OWN_NETLIST ?= $(FLOW_OUT)/final.v
 OWN_SPEF     = $(if $(wildcard $(FLOW_OUT)/final.spef),--spef $(FLOW_OUT)/final.spef)
 
-.PHONY: own-scan own-reset own-clock own-targets own-timing own-ports own-faults
+.PHONY: own-scan own-reset own-clock own-targets own-timing own-ports own-views own-faults
 
-own-checks: own-scan own-reset own-clock own-targets own-timing own-ports
+own-checks: own-scan own-reset own-clock own-targets own-timing own-ports own-views
 
 own-scan:
 	$(PYTHON) scripts/own/scan_shift_sim.py --odb $(OWN_ODB) --chains $(FLOW_OUT)/scan_chains.txt
@@ -53,6 +53,11 @@ own-timing:
 
 own-ports:
 	$(PYTHON) scripts/own/port_check.py --views $(VIEW_OUT) --plan $(FLOW_OUT)/floorplan.odb
+
+# Each delivered SDC, read back from the hand-off set alone, must give every
+# worst port slack within 1 ps of the project SDC's on the final database.
+own-views:
+	$(PYTHON) scripts/own/views_read.py $(VIEW_READS)
 
 own-faults:
 	bash tests/own/run_faults.sh

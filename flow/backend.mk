@@ -31,7 +31,7 @@ endef
 cts: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/cts_report_func.txt $(FLOW_OUT)/cts_report_shift.txt
 
 $(FLOW_OUT)/cts.inputs: $(FLOW_OUT)/place.odb FORCE
-	@$(STAMP) $@ --value "$(HOLD_SETUP_MARGIN_PS) $(LEAF_SLEW_PS)" $(FLOW_OUT)/place.odb flow/cts.tcl $(BACKEND_COMMON) $(SDC_FILES)
+	@$(STAMP) $@ --value "$(HOLD_SETUP_MARGIN_PS) $(LEAF_SLEW_PS) $(SLEW_MARGIN_PCT)" $(FLOW_OUT)/place.odb flow/cts.tcl $(BACKEND_COMMON) $(SDC_FILES)
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.inputs | $(LOG_DIR)
 	$(RUN_BACKEND) -log $(LOG_DIR)/cts.log flow/cts.tcl > /dev/null || (tail -20 $(LOG_DIR)/cts.log; exit 1)
@@ -96,9 +96,15 @@ eco: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco_report_func.txt $(FLOW_OUT)/eco_report_
 $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/route.odb FORCE
 	@$(STAMP) $@ --value "$(HOLD_SETUP_MARGIN_PS)" $(FLOW_OUT)/route.odb flow/eco.tcl $(BACKEND_COMMON) $(SDC_FILES)
 
-$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.inputs | $(LOG_DIR)
-	$(RUN_ROUTE) -log $(LOG_DIR)/eco.log flow/eco.tcl > /dev/null || (tail -20 $(LOG_DIR)/eco.log; exit 1)
+# Repair and incremental global route in one session, detailed route of the
+# changed nets in another (see flow/eco.tcl).
+$(FLOW_OUT)/eco_grt.odb: $(FLOW_OUT)/eco.inputs | $(LOG_DIR)
+	ECO_STEP=repair $(RUN_ROUTE) -log $(LOG_DIR)/eco.log flow/eco.tcl > /dev/null || (tail -20 $(LOG_DIR)/eco.log; exit 1)
 	grep "^eco:" $(LOG_DIR)/eco.log
+
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco_grt.odb
+	ECO_STEP=route $(RUN_ROUTE) -log $(LOG_DIR)/eco_route.log flow/eco.tcl > /dev/null || (tail -20 $(LOG_DIR)/eco_route.log; exit 1)
+	grep "^eco:\|Number of violations" $(LOG_DIR)/eco_route.log | tail -4
 
 $(FLOW_OUT)/eco_report_%.txt: $(FLOW_OUT)/eco.odb flow/backend_report.tcl constraints/canby_minv_%.sdc
 	$(call backend_report,eco,$*)
@@ -108,11 +114,8 @@ $(FLOW_OUT)/eco_report_%.txt: $(FLOW_OUT)/eco.odb flow/backend_report.tcl constr
 # ----------------------------------------------------------------------------
 finish: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final_report_func.txt $(FLOW_OUT)/final_report_shift.txt
 
-# The ECO stage (make eco) is not in the chain: its detailed route stopped
-# without a message on this design (run R18), so the block is finished from
-# the routed database.
-$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/route.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/route.odb flow/finish.tcl $(BACKEND_COMMON)
+$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/eco.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/eco.odb flow/finish.tcl $(BACKEND_COMMON)
 
 $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef &: $(FLOW_OUT)/final.inputs | $(LOG_DIR)
 	$(RUN_BACKEND) -log $(LOG_DIR)/finish.log flow/finish.tcl > /dev/null || (tail -20 $(LOG_DIR)/finish.log; exit 1)

@@ -41,6 +41,51 @@ proc repair_hold {} {
 }
 
 # ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+# Buffers and delay cells in front of a fenced register belong in its fence:
+# they join no group when repair creates them, and legalization then keeps
+# them outside it, so that their wires leave the fence and come back. A
+# data buffer whose loads all lie in one group joins it; chains join from
+# the register back. Clock tree cells are left where the tree put them.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set joined {}
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set groups {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set groups none
+                    break
+                }
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        set group [[$load getInst] getGroup]
+                        lappend groups [expr {$group eq "NULL" ? "none" : [$group getName]}]
+                    }
+                }
+            }
+            set groups [lsort -unique $groups]
+            if {[llength $groups] == 1 && $groups ne "none"} {
+                [$block findGroup $groups] addInst $inst
+                lappend joined [$inst getName]
+                set changed 1
+            }
+        }
+    }
+    return $joined
+}
+
+# ----------------------------------------------------------------------------
 # Wire RC and layers
 # ----------------------------------------------------------------------------
 # The platform estimates clock wires at 51 ohm/um, but the trunks run on M6

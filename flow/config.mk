@@ -32,7 +32,7 @@ export PDN_M5_WIDTH  = 0.12
 export PDN_M5_PITCH  = 4.32
 export PDN_M5_OFFSET = 1.08
 export PDN_M8_WIDTH  = 1.6
-export PDN_M8_PITCH  = 14.4
+export PDN_M8_PITCH  = 7.2
 export PDN_M8_OFFSET = 3.6
 export PDN_M9_WIDTH  = 1.6
 export PDN_M9_PITCH  = 28.8
@@ -45,6 +45,10 @@ export PLACE_DENSITY           = 0.62
 export PLACE_TIMING_DRIVEN     = 1
 export PLACE_REWEIGHT_OVERFLOW = 40
 export SCAN_CHAINS   = 8
+
+# Slew and capacitance repair keeps this share of each limit in hand for
+# the routed wires, which read slower than the placement estimate.
+export SLEW_MARGIN_PCT         = 20
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

@@ -175,16 +175,139 @@ dict for {macro_name entries} $macro_pins {
 }
 repair_clock_nets
 
+# The tree is timed with propagated clocks from here on.
+set ::clock_tree_built 1
+read_sdc $sdc
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Port registers against the mean
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, so a port register
+# clocked late loses its lateness from an input path's hold margin and an
+# output path's setup, and sign-off limits its distance from the mean. The
+# spread is printed here, on the built tree, for the run record.
+#
+# Lifting late leaves one level (feeding the leaf buffer from the net above
+# its parent) was tried on the R18 placement and is not used: one round took
+# the spread at SS from 0..53.0 ps to -11.1..48.0 ps, a second to
+# -13.1..87.2 ps. The late leaves are the sample registers' at the die's
+# corners, whose delay is wire to the corner rather than a buffer level; a
+# lifted leaf hangs on a long upper net, which the clock-net repair buffers
+# again, and slows the other leaves on it.
+
+# A port register is one that a path joins to a port: the registers that an
+# input reaches through logic, and those that reach an output. The cones are
+# walked in the database, through any cell that is not a register or macro.
+proc is_register {master} {
+    return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)} [$master getName]]
+}
+
+proc port_register_clock_pins {} {
+    set block [ord::get_db_block]
+    set skip {clk axi_clk rst_n axi_rst_n scan_en}
+    set registers [dict create]
+    set visited [dict create]
+    set pending {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $skip && [$bterm getNet] ne "NULL"} {
+            lappend pending [$bterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[dict exists $visited $name]} {
+                continue
+            }
+            dict set visited $name 1
+            set master [$inst getMaster]
+            if {[is_register $master]} {
+                dict set registers $name 1
+            } elseif {![$master isBlock]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    set visited [dict create]
+    set pending {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+            lappend pending [$bterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            if {[dict exists $visited $name]} {
+                continue
+            }
+            dict set visited $name 1
+            set master [$inst getMaster]
+            if {[is_register $master]} {
+                dict set registers $name 1
+            } elseif {![$master isBlock]} {
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend pending [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[dict exists $registers [$inst getName]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc port_register_spread {pins mean} {
+    set late 0.0
+    set early 0.0
+    foreach pin $pins {
+        set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+        set late [expr {max($late, $offset)}]
+        set early [expr {min($early, $offset)}]
+    }
+    return [list $early $late]
+}
+
+set port_pins {}
+foreach pin [port_register_clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 1 && [get_full_name $clocks] eq "clk"} {
+        lappend port_pins $pin
+    }
+}
+lassign [port_register_spread $port_pins [mean_clock_arrival clk SS]] early late
+puts [format "cts: %d clk port registers, %.1f to %.1f ps from the mean at SS" [llength $port_pins] $early $late]
+
 # ----------------------------------------------------------------------------
 # Insertion delay of axi_clk
 # ----------------------------------------------------------------------------
 # axi_clk has a small tree and would be clocked well ahead of clk, which every
 # crossing would lose to hold or setup. Buffers are added at its root until
 # its mean register arrival at SS is within half a buffer of clk's.
-set ::clock_tree_built 1
-read_sdc $sdc
-estimate_parasitics -placement
-
 set axi_port [$block findBTerm axi_clk]
 set axi_root [lindex [[$axi_port getNet] getITerms] 0]
 lassign [[$axi_root getInst] getLocation] axi_x axi_y
@@ -230,7 +353,7 @@ estimate_parasitics -placement
 # The SDC is read again so that port budgets follow the built tree.
 read_sdc $sdc
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 
 # Setup repair starts from the worst endpoint, and on this design that
 # clears the few hundred that placement leaves just short of the period.
@@ -239,6 +362,8 @@ repair_design
 # window of 500 sites by 100 rows (DPL-0036). The window is widened, and a
 # failure leaves a database to look at.
 proc legalize {tag} {
+    set joined [join_fences]
+    puts "cts: legalize $tag, [llength $joined] buffers joined the fence of their loads"
     if {[catch {detailed_placement -max_displacement {2000 400}} message]} {
         write_db $::env(FLOW_OUT)/cts_failed.odb
         error "cts: legalization after repair ($tag) failed: $message"
@@ -312,6 +437,8 @@ for {set round 0} {$round < 3} {incr round} {
 check_placement -verbose
 estimate_parasitics -placement
 report_clock_skew -setup
+lassign [port_register_spread $port_pins [mean_clock_arrival clk SS]] early late
+puts [format "cts: after repair, clk port registers %.1f to %.1f ps from the mean at SS" $early $late]
 report_worst_slack -max
 report_worst_slack -min
 write_db $::env(FLOW_OUT)/cts.odb

@@ -18,8 +18,16 @@ proc port_slacks {step} {
     foreach side {max min} {
         foreach {label ports} [list inputs [all_inputs] outputs [all_outputs]] {
             set option [expr {$label eq "inputs" ? "-from" : "-to"}]
-            set paths [find_timing_paths $option $ports -path_delay $side]
-            set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+            # One path comes back for each path group, in group order, so the
+            # worst is the least slack over all of them.
+            set worst {}
+            foreach path [find_timing_paths $option $ports -path_delay $side -group_path_count 1] {
+                set path_slack [get_property $path slack]
+                if {$worst eq {} || $path_slack < $worst} {
+                    set worst $path_slack
+                }
+            }
+            set slack [expr {$worst ne {} ? [format %.1f $worst] : "none"}]
             puts "deliver: $step $side slack, $label: $slack ps"
         }
     }

@@ -11,8 +11,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
+# Synthesis maps every constant to one tie cell of each kind, and a net of
+# that cell reached 64 register-file pins at 2.04 ns of slew (R18). Each
+# constant pin gets a tie cell of its own beside it.
+repair_tie_fanout -separation 1 [get_lib_pins */TIELOx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)/L]
+repair_tie_fanout -separation 1 [get_lib_pins */TIEHIx1_ASAP7_75t_$::env(PRIMARY_VT_TAG)/H]
+
+# The routed block read 2,781 pins over the 75 ps slew limit at TT and
+# 10,430 at SS, where placement had repaired every net on estimates (R18).
+# Repair keeps a fifth of the limit in hand for the routed wires.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 
 # A fifth of the failing endpoints is enough: the worst paths share their
 # cells with the rest, and a repair over all of them ran for over half an hour.

@@ -16,6 +16,7 @@ estimate_parasitics -placement
 # functional mode does not time.
 report_worst_slack -min
 repair_hold
+join_fences
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 estimate_parasitics -placement

@@ -114,8 +114,12 @@ $(FLOW_OUT)/eco_report_%.txt: $(FLOW_OUT)/eco.odb flow/backend_report.tcl constr
 # ----------------------------------------------------------------------------
 finish: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final_report_func.txt $(FLOW_OUT)/final_report_shift.txt
 
-$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/eco.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/eco.odb flow/finish.tcl $(BACKEND_COMMON)
+# The ECO stage (make eco) is not in the chain: its detailed route stops
+# with a segmentation fault while it loads the guides, in the repair session
+# (R18) and in a session of its own (R21). The last repair is at global
+# route, and the block is finished from the routed database.
+$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/route.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/route.odb flow/finish.tcl $(BACKEND_COMMON)
 
 $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef &: $(FLOW_OUT)/final.inputs | $(LOG_DIR)
 	$(RUN_BACKEND) -log $(LOG_DIR)/finish.log flow/finish.tcl > /dev/null || (tail -20 $(LOG_DIR)/finish.log; exit 1)

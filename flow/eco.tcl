@@ -5,9 +5,10 @@
 # repairs slew, setup and hold, legalizes only what changed, takes the wires
 # off the changed nets and routes them globally (eco_grt.odb). ECO_STEP=route
 # reads that database in a session of its own and routes the changed nets in
-# detail (eco.odb). Run in one session, the detailed router stopped while it
-# loaded the guides, with a segmentation fault and no message (R18); from a
-# database written after the incremental global route it ran through.
+# detail (eco.odb). The detailed router stops with a segmentation fault
+# while it loads the guides, both in one session (R18) and in a session of
+# its own on the database written after the incremental global route (R21
+# test on the R18 block), so the stage is kept out of the chain.
 
 source $::env(FLOW_DIR)/backend_common.tcl
 set step $::env(ECO_STEP)

@@ -22,10 +22,45 @@ if {$step eq "global"} {
     pin_access
     global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
 
-    # No repair here. With global-route parasitics every buffer or resize
-    # reroutes its nets at once and rescans the whole grid for overflow, and
-    # repair_design alone was still running after half an hour. Timing left
-    # over is repaired on the routed database (eco.tcl).
+    # Repair on global-route parasitics, before any wire is drawn. The ECO
+    # on the routed database cannot finish on this design (its detailed
+    # route stops with a segmentation fault while it loads the guides, in
+    # the repair session and in a session of its own, R18 and R21), so this
+    # is the last repair. Placement and the tree stage repaired slew with a
+    # 20% margin, so few nets are left for repair_design here; setup repair
+    # reaches a tenth of the failing endpoints and removes no buffer, so
+    # that hold repair is not undone. Repaired cells are legalized with the
+    # rest locked, buffers in front of a fenced register join its fence,
+    # and the nets that moved are routed again incrementally.
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_design
+    repair_timing -setup -repair_tns 10 -setup_margin 5 -skip_buffer_removal
+    repair_hold
+    global_route -start_incremental
+    join_fences
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {2000 400}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    puts "grt: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by repair, [llength $locked] held in place"
+    global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/grt_congestion_repair.rpt
+    check_placement -verbose
 
     # No antenna check on the guides. The kit has no antenna rules and no
     # diode cell, and on this design check_antennas ran for over 20 minutes

@@ -115,7 +115,7 @@ $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.inputs | $(LOG_DIR)
 # Placement
 # ----------------------------------------------------------------------------
 $(FLOW_OUT)/global.inputs: $(FLOW_OUT)/scan.odb FORCE
-	@$(STAMP) $@ --value "$(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(PLACE_REWEIGHT_OVERFLOW) $(SIGNAL_LAYERS)" $(FLOW_OUT)/scan.odb flow/global_place.tcl flow/common.tcl flow/kit_views.tcl $(SDC_FILES)
+	@$(STAMP) $@ --value "$(PLACE_DENSITY) $(PLACE_TIMING_DRIVEN) $(PLACE_REWEIGHT_OVERFLOW) $(PLACE_MAX_PHI_COEF) $(SIGNAL_LAYERS)" $(FLOW_OUT)/scan.odb flow/global_place.tcl flow/common.tcl flow/kit_views.tcl $(SDC_FILES)
 
 $(FLOW_OUT)/global.odb: $(FLOW_OUT)/global.inputs | $(LOG_DIR)
 	$(RUN_OPENROAD) -log $(LOG_DIR)/global_place.log flow/global_place.tcl > /dev/null || (tail -20 $(LOG_DIR)/global_place.log; exit 1)

@@ -44,6 +44,10 @@ export PDN_M9_OFFSET = 7.2
 export PLACE_DENSITY           = 0.62
 export PLACE_TIMING_DRIVEN     = 1
 export PLACE_REWEIGHT_OVERFLOW = 40
+# The placer's largest step factor. At the default (1.05), the taller sample
+# fences of the 7.2 um M8 pitch made the west fence's placement diverge
+# (GPL-0307, run R24a); smaller steps follow the density penalty more closely.
+export PLACE_MAX_PHI_COEF      = 1.03
 export SCAN_CHAINS   = 8
 
 # Slew and capacitance repair keeps this share of each limit in hand for

@@ -15,7 +15,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # Each timing-driven reweighting rebuffers every driver of the design, about
 # 20 minutes at this size, so there is a single round, and CI places without
 # timing weights.
-set options [list -density $::env(PLACE_DENSITY)]
+set options [list -density $::env(PLACE_DENSITY) -max_phi_coef $::env(PLACE_MAX_PHI_COEF)]
 if {$::env(PLACE_TIMING_DRIVEN)} {
     lappend options -timing_driven -timing_driven_net_reweight_overflow $::env(PLACE_REWEIGHT_OVERFLOW)
 }

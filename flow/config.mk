@@ -32,7 +32,7 @@ export PDN_M5_WIDTH  = 0.12
 export PDN_M5_PITCH  = 4.32
 export PDN_M5_OFFSET = 1.08
 export PDN_M8_WIDTH  = 1.6
-export PDN_M8_PITCH  = 7.2
+export PDN_M8_PITCH  = 14.4
 export PDN_M8_OFFSET = 3.6
 export PDN_M9_WIDTH  = 1.6
 export PDN_M9_PITCH  = 28.8
@@ -44,10 +44,11 @@ export PDN_M9_OFFSET = 7.2
 export PLACE_DENSITY           = 0.62
 export PLACE_TIMING_DRIVEN     = 1
 export PLACE_REWEIGHT_OVERFLOW = 40
-# The placer's largest step factor. At the default (1.05), the taller sample
-# fences of the 7.2 um M8 pitch made the west fence's placement diverge
-# (GPL-0307, run R24a); smaller steps follow the density penalty more closely.
-export PLACE_MAX_PHI_COEF      = 1.03
+# The placer's largest step factor (the placer's default). With the 7.2 um
+# M8 pitch that the IR-drop analysis asks for, the taller sample fences made
+# the west fence's placement diverge (GPL-0307) at 1.05 and at 1.03 (runs
+# R24a and R24b), so the grid keeps its 14.4 um pitch.
+export PLACE_MAX_PHI_COEF      = 1.05
 export SCAN_CHAINS   = 8
 
 # Slew and capacitance repair keeps this share of each limit in hand for

@@ -26,10 +26,11 @@ if {$step eq "global"} {
     # on the routed database cannot finish on this design (its detailed
     # route stops with a segmentation fault while it loads the guides, in
     # the repair session and in a session of its own, R18 and R21), so this
-    # is the last repair. Placement and the tree stage repaired slew with a
-    # 20% margin, so few nets are left for repair_design here; setup repair
-    # reaches a tenth of the failing endpoints and removes no buffer, so
-    # that hold repair is not undone. Repaired cells are legalized with the
+    # is the last repair. Slew is repaired at placement and in the tree
+    # stage with a 20% margin, and not here: repair_design on global-route
+    # parasitics had not passed its first progress step after 20 minutes
+    # (R23). Setup repair reaches a tenth of the failing endpoints and
+    # removes no buffer, so that hold repair is not undone. Repaired cells are legalized with the
     # rest locked, buffers in front of a fenced register join its fence,
     # and the nets that moved are routed again incrementally.
     estimate_parasitics -global_routing
@@ -40,7 +41,6 @@ if {$step eq "global"} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [[$inst getMaster] getName]
     }
-    repair_design
     repair_timing -setup -repair_tns 10 -setup_margin 5 -skip_buffer_removal
     repair_hold
     global_route -start_incremental

@@ -44,12 +44,15 @@ if {$step eq "global"} {
     repair_timing -setup -repair_tns 10 -setup_margin 5 -skip_buffer_removal
     repair_hold
     global_route -start_incremental
-    join_fences
+    set joined [dict create]
+    foreach name [join_fences] {
+        dict set joined $name 1
+    }
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-            && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            && [dict get $before $name] eq [[$inst getMaster] getName] && ![dict exists $joined $name]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -58,7 +61,7 @@ if {$step eq "global"} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    puts "grt: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by repair, [llength $locked] held in place"
+    puts "grt: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by repair, [dict size $joined] joined a fence, [llength $locked] held in place"
     global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/grt_congestion_repair.rpt
     check_placement -verbose
 

@@ -18,7 +18,8 @@ from own_common import (BUILD, INSIDE, KIT, ROOT, TREE_FANOUT_MAX, Verdict, cloc
 
 SKEW_MAX_PS = 80.0
 PORT_TARGET_PS = 25.0
-PORT_SIGNOFF_PS = 30.0
+# Sign-off holds port registers to 5% of their clock's period from the mean.
+PORT_SIGNOFF_SHARE = 0.05
 LEAF_SLEW_MAX_PS = 40.0
 TRUNK_LAYERS = ("M6", "M7")
 LEAF_LAYERS = ("M2", "M3", "M4", "M5")
@@ -328,7 +329,7 @@ def write_report(path, odb_path, parasitics, results, routing):
 
     lines += ["", "3 Port registers", "----------------", "",
               f"Arrival against the mean of the clock at each corner (target {PORT_TARGET_PS:g} ps, "
-              f"sign-off {PORT_SIGNOFF_PS:g} ps).", ""]
+              f"sign-off {PORT_SIGNOFF_SHARE:.0%} of the clock's period).", ""]
     for port in results["slow"]["clocks"]:
         pins = sorted({pin for corner in CORNERS if results[corner]["clocks"].get(port)
                        for pin in results[corner]["clocks"][port]["port_registers"]})

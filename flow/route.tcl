@@ -30,39 +30,52 @@ if {$step eq "global"} {
     # stage with a 20% margin, and not here: repair_design on global-route
     # parasitics had not passed its first progress step after 20 minutes
     # (R23). Setup repair reaches a tenth of the failing endpoints and
-    # removes no buffer, so that hold repair is not undone. Repaired cells are legalized with the
-    # rest locked, buffers in front of a fenced register join its fence,
-    # and the nets that moved are routed again incrementally.
-    estimate_parasitics -global_routing
-    report_worst_slack -max
-    report_worst_slack -min
-    set block [ord::get_db_block]
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [[$inst getMaster] getName]
-    }
-    repair_timing -setup -repair_tns 10 -setup_margin 5 -skip_buffer_removal
-    repair_hold
-    global_route -start_incremental
-    set joined [dict create]
-    foreach name [join_fences] {
-        dict set joined $name 1
-    }
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-            && [dict get $before $name] eq [[$inst getMaster] getName] && ![dict exists $joined $name]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    # removes no buffer, so that hold repair is not undone. Repaired cells
+    # are legalized with the rest locked, buffers in front of a fenced
+    # register join its fence and move with them, and the nets that moved
+    # are routed again incrementally. Moving hold cells into their fence
+    # shortens their wires (R23: hold -22.8 ps after repair, -27.0 ps after
+    # legalization), so a second round repairs hold alone.
+    proc repair_round {round with_setup} {
+        set block [ord::get_db_block]
+        estimate_parasitics -global_routing
+        set before [dict create]
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [[$inst getMaster] getName]
         }
+        if {$with_setup} {
+            repair_timing -setup -repair_tns 10 -setup_margin 5 -skip_buffer_removal
+        }
+        repair_hold
+        global_route -start_incremental
+        set joined [dict create]
+        foreach name [join_fences] {
+            dict set joined $name 1
+        }
+        set locked {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+                && [dict get $before $name] eq [[$inst getMaster] getName] && ![dict exists $joined $name]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        detailed_placement -max_displacement {2000 400}
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        puts "grt: round $round, [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by repair,\
+            [dict size $joined] joined a fence, [llength $locked] held in place"
+        global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/grt_congestion_repair.rpt
+        estimate_parasitics -global_routing
+        puts [format "grt: round %d, worst slack setup %.1f ps, hold %.1f ps" $round [worst_slack -max] [worst_slack -min]]
     }
-    detailed_placement -max_displacement {2000 400}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    puts "grt: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added by repair, [dict size $joined] joined a fence, [llength $locked] held in place"
-    global_route -end_incremental -congestion_report_file $::env(FLOW_OUT)/grt_congestion_repair.rpt
+
+    estimate_parasitics -global_routing
+    puts [format "grt: routed, worst slack setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+    repair_round 1 1
+    repair_round 2 0
     check_placement -verbose
 
     # No antenna check on the guides. The kit has no antenna rules and no

@@ -407,19 +407,37 @@ Each is listed with its fix and the run that shows it.
        output register file).
      - Serious
      - An M8 pitch of 7.2 um for each net brings every point under 14 mV
-       by the project's own analysis (R20). It moves the sample band and
-       the floorplan, and is not yet built.
-     - R20; sign-off drop check on the next pass
+       by the project's own analysis (R20). Built in R24a and R24b, it made
+       the sample band and fences taller, and global placement diverged in
+       the west fence at two step factors, so the grid keeps 14.4 um and
+       the drop stays open.
+     - R20, R24a, R24b; sign-off drop check
    * - F7
      - Hold repair in front of the fenced sample registers placed its
        delay cells outside the fence, where the legalizer keeps every cell
        that is not in the fence's group, and the wires back cost up to
        250 ps of setup at SS.
      - Serious
-     - The ECO stage moves the hold and port buffers in front of a fenced
-       register into its fence before the repair (946 buffers). The tree
-       stage's hold repair should do the same, and the sample registers'
-       clock should arrive nearer the mean, so that fewer delay cells are
-       needed (not yet done).
-     - R18 ECO stage, whose detailed route stopped before it wrote a
-       database, so no routed figure covers this yet
+     - Every data buffer whose loads all lie in one fence joins the fence
+       before each legalization, in the tree stage and in the global-route
+       repair (2,518 buffers at the first legalization of R24's tree).
+       Lifting the sample registers' leaves to bring their clock nearer
+       the mean was tried and not used (R22).
+     - R24 tree and global-route stages; sign-off slack check on R24
+   * - F8
+     - The ECO stage's detailed route stops with a segmentation fault while
+       it loads the guides of the repaired block, in the repair session
+       and in a fresh session on the written database.
+     - Serious
+     - The ECO stage is kept out of the chain; the last repair of setup
+       and hold runs on global-route parasitics, before detailed routing,
+       in two rounds (the second for hold alone), and slew is repaired at
+       placement and in the tree stage with a 20% margin.
+     - R21 (crash), R23 (global-route repair on the R18 tree), R24
+   * - F9
+     - Synthesis maps every constant to one tie cell of each kind, and one
+       tie net reached 64 register-file pins at 2.04 ns of slew.
+     - Minor
+     - Placement gives each constant pin a tie cell of its own beside it.
+     - R24 placement (13 TIELO and 256 TIEHI cells), sign-off electrical
+       check

@@ -241,8 +241,10 @@ the mean clock arrival, which a helper script finds while the constraints
 are read. Each delivered SDC holds that register's early and late clock
 arrival instead, as numbers measured on the final database at its corner,
 with a comment that says so, and it reads no other file. Each is read back
-from the hand-off netlist and parasitics alone, and its port slack must
-match the project constraints' within 1 ps.
+from the hand-off netlist and parasitics alone; any warning while the set
+is read fails the view, and the own check ``views_read.py`` (``make
+own-views``) requires every worst port slack to match the project
+constraints' within 1 ps.
 
 The abstract obstructs M1 to M9 everywhere except at each pin and one
 spacing around it, and the supply pins are pin shapes on M8 and M9.

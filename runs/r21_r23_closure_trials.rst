@@ -66,3 +66,36 @@ route (837,009 um, no overflow; worst slack there -157.8 ps setup and
 after 20 minutes and was stopped. Decision: slew is repaired at placement
 and in the tree stage with a 20% margin, and the global-route stage
 repairs setup and hold only.
+
+The second trial (``repair_timing -setup -repair_tns 10 -setup_margin 5
+-skip_buffer_removal``, then hold repair, legalization of the repaired
+cells with the rest locked, and an incremental global route) first failed
+the placement check with 3,055 cells outside their fence: the buffers
+that joined a fence group had been locked where they stood. With joined
+buffers moving as well it ran through (commit c0c918e)::
+
+    worst slack max -157.79            (after global route)
+    worst slack min -40.60
+    repair_timing: 819 endpoints, 81 repaired, WNS -157.8 -> +5.0 ps, 8 minutes
+    repair_hold:   380 endpoints, -40.6 -> -22.8 ps
+    grt: 338 cells added by repair, 3196 joined a fence, 99565 held in place
+    worst slack max -9.84              (after legalization and rerouting)
+    worst slack min -26.97
+
+The 3,196 joined buffers are the tree stage's hold chains of R18, which had
+no fence step; moving them into the fence shortened their wires and cost
+hold. Decision: the global-route stage repairs in two rounds, the second
+for hold alone, and the tree stage joins buffers to their fence before each
+legalization. A third trial ran the two-round stage (commit bdae72b) on the
+same database::
+
+    grt: routed, worst slack setup -157.8 ps, hold -40.6 ps
+    grt: round 1, 338 cells added by repair, 3196 joined a fence, 99565 held in place
+    grt: round 1, worst slack setup -9.8 ps, hold -27.0 ps
+    grt: round 2, 107 cells added by repair, 107 joined a fence, 103678 held in place
+    grt: round 2, worst slack setup -38.7 ps, hold -15.3 ps
+
+The hold round took 12 ps off hold and cost 29 ps of setup, although hold
+repair keeps a 20 ps setup margin on the paths that it delays: the new
+cells' wires, once legalized and routed, are longer than the repair
+estimated. All figures are global-route estimates at SS and FF.

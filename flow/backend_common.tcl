@@ -43,11 +43,14 @@ proc repair_hold {} {
 # ----------------------------------------------------------------------------
 # Fences
 # ----------------------------------------------------------------------------
-# Buffers and delay cells in front of a fenced register belong in its fence:
-# they join no group when repair creates them, and legalization then keeps
-# them outside it, so that their wires leave the fence and come back. A
-# data buffer whose loads all lie in one group joins it; chains join from
-# the register back. Clock tree cells are left where the tree put them.
+# Hold cells and input-port buffers in front of a fenced register belong in
+# its fence: they join no group when repair creates them, and legalization
+# then keeps them outside it, so that their wires leave the fence and come
+# back. Such a cell whose loads all lie in one group joins it; chains join
+# from the register back. Other buffers stay out: taking every buffer in
+# drew the sample bus's repeater chains into the east fence, and global
+# route overflowed there (5,680, run R24c). Clock tree cells are left where
+# the tree put them.
 proc join_fences {} {
     set block [ord::get_db_block]
     set joined {}
@@ -55,7 +58,7 @@ proc join_fences {} {
     while {$changed} {
         set changed 0
         foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            if {[$inst getGroup] ne "NULL" || ![regexp {^(hold|input)[0-9]+$} [$inst getName]]} {
                 continue
             }
             set groups {}

@@ -22,5 +22,6 @@ R20,17fe3df,"static drop of the R17 and current grids on one placement (own PSM 
 R21,17b7b54,"trial: ECO detailed route in a fresh session on the R18 ECO database (segmentation fault while loading guides)",,,,,,,r21_r23_closure_trials.rst
 R22,17b7b54,"trial: lifting late port-register leaves in the tree stage on the R18 placement (not used)",,,,,,,r21_r23_closure_trials.rst
 R23,c0c918e,"trial: repair at global route on the R18 tree (GR estimate -157.8 to -9.8 ps setup)",-9.8,,-27.0,0,,,r21_r23_closure_trials.rst
-R24a,17b7b54,"release run with M8 pitch 7.2 um: global placement diverged in the west sample fence (GPL-0307)",,,,,,,r24_release.rst
-R24b,4846a68,"as R24a with placer step factor 1.03: diverged again",,,,,,,r24_release.rst
+R24a,df90084,"release run with M8 pitch 7.2 um: global placement diverged in the west sample fence (GPL-0307)",,,,,,,r24_second_closure_run.rst
+R24b,4846a68,"as R24a with placer step factor 1.03: diverged again",,,,,,,r24_second_closure_run.rst
+R24c,bdae72b,"second closure run from a clean clone: global route overflowed (5,680) in the east sample fence, where fence joining had drawn the sample bus repeaters",,,,5680,,,r24_second_closure_run.rst

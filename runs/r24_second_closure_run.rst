@@ -1,0 +1,101 @@
+=============================
+R24 Second closure run
+=============================
+
+The second closure run was started as the release run: ``make signoff``
+from a clean clone with ``build/`` empty. It did not get there in one
+piece. Each attempt below started from a clean clone of the commit named,
+except R24d, which went on in R24c's build folder after a fix, with every
+stage before the tree stage reused unchanged (their inputs' hashes did not
+change). Threads are the flow's own (8 for placement, 6 for the tree and
+reports, 10 for routing). No v1.0 release run was made.
+
+1. Fixes put into the run
+=========================
+
+Each fix answers a cause found in R18 or in the trials R21 to R23.
+
+=====================================  ============================================
+Fix                                    Cause
+=====================================  ============================================
+a tie cell for each constant pin       one tie net reached 64 register-file pins
+(placement)                            at 2.04 ns of slew (R18 electrical check)
+slew and capacitance repaired with     routed nets read over 75 ps at 10,430 pins
+20% in hand at placement and in the    at SS where placement had repaired them on
+tree stage                             estimates (R18)
+hold cells and input-port buffers      the tree stage's hold chains sat outside
+join the fence of their loads before   the fenced sample registers, 415 port
+every legalization                     paths missed setup (R18)
+setup and hold repaired on             the ECO's detailed route crashes (R18,
+global-route parasitics, in two        R21); global route read -157.8 ps (R18)
+rounds, before detailed routing
+M8 straps every 7.2 um (R24a, R24b     static drop 3.28% (R18, R20); withdrawn,
+only)                                  see below
+delivered-SDC slack comparison as an   the view check stopped ``make views`` and
+own check, worst over all path groups  compared the first path group only
+=====================================  ============================================
+
+2. Attempts
+===========
+
+R24a, commit df90084, M8 pitch 7.2 um. The sample band skips the tracks
+under M8 straps, so it and the sample fences grew to 37 um in height.
+Global placement diverged in the west fence::
+
+    [WARNING GPL-0323] Divergence detected between consecutive iterations
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and
+    increasing relative to minimum, and the HPWL has significantly worsened.
+
+R24b, commit 4846a68, the same with the placer's step factor at 1.03: the
+same divergence, at iteration 420. The grid went back to 14.4 um (commit
+d3a715a); the drop stays open.
+
+R24c, started at commit d3a715a; commits c0c918e and bdae72b (the
+global-route repair; no stage before global route reads them) were pulled
+into the clone before its global-route stage began. Placement added 13 TIELO
+and 256 TIEHI cells and 7,071 buffers in 3,376 nets for the slew margin.
+The tree stage joined 2,518 buffers to fences at its first legalization:
+the join took every data buffer whose loads lay in one fence, chains
+included, and so drew the sample bus's repeater chains into the 14 um east
+fence. Global route then overflowed there (5,680 in all; 508 congested
+tiles, 485 of them at x 200 to 230 um, y 0 to 40 um) and the stage
+stopped::
+
+    M4   785141  263313  33.54%   26 /  1 / 1424
+    M6   617308   89461  14.49%   21 /  1 / 1539
+    Total                          64 / 49 / 5680
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+R24d, commit 828e2f1: fence joining takes hold cells and input-port
+buffers only (257 and 586 at the first two legalizations).
+
+3. R24d through global route
+============================
+
+=========================================  ==================================
+Stage (estimates at SS and FF)             Figure
+=========================================  ==================================
+placement: ties, slew-margin repair        13 TIELO, 256 TIEHI; 4,019 slew
+                                           misses at 80% of the limit, 7,071
+                                           buffers in 3,376 nets
+tree: slew-margin repair                   117 nets, 277 buffers
+tree: fence joins                          257 input buffers, then 586 hold
+                                           cells
+tree: clk port registers from the mean     0.0 to 51.2 ps as built, 0.0 to
+                                           46.0 ps after repair (R18's tree:
+                                           0.0 to 53.0 ps)
+tree: worst slack                          setup +5.1 ps, hold +5.3 ps
+shift hold                                 90 endpoints, 46 cells, hold
+                                           -46.2 to +10.0 ps
+global route                               824,718 um, no overflow (M2
+                                           49.8%, M6 19.9%, M7 2.3%)
+after global route                         setup -192.3 ps, hold -2.6 ps
+repair round 1                             866 failing endpoints, 86
+                                           repaired, 783 cells resized, 221
+                                           cells added; setup +4.7 ps, hold
+                                           +8.6 ps
+repair round 2 (hold)                      nothing to repair
+global-route report, clk skew              35.3 ps SS, 32.0 ps FF
+global-route report, worst slack           setup +4.7 ps SS; hold +21.9 ps SS,
+                                           +9.5 ps FF
+=========================================  ==================================

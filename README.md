@@ -115,10 +115,11 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 | --- | --- |
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
-| `make ci` | unit tests, the port-check test case, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` and the floorplan check |
+| `make ci` | unit tests, the port-check and read-back test cases, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, stitching, port buffers and the scan_en tree, placement |
-| `make final` | clock tree, shift-mode hold, global route, macros onto the M4 grid, detailed route, fill, final database, GDS and hand-off views (`build/views`) |
-| `make eco` | repair on the routed database (scripted; its detailed route stopped in R18, so finishing does not use it) |
+| `make final` | clock tree, shift-mode hold, global route with setup and hold repair on its parasitics, macros onto the M4 grid, detailed route, fill, final database, GDS and hand-off views (`build/views`) |
+| `make eco` | repair on the routed database in two sessions (scripted; its detailed route stops with a segmentation fault while loading guides, R18 and R21, so finishing does not use it) |
+| `make -k own-checks` | the project's own checks on the final database and views, `own-views` included |
 | `make signoff` | every stage from a clean checkout, then the whole `signoff run` and the project's own checks |
 
 ## Repository

@@ -99,3 +99,36 @@ global-route report, clk skew              35.3 ps SS, 32.0 ps FF
 global-route report, worst slack           setup +4.7 ps SS; hold +21.9 ps SS,
                                            +9.5 ps FF
 =========================================  ==================================
+
+4. R24d routed and finished
+===========================
+
+Detailed routing converged to no violation (28,341 at the first
+iteration), 644,731 um of wire and 1,104,122 vias. The routed sample bus
+keeps 25.5% of its wire on M6 in its band (22,266 of 87,384 um).
+
+The stage report on ``final.odb`` (``make .../final_report_func.txt``,
+extraction written and read back for SS and FF, SDC read after it):
+
+=========  ======  ===========  ===========  ==========  ==========
+clock      corner  setup WNS    setup TNS    hold WNS    skew
+=========  ======  ===========  ===========  ==========  ==========
+clk        SS      -13.5 ps     -13.5 ps     +22.1 ps    35.5 ps
+clk        FF      +213.4 ps    0            +5.6 ps     35.1 ps
+axi_clk    SS      +256.0 ps    0            +32.2 ps    11.2 ps
+axi_clk    FF      +536.8 ps    0            +6.1 ps     10.4 ps
+=========  ======  ===========  ===========  ==========  ==========
+
+The skew figures count flip-flop sinks only. The one failing endpoint::
+
+    engine.out_pass.issue_row[0][8]$_DFF_P_/CLK      310.5 (launch clock)
+    ... eight buffers of the row-register fan-out ...
+    _145816_/Y (AO21x1_ASAP7_75t_R)   12.4 fF  197.3 ps slew  115.4 ps
+    engine.out_pass.element_data[0][28]$_DFFE_PP_/D   1154.0 arrival
+    capture clock 253.7, uncertainty 30.0, setup 26.3   1140.4 required
+    slack -13.5 ps
+
+The AO21x1 drives a routed wire that global route estimated shorter; a
+post-route repair would upsize it or swap its threshold flavour, which
+needs no new wire. The whole ``signoff run`` on R24d was started from
+``make signoff``; its result is not in this record.

@@ -18,9 +18,13 @@ end of life.
 Each figure names the run that made it: the run records are in `runs/` and
 their table in `runs/runs.csv`. Timing is at SS (0.63 V, 100 C) with the
 1.1235 end-of-life late derate, 5% OCV and the specification's uncertainty,
-and at FF for hold. The layout figures are those of the closure pass R18
-(flow at commit 92cfcc3, finished from the routed database), judged by the
-whole `signoff run` of R18.
+and at FF for hold. Two routed blocks stand behind the table. R18 (flow at
+commit 92cfcc3) is the last one judged by a whole `signoff run`. R24d (flow
+at commit 828e2f1, `runs/r24_second_closure_run.rst`) is the second closure
+run, routed and finished; its figures below come from the flow's own stage
+report on the final database with the extraction read back, not from the
+sign-off command, whose run on R24d had not ended when this was written.
+The layout picture is R24d's GDS.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -31,33 +35,44 @@ whole `signoff run` of R18.
 | Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.37 of the limit over every case set | `tests/review/error_limit.py`, 07ab180 |
 | Cells | about 85,000 planned (specification, section 6.2), 100,000 ceiling | 85,262 synthesized (table per unit in the specification, section 6.3) | R18, 92cfcc3 |
 | Die area | 34,000 um2 | 33,901 um2 (231.66 x 146.34 um) | R18, 92cfcc3 |
-| Routed setup, func | no negative slack | -204.8 ps at SS (sign-off); +128.7 ps at FF | R18, 92cfcc3 |
+| Routed setup, func | no negative slack | -13.5 ps at SS at one endpoint (stage report, R24d); sign-off on R18: -204.8 ps at 573 endpoints | R24d, 828e2f1; R18, 92cfcc3 |
 | Routed setup, shift | no negative slack | +3,799.8 ps at SS | R18, 92cfcc3 |
-| Routed hold, both modes | no negative slack | -3.1 ps at SS, -23.3 ps at FF (sign-off) | R18, 92cfcc3 |
+| Routed hold, both modes | no negative slack | func +22.1 ps at SS, +5.6 ps at FF (stage report, R24d); sign-off on R18: -3.1 ps SS, -23.3 ps FF | R24d, 828e2f1; R18, 92cfcc3 |
 | Clock skew | 80 ps | clk 72.5 ps SS, 71.2 ps TT, 71.4 ps FF with the SRAM clock pins; axi_clk 13.4 ps | own clock report, R18, 92cfcc3 |
 | Clock-pin slew | 40 ps at TT | 35.9 ps worst (was 116 ps in R17) | own clock report, R18, 92cfcc3 |
 | Clock trunks on M6 and M7 | every trunk segment | 28 of 141 trunk nets have wire off M6 and M7; 28 of 780 leaf nets reach M6 | own clock report, R18, 92cfcc3 |
 | Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk 53.4 ps at SS by the own report, 51.2 ps by sign-off against 47.2 ps (west sample registers); axi_clk 4.7 ps | R18, 92cfcc3 |
 | Static IR drop | 3% a rail (2% design share) | VDD 3.28%, VSS 3.09% | R18, 92cfcc3 |
-| Sample bus in its M6 band | the band | 22.5% of its routed wire | R18, 92cfcc3 |
+| Sample bus in its M6 band | the band | 25.5% of its routed wire (R24d); 22.5% (R18) | R24d, 828e2f1 |
 | DRC | no class of error beyond a stock block's | passes; M6.W.2 closed (248 in R17) | R18, 92cfcc3 |
 | LVS | every pin and port on its net | clean | R18, 92cfcc3 |
-| Detailed-route violations | none | 0 | R18, 92cfcc3 |
+| Detailed-route violations | none | 0 (644,731 um, 1,104,122 vias) | R24d, 828e2f1 |
 
 ## Status
 
-The block is **not signed off**. The closure pass R18 rebuilt it from
-synthesis with the fixes of this pass and took it to a routed, streamed
-block with its hand-off views, and the whole `signoff run` was made on it in
-both modes at SS, TT and FF. It ended `SIGNOFF FAIL`: 23 checks passed,
-slack, electrical, clocks and IR drop were open on the pending list, and DRC
-failed only because its pending row had nothing left under it. Every miss
-stands in `signoff/pending` with its figure and cause. The list was
-rewritten from this run, and `signoff run --only drc,clocks,ir` with it gave
-DRC passed, clocks and IR open; no whole run has been made with it since. The ECO stage (`make eco`) is scripted, but its detailed
-route stopped without a message, so the block is finished from the routed
-database and the post-route repair that would close setup, hold and data
-slew has not been applied.
+The block is **not signed off**, and release 1.0 has not been made.
+
+R18, the first closure pass, was judged by a whole `signoff run`: `SIGNOFF
+FAIL`, with slack, electrical, clocks and IR drop open on the pending list.
+Its post-route repair could not run, because the ECO stage's detailed route
+stops with a segmentation fault while it loads the guides (R18, and again
+from a fresh session in R21).
+
+R24 is the second closure run, started as the release run from a clean
+clone. Its first three attempts stopped: the 7.2 um M8 pitch that the
+IR-drop analysis asks for made global placement diverge in the taller west
+sample fence (R24a, R24b; the grid went back to 14.4 um), and a fence step
+that took every buffer drew the sample bus's repeaters into the east fence,
+where global route overflowed (R24c). R24d, with the fence step limited to
+hold cells and input-port buffers, routed clean. It carries a tie cell for
+each constant pin, slew repair with 20% in hand at placement and in the tree
+stage, the fence step before every legalization, and setup and hold repair
+on global-route parasitics before detailed routing (global route -192.3 ps
+-> +4.7 ps). On its final database the stage report reads func setup
+-13.5 ps at one endpoint at SS (an AO21x1 driving 12.4 fF at 197 ps of
+slew in the output pass) and hold +5.6 ps at FF. The whole `signoff run`
+was started on R24d from `make signoff`; its verdict is not in this
+commit. `signoff/pending` still holds R18's figures.
 
 Closed in R18:
 
@@ -79,23 +94,26 @@ Closed in R18:
   RTL frozen at commit 665757b, equivalence, crossings, LVS, placement, grid
   and macros.
 
-Open (each in `signoff/pending`):
+Open (each in `signoff/pending` with its R18 figure; the R24d figure is
+given where one was measured):
 
-- setup in func at SS, -204.8 ps at 565 endpoints, most of them port paths
-  through hold chains that the tree stage placed outside the fenced sample
-  registers; hold -3.1 ps at SS and -23.3 ps at FF, worst on a scan path
-  inside the west sample fence;
-- slew above 75 ps at 2,781 pins at TT: the register files' `wmask_in`
-  tie net (64 pins on one tie cell, 2.04 ns) and routed data nets that only
-  a post-route repair can fix;
-- static drop VDD 3.28%, VSS 3.09%; the M8 pitch of 7.2 um that R20 found
-  to bring it under 2% is not built;
+- setup in func at SS: R18 -204.8 ps at 573 endpoints (sign-off); R24d
+  -13.5 ps at one endpoint (stage report); the post-route repair that
+  would take the last path cannot run (ECO crash, R21);
+- hold: R18 -3.1 ps at SS and -23.3 ps at FF (sign-off); R24d +22.1 ps at
+  SS and +5.6 ps at FF (stage report);
+- data-net slew: R18 10,430 pins over 75 ps at SS (sign-off); R24d has a
+  tie cell for each constant pin and a 20% repair margin, but its count is
+  not yet measured, and the path above shows one 197 ps pin;
+- static drop VDD 3.28%, VSS 3.09% (R18): the 7.2 um M8 pitch that brings
+  it under 2% by analysis (R20) made placement diverge (R24a, R24b);
 - clk port registers up to 51.2 ps from the mean against sign-off's
-  47.2 ps (53.4 ps against the own 25 ps target), 28 trunk nets with wire
-  below M6 and 28 leaf nets on M6;
-- the sample bus keeps 22.5% of its wire in its M6 band;
-- the delivered SDCs read back 1.2 to 1.6 ps away from the project SDC,
-  against the view check's 1 ps;
+  47.2 ps (R18); R24d's tree read 0 to 46.0 ps on estimates; leaf lifting
+  was tried and made it worse (R22); 28 trunk nets with wire below M6 and
+  28 leaf nets on M6 (R18);
+- the sample bus keeps 25.5% of its wire in its M6 band (R24d);
+- the delivered SDCs read back 1.2 to 1.6 ps away from the project SDC on
+  R18 (now judged by `make own-views`; R24d not yet read);
 - three mutants of the draw survive (R15, R19): one proved equivalent, one
   proved to change only output flags that the interface leaves free, and
   one (column 3's first valid stage) proved in every part but one lemma

@@ -270,23 +270,26 @@ memories' own layout.
 =============
 
 The items below are open at hand-off, each with its figure and the run that
-measured it.
+measured it. R18 is the last block judged by the sign-off command; R24d
+figures come from the flow's stage report on its final database.
 
 ==============================  ==============================================  =====
 Item                            Figure                                          Run
 ==============================  ==============================================  =====
-setup, func at SS               -204.8 ps, 565 endpoints, most on port paths    R18
-                                from ``smp_in_data`` and ``gram_valid``
-hold                            -3.1 ps at SS, -23.3 ps at FF                   R18
-data-net slew                   2,782 pins above 75 ps at TT, no post-route     R18
-                                repair
+setup, func at SS               -13.5 ps at one endpoint (output pass, an       R24d
+                                AO21x1 at 197 ps of slew); sign-off on R18:
+                                -204.8 ps at 573 endpoints                      R18
+hold                            +5.6 ps at FF, +22.1 ps at SS (stage report);   R24d
+                                sign-off on R18: -3.1 ps SS, -23.3 ps FF        R18
+data-net slew                   10,430 pins above 75 ps at SS on R18; R24d      R18
+                                repairs with 20% in hand, not yet counted
 static drop                     VDD 3.28%, VSS 3.09%, above the block's 2%      R18
-                                share and the 3% limit
-clk port registers              up to 53.4 ps from the mean (west sample        R18
-                                registers)
+                                share and the 3% limit; the 7.2 um M8 pitch
+                                made placement diverge                          R24a
+clk port registers              up to 51.2 ps from the mean against 47.2 ps     R18
 clock layers                    28 of 141 trunk nets with wire below M6, 28     R18
                                 of 780 leaf nets on M6
-sample bus band                 22.5% of the bus wire on M6 in its band         R18
+sample bus band                 25.5% of the bus wire on M6 in its band         R24d
 delivered SDCs                  port slack 1.2 to 1.6 ps from the project       R18
                                 SDC's, against a 1 ps check
 ==============================  ==============================================  =====

@@ -132,3 +132,50 @@ The AO21x1 drives a routed wire that global route estimated shorter; a
 post-route repair would upsize it or swap its threshold flavour, which
 needs no new wire. The whole ``signoff run`` on R24d was started from
 ``make signoff``; its result is not in this record.
+
+5. R24d sign-off and own checks
+===============================
+
+``make signoff`` went on from the views to the whole ``signoff run`` (both
+modes, SS, TT and FF, 8 jobs, 44 minutes) and ``make -k own-checks``, the
+latter started beside it. The run was made in the clone under
+``/var/cache``, which has no ``../shared/lock``, so the lock check read
+N/A; the lock files are unchanged. Verdict::
+
+    SIGNOFF FAIL canby_minv (not signed off): 23 passed; failed: clocks,
+    record; open: ir, slack, electrical; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults
+
+=====================  ==================================================
+Check                  R24d
+=====================  ==================================================
+slack                  35 of 36 items: setup/func/SS -13.5 ps at 1 of
+                       28,946 endpoints; every hold item passes
+                       (hold_slack +8.6 ps)
+electrical             slew over 75 ps at 1,302 pins SS, 356 TT, 254 FF
+                       (R18: 10,430, 2,781); worst wire25558/A 314 ps SS
+clocks                 16 of 17 items: every tree, port-skew and clock-slew
+                       item passes; the pending row had nothing under it
+ir                     VDD 3.278% (22.9 mV), VSS 3.090% (21.6 mV)
+drc, lvs, routing      pass
+record                 figures differ from R18's recorded ones: cell area
+                       15,643 um2, setup -0.0135 ns, hold +0.0086 ns, wire
+                       644,730 um
+others                 size, structure, placement, design, crossings,
+                       equiv, bench, grid, coverage, macros, parasitics,
+                       corners, power (143.96 mW), gatesim, mutants, rtl,
+                       exceptions, constrained, sdc, goals pass
+=====================  ==================================================
+
+Own checks: scan shift simulation, reset check, design targets and port
+check pass. The clock report fails on layers only (33 of 141 trunk nets
+with wire off M6 and M7, leaf nets with up to 34.1 um on M6); its skew
+(49.0 ps SS, 42.7 TT, 40.5 FF with SRAM pins) and port registers (within
+18.0, 19.5 and 22.0 ps) pass (excerpt in ``runs/r24d/``). The end-of-life
+timing report fails on the one setup endpoint (``runs/r24d/eol_timing.txt``,
+written whole by ``scripts/own/eol_timing_report.py``). The new read-back
+check fails: delivered SDCs read back up to 4.8 ps from the project SDC's
+worst port slacks in func at SS, TT and FF and in shift at SS.
+
+The pending list was rewritten from this run (commit f984340): the clocks
+row removed, the others with R24d's figures.

@@ -25,4 +25,4 @@ R23,c0c918e,"trial: repair at global route on the R18 tree (GR estimate -157.8 t
 R24a,df90084,"release run with M8 pitch 7.2 um: global placement diverged in the west sample fence (GPL-0307)",,,,,,,r24_second_closure_run.rst
 R24b,4846a68,"as R24a with placer step factor 1.03: diverged again",,,,,,,r24_second_closure_run.rst
 R24c,bdae72b,"second closure run from a clean clone: global route overflowed (5,680) in the east sample fence, where fence joining had drawn the sample bus repeaters",,,,5680,,,r24_second_closure_run.rst
-R24d,828e2f1,"second closure run: placement to detailed route and finish with repair at global route (stage report on the final database, extracted)",-13.5,-0.01,+5.6,0,0 (router),,r24_second_closure_run.rst
+R24d,828e2f1,"second closure run: placement to detailed route and finish with repair at global route, whole sign-off run",-13.5,-0.01,+8.6,0,0,"15,643",r24_second_closure_run.rst

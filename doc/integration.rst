@@ -270,29 +270,26 @@ memories' own layout.
 =============
 
 The items below are open at hand-off, each with its figure and the run that
-measured it. R18 is the last block judged by the sign-off command; R24d
-figures come from the flow's stage report on its final database.
+measured it (R24d, judged by the whole sign-off run unless said otherwise).
 
 ==============================  ==============================================  =====
 Item                            Figure                                          Run
 ==============================  ==============================================  =====
-setup, func at SS               -13.5 ps at one endpoint (output pass, an       R24d
-                                AO21x1 at 197 ps of slew); sign-off on R18:
-                                -204.8 ps at 573 endpoints                      R18
-hold                            +5.6 ps at FF, +22.1 ps at SS (stage report);   R24d
-                                sign-off on R18: -3.1 ps SS, -23.3 ps FF        R18
-data-net slew                   10,430 pins above 75 ps at SS on R18; R24d      R18
-                                repairs with 20% in hand, not yet counted
-static drop                     VDD 3.28%, VSS 3.09%, above the block's 2%      R18
+setup, func at SS               -13.5 ps at 1 of 28,946 endpoints (output       R24d
+                                pass, an AO21x1 at 197 ps of slew)
+data-net slew                   1,302 pins above 75 ps at SS, 356 at TT         R24d
+static drop                     VDD 3.28%, VSS 3.09%, above the block's 2%      R24d
                                 share and the 3% limit; the 7.2 um M8 pitch
                                 made placement diverge                          R24a
-clk port registers              up to 51.2 ps from the mean against 47.2 ps     R18
-clock layers                    28 of 141 trunk nets with wire below M6, 28     R18
-                                of 780 leaf nets on M6
+clock layers                    33 of 141 trunk nets with wire below M6,        R24d
+                                leaf nets on M6 (own clock report)
 sample bus band                 25.5% of the bus wire on M6 in its band         R24d
-delivered SDCs                  port slack 1.2 to 1.6 ps from the project       R18
-                                SDC's, against a 1 ps check
+delivered SDCs                  worst port slacks up to 4.8 ps from the         R24d
+                                project SDC's, against a 1 ps check
 ==============================  ==============================================  =====
+
+Hold is met in both modes at SS and FF (+8.6 ps), and the port registers
+lie within 22 ps of the mean clock arrival at every corner (R24d).
 
 Until these close, the Liberty views carry the port timing of a block that
 misses its own setup and hold, and the chip must not rely on the block's

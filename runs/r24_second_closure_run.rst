@@ -138,9 +138,9 @@ needs no new wire. The whole ``signoff run`` on R24d was started from
 
 ``make signoff`` went on from the views to the whole ``signoff run`` (both
 modes, SS, TT and FF, 8 jobs, 44 minutes) and ``make -k own-checks``, the
-latter started beside it. The run was made in the clone under
-``/var/cache``, which has no ``../shared/lock``, so the lock check read
-N/A; the lock files are unchanged. Verdict::
+latter started beside it. In the clone that ran it the sign-off command
+found no locked copy to compare against, so the lock check read N/A; the
+locked limits file is unchanged. Verdict::
 
     SIGNOFF FAIL canby_minv (not signed off): 23 passed; failed: clocks,
     record; open: ir, slack, electrical; not applicable: lock, frozen,

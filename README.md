@@ -57,8 +57,9 @@ clocks check failed only because its pending row had nothing left under it
 (the port registers and clock slew now pass), and the record check because
 R24d's figures differ from R18's recorded ones; the row was removed and a
 run with `--record` was started (its verdict is in the run record if it
-ended). The lock was not compared in that run, because the clone it ran in
-has no `../shared/lock` beside it; the lock itself is unchanged.
+ended). The lock check was not applicable in the clone that ran it: the
+command found no locked copy to compare against there. The locked limits
+file in `signoff/` is unchanged.
 
 R24d is the second closure run, started as the release run from a clean
 clone. Its first three attempts stopped: the 7.2 um M8 pitch that the

@@ -179,3 +179,13 @@ worst port slacks in func at SS, TT and FF and in shift at SS.
 
 The pending list was rewritten from this run (commit f984340): the clocks
 row removed, the others with R24d's figures.
+
+A second whole run on the same database with the rewritten list and
+``--record`` (47 minutes) ended::
+
+    SIGNOFF OPEN canby_minv (not signed off): 24 passed; open: ir, slack,
+    electrical; not applicable: lock, frozen, antenna, rebuilt, levels,
+    faults, record
+
+and wrote ``runs/signoff.csv`` (cell area 15,643.3 um2, setup -0.013548 ns,
+hold +0.008562 ns, power 143.958 mW, wire 644,732 um).

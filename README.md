@@ -20,8 +20,9 @@ their table in `runs/runs.csv`. Timing is at SS (0.63 V, 100 C) with the
 1.1235 end-of-life late derate, 5% OCV and the specification's uncertainty,
 and at FF for hold. The figures are those of R24d, the second closure run
 (flow at commit 828e2f1, `runs/r24_second_closure_run.rst`), judged by the
-whole `signoff run` that `make signoff` made on it, with the pending list
-of commit f984340 where a row is named, and by `make -k own-checks`. R18
+whole `signoff run` with `--record` made on it with the pending list of
+commit f984340 (`SIGNOFF OPEN`, 24 passed; open: ir, slack, electrical), and
+by `make -k own-checks`. R18
 (commit 92cfcc3) is the first closure pass, kept for comparison.
 
 | Target | Limit | Measured (R24d) | Before (R18) |
@@ -51,15 +52,16 @@ of commit f984340 where a row is named, and by `make -k own-checks`. R18
 
 The block is **not signed off**, and release 1.0 has not been made.
 
-The whole `signoff run` on R24d ended `SIGNOFF FAIL canby_minv (not signed
-off): 23 passed; failed: clocks, record; open: ir, slack, electrical`. The
-clocks check failed only because its pending row had nothing left under it
-(the port registers and clock slew now pass), and the record check because
-R24d's figures differ from R18's recorded ones; the row was removed and a
-run with `--record` was started (its verdict is in the run record if it
-ended). The lock check was not applicable in the clone that ran it: the
-command found no locked copy to compare against there. The locked limits
-file in `signoff/` is unchanged.
+The whole `signoff run` on R24d from `make signoff` ended `SIGNOFF FAIL
+canby_minv (not signed off): 23 passed; failed: clocks, record; open: ir,
+slack, electrical`. The clocks check failed only because its pending row
+had nothing left under it (the port registers and clock slew now pass), and
+the record check because R24d's figures differ from R18's recorded ones.
+With the pending list rewritten (commit f984340), a second whole run with
+`--record` ended `SIGNOFF OPEN canby_minv (not signed off): 24 passed;
+open: ir, slack, electrical`, and wrote `runs/signoff.csv`. In the clone
+that ran both, the command found no locked copy to compare against, so the
+lock check read N/A; the locked limits file in `signoff/` is unchanged.
 
 R24d is the second closure run, started as the release run from a clean
 clone. Its first three attempts stopped: the 7.2 um M8 pitch that the

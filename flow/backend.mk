@@ -14,7 +14,7 @@ RUN_ROUTE      = env -u COLUMNS THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -n
 RUN_BACKEND_PY = env -u COLUMNS $(OPENROAD) -python -no_splash -threads 1
 BACKEND_COMMON = flow/backend_common.tcl flow/kit_views.tcl $(GRADE_OUT)/grade.inputs
 
-.PHONY: cts grt route eco finish gds views backend
+.PHONY: cts grt route vt eco finish gds views backend
 
 backend: views
 
@@ -89,6 +89,26 @@ $(FLOW_OUT)/route_report_%.txt: $(FLOW_OUT)/route.odb flow/backend_report.tcl co
 	$(call backend_report,route,$*)
 
 # ----------------------------------------------------------------------------
+# Threshold swap on the routed database
+# ----------------------------------------------------------------------------
+# Cells on the last setup misses and the drivers of slew misses take their
+# SLVT twin, which has the same outline and pins, so no wire moves (see
+# flow/vt_swap.tcl). The func session swaps, the shift session swaps back
+# what would break hold there.
+vt: $(FLOW_OUT)/vt.odb
+
+$(FLOW_OUT)/vt.inputs: $(FLOW_OUT)/route.odb FORCE
+	@$(STAMP) $@ --value "$(VT_SETUP_TARGET_PS) $(VT_HOLD_FLOOR_PS)" $(FLOW_OUT)/route.odb flow/vt_swap.tcl $(BACKEND_COMMON) $(SDC_FILES)
+
+$(FLOW_OUT)/vt_func.odb: $(FLOW_OUT)/vt.inputs | $(LOG_DIR)
+	VT_STEP=func $(RUN_BACKEND) -log $(LOG_DIR)/vt_func.log flow/vt_swap.tcl > /dev/null || (tail -20 $(LOG_DIR)/vt_func.log; exit 1)
+	grep "^vt:" $(LOG_DIR)/vt_func.log
+
+$(FLOW_OUT)/vt.odb: $(FLOW_OUT)/vt_func.odb
+	VT_STEP=shift $(RUN_BACKEND) -log $(LOG_DIR)/vt_shift.log flow/vt_swap.tcl > /dev/null || (tail -20 $(LOG_DIR)/vt_shift.log; exit 1)
+	grep "^vt:" $(LOG_DIR)/vt_shift.log
+
+# ----------------------------------------------------------------------------
 # Timing repair on the routed database
 # ----------------------------------------------------------------------------
 eco: $(FLOW_OUT)/eco.odb $(FLOW_OUT)/eco_report_func.txt $(FLOW_OUT)/eco_report_shift.txt
@@ -116,10 +136,11 @@ finish: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final_report_func.txt $(FLOW_OUT)/fina
 
 # The ECO stage (make eco) is not in the chain: its detailed route stops
 # with a segmentation fault while it loads the guides, in the repair session
-# (R18) and in a session of its own (R21). The last repair is at global
-# route, and the block is finished from the routed database.
-$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/route.odb FORCE
-	@$(STAMP) $@ $(FLOW_OUT)/route.odb flow/finish.tcl $(BACKEND_COMMON)
+# (R18) and in a session of its own (R21). The last repair with new cells is
+# at global route; the routed database then takes only the threshold swap,
+# and the block is finished from that.
+$(FLOW_OUT)/final.inputs: $(FLOW_OUT)/vt.odb FORCE
+	@$(STAMP) $@ $(FLOW_OUT)/vt.odb flow/finish.tcl $(BACKEND_COMMON)
 
 $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.spef &: $(FLOW_OUT)/final.inputs | $(LOG_DIR)
 	$(RUN_BACKEND) -log $(LOG_DIR)/finish.log flow/finish.tcl > /dev/null || (tail -20 $(LOG_DIR)/finish.log; exit 1)

@@ -68,3 +68,11 @@ export LEAF_SLEW_PS         = 50
 # ----------------------------------------------------------------------------
 # Signals stay on M1 to M7, and M8 and M9 carry only the grid.
 export SIGNAL_LAYERS = M2-M7
+
+# ----------------------------------------------------------------------------
+# Threshold swap on the routed database
+# ----------------------------------------------------------------------------
+# Paths under this setup slack at SS take SLVT cells; no swap may leave a
+# cell's hold slack under the floor in either mode.
+export VT_SETUP_TARGET_PS = 10
+export VT_HOLD_FLOOR_PS   = 10

@@ -3,7 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/backend_common.tcl
-read_db $::env(FLOW_OUT)/route.odb
+read_db $::env(FLOW_OUT)/vt.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/canby_minv_func.sdc
 backend_parasitics

@@ -33,7 +33,15 @@ read_db $::env(FLOW_OUT)/[expr {$step eq "func" ? "route.odb" : "vt_func.odb"}]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/canby_minv_$step.sdc
 backend_parasitics
-extract_routed
+# An extraction lands in the database only; the timer sees it once it is
+# written and read back, for each corner. A swap moves no wire, so the shift
+# session reads the func session's extraction.
+if {$step eq "func"} {
+    extract_routed
+    write_spef $::env(FLOW_OUT)/vt_func.spef
+}
+read_spef -corner SS $::env(FLOW_OUT)/vt_func.spef
+read_spef -corner FF $::env(FLOW_OUT)/vt_func.spef
 
 set setup_target $::env(VT_SETUP_TARGET_PS)
 set hold_floor   $::env(VT_HOLD_FLOOR_PS)

@@ -21,11 +21,14 @@
 # derates (see backend_common.tcl), which is stricter than sign-off at FF.
 # The SLVT share is printed for the design target (32% of cells at most).
 #
-# Two sessions (VT_STEP): "func" swaps with the func constraints and writes
-# vt_func.odb with the list of swaps; "shift" reads that database with the
-# shift constraints, where scan_en and the scan chains are timed, swaps back
-# every listed cell whose hold slack there is under the floor, and writes
-# vt.odb and the final list.
+# Two sessions (VT_STEP). "func" writes the routed database as it read it
+# (vt_func.odb), extracts, swaps with the func constraints and lists the
+# swaps. "shift" reads that untouched database, makes the listed swaps, times
+# them with the shift constraints, where scan_en and the scan chains are
+# timed, swaps back every cell whose hold slack there is under the floor, and
+# writes vt.odb and the final list. No database is written after an
+# extraction: the extraction drops the router's patches from what is written
+# later (R25 validation: 17 patches missing from the GDS, sign-off LVS).
 
 set step $::env(VT_STEP)
 source $::env(FLOW_DIR)/backend_common.tcl
@@ -37,6 +40,7 @@ backend_parasitics
 # written and read back, for each corner. A swap moves no wire, so the shift
 # session reads the func session's extraction.
 if {$step eq "func"} {
+    write_db $::env(FLOW_OUT)/vt_func.odb
     extract_routed
     write_spef $::env(FLOW_OUT)/vt_func.spef
 }
@@ -230,14 +234,23 @@ if {$step eq "func"} {
 
     write_swaps $::env(FLOW_OUT)/vt_swap_func.txt $swapped
 } else {
-    vt_line "func swaps"
+    vt_line routed
     set swapped [read_swaps $::env(FLOW_OUT)/vt_swap_func.txt]
+    dict for {name old} $swapped {
+        set inst [$block findInst $name]
+        set cell [get_cells -quiet $name]
+        if {$inst eq "NULL" || [llength $cell] != 1 || [[$inst getMaster] getName] ne $old} {
+            error "vt: listed cell $name is not a $old in vt_func.odb"
+        }
+        set twin [faster_master $inst]
+        if {$twin eq "" || ![replace_cell $cell [lindex [get_lib_cells */$twin] 0]]} {
+            error "vt: listed cell $name has no SLVT twin"
+        }
+    }
+    vt_line "func swaps"
     set undone 0
     dict for {name old} $swapped {
         set cell [get_cells -quiet $name]
-        if {[llength $cell] != 1} {
-            error "vt: swapped cell $name not found"
-        }
         if {[hold_slack_at $cell] < $hold_floor} {
             replace_cell $cell [lindex [get_lib_cells */$old] 0]
             dict unset swapped $name
@@ -272,9 +285,7 @@ foreach inst [$block getInsts] {
 puts [format "vt: SLVT share %.1f%% (%d of %d cells)" [expr {100.0 * $slvt / $total}] $slvt $total]
 vt_line swapped
 
-if {$step eq "func"} {
-    write_db $::env(FLOW_OUT)/vt_func.odb
-} else {
+if {$step eq "shift"} {
     write_swaps $::env(FLOW_OUT)/vt_swap.txt $swapped
     write_db $::env(FLOW_OUT)/vt.odb
 }

@@ -8,8 +8,8 @@ canby_minv,exceptions,9
 canby_minv,hold_slack_ns,0.008562
 canby_minv,max_delays_ns,0.943
 canby_minv,period_ns,0.943
-canby_minv,power_mw,143.958
-canby_minv,setup_slack_ns,-0.013548
+canby_minv,power_mw,143.994
+canby_minv,setup_slack_ns,0.014689
 canby_minv,synth_cells,85262
 canby_minv,timed_endpoints,72924
 canby_minv,wire_length_um,644732

@@ -441,3 +441,25 @@ Each is listed with its fix and the run that shows it.
      - Placement gives each constant pin a tie cell of its own beside it.
      - R24 placement (13 TIELO and 256 TIEHI cells), sign-off electrical
        check
+   * - F10
+     - Routed data nets read up to 314 ps of slew at SS (1,302 pins, R24d)
+       where placement and the tree stage had repaired them with 20% in
+       hand: nets of two to four pins whose global routes detour around the
+       horizontal congestion of the south macro row, at a median 2.3 times
+       their pins' half-perimeter, and the last setup miss sat on one.
+     - Serious
+     - A threshold swap on the routed database gives the drivers of slew
+       misses and the cells of paths under +10 ps their SLVT twin, which
+       has the same outline and pins, under a hold guard in both modes.
+       Setup closes (+14.7 ps at SS); 700 pins stay over the limit, whose
+       drivers have no faster twin, until an upsize can be routed.
+     - R25 swap stage; sign-off slack and electrical checks on R25
+   * - F11
+     - A database written after an extraction in the same session lost the
+       router's patches, and sign-off LVS found 17 M2 shapes of the
+       database missing from the GDS.
+     - Serious
+     - No stage writes a database after an extraction: the swap stage
+       writes the routed database as read, and its second session makes
+       the listed swaps on it.
+     - R25 validation build (LVS failed, then passed); sign-off LVS on R25

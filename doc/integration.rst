@@ -270,27 +270,32 @@ memories' own layout.
 =============
 
 The items below are open at hand-off, each with its figure and the run that
-measured it (R24d, judged by the whole sign-off run unless said otherwise).
+measured it (R25, the release run, judged by the whole sign-off run unless
+said otherwise).
 
 ==============================  ==============================================  =====
 Item                            Figure                                          Run
 ==============================  ==============================================  =====
-setup, func at SS               -13.5 ps at 1 of 28,946 endpoints (output       R24d
-                                pass, an AO21x1 at 197 ps of slew)
-data-net slew                   1,302 pins above 75 ps at SS, 356 at TT         R24d
-static drop                     VDD 3.28%, VSS 3.09%, above the block's 2%      R24d
+data-net slew                   700 pins above 75 ps at SS, 253 at TT, 209 at   R25
+                                FF, worst 220 ps; routed nets that detour
+                                around the south macro row
+static drop                     VDD 3.28%, VSS 3.09%, above the block's 2%      R25
                                 share and the 3% limit; the 7.2 um M8 pitch
                                 made placement diverge                          R24a
-clock layers                    33 of 141 trunk nets with wire below M6,        R24d
+clock layers                    33 of 141 trunk nets with wire below M6,        R25
                                 leaf nets on M6 (own clock report)
-sample bus band                 25.5% of the bus wire on M6 in its band         R24d
-delivered SDCs                  worst port slacks up to 4.8 ps from the         R24d
+sample bus band                 25.5% of the bus wire on M6 in its band         R25
+delivered SDCs                  worst port slacks up to 4.8 ps from the  R25
                                 project SDC's, against a 1 ps check
 ==============================  ==============================================  =====
 
-Hold is met in both modes at SS and FF (+8.6 ps), and the port registers
-lie within 22 ps of the mean clock arrival at every corner (R24d).
+Setup is met in both modes at every corner (+14.7 ps at SS end of life in
+func), hold in both modes at SS and FF (+8.6 ps), and the port registers
+lie within 22 ps of the mean clock arrival at every corner (R25).
 
-Until these close, the Liberty views carry the port timing of a block that
-misses its own setup and hold, and the chip must not rely on the block's
-port budgets.
+The Liberty views carry the port timing of a block that meets its own
+setup and hold. Of the 700 pins over the slew limit at SS (R25 validation
+build, the same routed block), 11 are inputs of output-port buffers and 3
+of input-port buffers, so a few port arcs are timed through slews above
+the limit; 31 are inputs of clock-tree leaf buffers (up to 85 ps at SS,
+while the clock-slew limit of 40 ps at TT passes).

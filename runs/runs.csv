@@ -26,3 +26,4 @@ R24a,df90084,"release run with M8 pitch 7.2 um: global placement diverged in the
 R24b,4846a68,"as R24a with placer step factor 1.03: diverged again",,,,,,,r24_second_closure_run.rst
 R24c,bdae72b,"second closure run from a clean clone: global route overflowed (5,680) in the east sample fence, where fence joining had drawn the sample bus repeaters",,,,5680,,,r24_second_closure_run.rst
 R24d,828e2f1,"second closure run: placement to detailed route and finish with repair at global route, whole sign-off run",-13.5,-0.01,+8.6,0,0,"15,643",r24_second_closure_run.rst
+R25,543cacb,"release run from a clean clone (flow 8e96f01): R24d routed block with the threshold swap on the routed database, whole sign-off run and own checks",+14.7,0,+8.6,0,0,"15,643",r25_release.rst

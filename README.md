@@ -54,7 +54,7 @@ the clone at commit 543cacb when sign-off ran), judged by the whole
 | Data-net slew | 75 ps | 700 pins over at SS, 253 at TT, 209 at FF; worst 220 ps | 1,302 / 356 / 254; worst 314 ps |
 | SLVT share | 32% of cells | 5.9% (521 cells swapped after routing) | 5.5% |
 | Clock skew | 80 ps (aim 50 ps) | clk 35.5 ps by sign-off; 49.0 ps SS, 42.7 TT, 40.5 FF with the SRAM clock pins (own); axi_clk 12.1 ps | the same tree |
-| Clock-pin slew | 40 ps at TT | 34.8 ps, passes | 35.2 ps |
+| Clock-pin slew | 40 ps at TT | 34.8 ps by sign-off, 35.2 ps by the own report; passes | 35.2 ps (own) |
 | Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 18.0 ps SS, 19.5 TT, 22.0 FF; axi_clk 5.0 ps; sign-off passes | within 22.0 ps |
 | Clock trunks on M6 and M7 | every trunk segment | 33 of 141 trunk nets have wire off M6 and M7; 26 of 781 leaf nets reach M6 | 33 of 141 |
 | Static IR drop | 3% a rail (2% design share) | VDD 3.28%, VSS 3.09% | the same |

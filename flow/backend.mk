@@ -93,18 +93,18 @@ $(FLOW_OUT)/route_report_%.txt: $(FLOW_OUT)/route.odb flow/backend_report.tcl co
 # ----------------------------------------------------------------------------
 # Cells on the last setup misses and the drivers of slew misses take their
 # SLVT twin, which has the same outline and pins, so no wire moves (see
-# flow/vt_swap.tcl). The func session swaps, the shift session swaps back
-# what would break hold there.
+# flow/vt_swap.tcl). The func session chooses the swaps, the shift session
+# makes them and swaps back what would break hold there.
 vt: $(FLOW_OUT)/vt.odb
 
 $(FLOW_OUT)/vt.inputs: $(FLOW_OUT)/route.odb FORCE
 	@$(STAMP) $@ --value "$(VT_SETUP_TARGET_PS) $(VT_HOLD_FLOOR_PS)" $(FLOW_OUT)/route.odb flow/vt_swap.tcl $(BACKEND_COMMON) $(SDC_FILES)
 
-$(FLOW_OUT)/vt_func.odb: $(FLOW_OUT)/vt.inputs | $(LOG_DIR)
+$(FLOW_OUT)/vt_swap_func.txt: $(FLOW_OUT)/vt.inputs | $(LOG_DIR)
 	VT_STEP=func $(RUN_BACKEND) -log $(LOG_DIR)/vt_func.log flow/vt_swap.tcl > /dev/null || (tail -20 $(LOG_DIR)/vt_func.log; exit 1)
 	grep "^vt:" $(LOG_DIR)/vt_func.log
 
-$(FLOW_OUT)/vt.odb: $(FLOW_OUT)/vt_func.odb
+$(FLOW_OUT)/vt.odb: $(FLOW_OUT)/vt_swap_func.txt
 	VT_STEP=shift $(RUN_BACKEND) -log $(LOG_DIR)/vt_shift.log flow/vt_swap.tcl > /dev/null || (tail -20 $(LOG_DIR)/vt_shift.log; exit 1)
 	grep "^vt:" $(LOG_DIR)/vt_shift.log
 

@@ -21,18 +21,18 @@
 # derates (see backend_common.tcl), which is stricter than sign-off at FF.
 # The SLVT share is printed for the design target (32% of cells at most).
 #
-# Two sessions (VT_STEP). "func" writes the routed database as it read it
-# (vt_func.odb), extracts, swaps with the func constraints and lists the
-# swaps. "shift" reads that untouched database, makes the listed swaps, times
-# them with the shift constraints, where scan_en and the scan chains are
-# timed, swaps back every cell whose hold slack there is under the floor, and
-# writes vt.odb and the final list. No database is written after an
-# extraction: the extraction drops the router's patches from what is written
-# later (R25 validation: 17 patches missing from the GDS, sign-off LVS).
+# Two sessions (VT_STEP), both on the routed database. "func" extracts,
+# swaps with the func constraints and lists the swaps (vt_swap_func.txt); it
+# writes no database. "shift" makes the listed swaps, times them with the
+# shift constraints, where scan_en and the scan chains are timed, swaps back
+# every cell whose hold slack there is under the floor, and writes vt.odb and
+# the final list. No database is written after an extraction: the extraction
+# drops the router's patches from what is written later (R25 validation: 17
+# patches missing from the GDS, sign-off LVS).
 
 set step $::env(VT_STEP)
 source $::env(FLOW_DIR)/backend_common.tcl
-read_db $::env(FLOW_OUT)/[expr {$step eq "func" ? "route.odb" : "vt_func.odb"}]
+read_db $::env(FLOW_OUT)/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_DIR)/../constraints/canby_minv_$step.sdc
 backend_parasitics
@@ -40,7 +40,6 @@ backend_parasitics
 # written and read back, for each corner. A swap moves no wire, so the shift
 # session reads the func session's extraction.
 if {$step eq "func"} {
-    write_db $::env(FLOW_OUT)/vt_func.odb
     extract_routed
     write_spef $::env(FLOW_OUT)/vt_func.spef
 }
@@ -141,7 +140,7 @@ proc swap_batch {cells reason} {
 
 
 # ----------------------------------------------------------------------------
-# Shift mode: hold of the swapped cells
+# List of swaps, from the func session to the shift session
 # ----------------------------------------------------------------------------
 proc read_swaps {path} {
     set swaps [dict create]
@@ -240,7 +239,7 @@ if {$step eq "func"} {
         set inst [$block findInst $name]
         set cell [get_cells -quiet $name]
         if {$inst eq "NULL" || [llength $cell] != 1 || [[$inst getMaster] getName] ne $old} {
-            error "vt: listed cell $name is not a $old in vt_func.odb"
+            error "vt: listed cell $name is not a $old in route.odb"
         }
         set twin [faster_master $inst]
         if {$twin eq "" || ![replace_cell $cell [lindex [get_lib_cells */$twin] 0]]} {

@@ -31,6 +31,12 @@ gives. The clone's global-route database is byte for byte R24d's, and its
 detailed route took R24d's path (28,341, 3,434, 1,970, 69, 1 and 0
 violations by iteration), so R25 is R24d's routed block with the swap.
 
+After the release (tag ``v1.0``), commit 3bf1fe8 simplified the swap
+stage: the func session no longer writes a copy of the routed database for
+the shift session, which reads ``route.odb`` itself. Rerun on R25's routed
+database, the stage gave a ``vt.odb`` byte for byte R25's, with the same 521
+swaps.
+
 2. Validation build
 ===================
 

@@ -27,7 +27,9 @@ before the first stage that reads what it changed (the record lists them).
 The block is **not signed off**: setup and hold are met in both modes at
 every corner, DRC, LVS and routing are clean, and the items below stay
 open. The tagged commit adds only documents, run records and the project's
-own pending rows to the one that the sign-off run read.
+own pending rows to the one that the sign-off run read. After the tag, commit
+3bf1fe8 simplified the swap stage; rerun on R25's routed database it gives
+R25's swapped database byte for byte.
 
 ## Targets and results
 

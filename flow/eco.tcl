@@ -183,7 +183,9 @@ if {$step eq "repair"} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
-    set_global_routing_layer_adjustment M2-M7 0.25
+    # The route stage's capacity adjustments (see flow/route.tcl).
+    set_global_routing_layer_adjustment M2-M5 0.25
+    set_global_routing_layer_adjustment M6-M7 0.0
     global_route -start_incremental
 
     # Slew is repaired on the extracted wires with the flow's margin. A

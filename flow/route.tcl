@@ -15,7 +15,16 @@ if {$step eq "global"} {
     read_sdc $sdc
     backend_parasitics
     bar_cells
-    set_global_routing_layer_adjustment M2-M7 0.25
+    # M2 to M5 keep a quarter of their capacity in hand for the detailed
+    # router. M6 and M7 keep none: with 0.25 there as well, the global
+    # router took the sample bus and the south row's repeater nets around
+    # the register files on M2 to M4 (R26: 28.5% of the bus in its M6 band,
+    # 2-pin repeater nets routed at twice their span) and pushed clock trunk
+    # segments below M6. On R26's tree database, R27b's global route with
+    # M6 and M7 left whole holds 54.1% of the bus in the band, routes 4%
+    # less wire and reads -138.5 ps before repair against -176.4 ps.
+    set_global_routing_layer_adjustment M2-M5 0.25
+    set_global_routing_layer_adjustment M6-M7 0.0
 
     # Overflow stops the stage here, with the congestion map written.
     set congestion $::env(FLOW_OUT)/grt_congestion.rpt

@@ -31,11 +31,9 @@ if {$step eq "global"} {
     pin_access
     global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose
 
-    # Repair on global-route parasitics, before any wire is drawn. The ECO
-    # on the routed database cannot finish on this design (its detailed
-    # route stops with a segmentation fault while it loads the guides, in
-    # the repair session and in a session of its own, R18 and R21), so this
-    # is the last repair. Slew is repaired at placement and in the tree
+    # Repair on global-route parasitics, before any wire is drawn; the ECO
+    # stage (flow/eco.tcl) repairs again on the extracted wires when
+    # ECO_STAGE is 1. Slew is repaired at placement and in the tree
     # stage with a 20% margin, and not here: repair_design on global-route
     # parasitics had not passed its first progress step after 20 minutes
     # (R23). Setup repair reaches a tenth of the failing endpoints and

@@ -8,11 +8,13 @@
 BACKEND_THREADS := 6
 ROUTE_THREADS   := 10
 ECO_THREADS     := 4
+ECO_ROUTE_THREADS := 8
 VIEW_OUT        := $(CURDIR)/build/views
 
 RUN_BACKEND    = env -u COLUMNS THREADS=$(BACKEND_THREADS) $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 RUN_ROUTE      = env -u COLUMNS THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 RUN_ECO        = env -u COLUMNS THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit
+RUN_ECO_ROUTE  = env -u COLUMNS THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit
 RUN_BACKEND_PY = env -u COLUMNS $(OPENROAD) -python -no_splash -threads 1
 BACKEND_COMMON = flow/backend_common.tcl flow/kit_views.tcl $(GRADE_OUT)/grade.inputs
 
@@ -96,9 +98,9 @@ $(FLOW_OUT)/route_report_%.txt: $(FLOW_OUT)/route.odb flow/backend_report.tcl co
 # Three sessions (see flow/eco.tcl): the routed database is extracted in one
 # that writes no database; the repair session reads that file, repairs,
 # legalizes what changed, takes the wires off the changed nets and routes
-# them globally; the route session routes them in detail. The detailed
-# router stopped with a segmentation fault while loading the guides at 7
-# and 10 threads (R18, R21) and passed at 4, so the stage pins 4 threads.
+# them globally; the route session takes every signal wire off and routes
+# the block in detail along the kept guides. The extraction and the repair
+# run on 4 threads, the route on 8 (trial R27a).
 eco: $(FLOW_OUT)/eco.odb
 
 $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/route.odb FORCE
@@ -112,7 +114,7 @@ $(FLOW_OUT)/eco_grt.odb: $(FLOW_OUT)/eco_route.spef | $(LOG_DIR)
 	grep "^eco:" $(LOG_DIR)/eco.log
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco_grt.odb
-	ECO_STEP=route $(RUN_ECO) -log $(LOG_DIR)/eco_route.log flow/eco.tcl > /dev/null || (tail -20 $(LOG_DIR)/eco_route.log; exit 1)
+	ECO_STEP=route $(RUN_ECO_ROUTE) -log $(LOG_DIR)/eco_route.log flow/eco.tcl > /dev/null || (tail -20 $(LOG_DIR)/eco_route.log; exit 1)
 	grep "Number of violations" $(LOG_DIR)/eco_route.log | tail -2
 
 # ----------------------------------------------------------------------------

@@ -83,8 +83,10 @@ export ECO_SLEW_MARGIN_PCT = 10
 # The threshold swap reads the ECO stage's database when ECO_STAGE is 1 and
 # the routed database when it is 0. The ECO's detailed route stopped on the
 # R26 block with DRT-1231 (no access point on an unchanged flop's SI pin in
-# its second optimization pass), so the chain swaps on the routed database.
-export ECO_STAGE = 0
+# its second optimization pass) while it kept the unchanged nets' wires; it
+# now routes every net again along the kept guides, and converged on R26's
+# repair database (trial R27a), so the chain runs it.
+export ECO_STAGE = 1
 
 # ----------------------------------------------------------------------------
 # Threshold swap on the routed database

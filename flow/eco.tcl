@@ -5,10 +5,8 @@
 # writes eco_route.spef, and no database. "repair" reads the routed database
 # and that file, repairs slew, setup and hold, legalizes only what changed,
 # takes the wires off the changed nets and routes them globally
-# (eco_grt.odb). "route" reads that database and routes the changed nets in
-# detail (eco.odb). The detailed router stopped with a segmentation fault
-# while loading the guides at 7 and 10 threads (R18, R21) and got past them
-# at 4, so the make rules pin 4 threads for the stage.
+# (eco_grt.odb). "route" reads that database, takes every signal wire off,
+# keeps every net's guides, and routes the block in detail (eco.odb).
 
 source $::env(FLOW_DIR)/backend_common.tcl
 set step $::env(ECO_STEP)
@@ -134,6 +132,107 @@ proc split_detoured_nets {signatures} {
     return $count
 }
 
+# Slow clock trunks
+# A trunk net drives tree cells only. The tree is sized on estimates of M5
+# wire, and a trunk whose route bends round the macro rows reaches its far
+# tree cells with more slew than the data limit (R26: 33 leaf-buffer inputs
+# at up to 88 ps at SS by sign-off, on the trunks beside the south row).
+# Such a trunk's driver gets a twin of the same size, fed from the same net
+# and placed halfway to the far loads, which it then drives. No stage is
+# added, so the far loads lose part of the long wire's delay and the near
+# ones part of their driver's load, and arrivals move by a few picoseconds.
+# (A buffer in front of the far loads in place of the twin added a stage and
+# took setup from -12.0 to -25.6 ps and hold from -8.7 to -22.4 ps on R26's
+# block, trial R27e.) The new net is typed CLOCK, so the router holds it to
+# the clock layers.
+proc split_slow_trunks {limit_ps} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            } else {
+                set trunk 0
+            }
+        }
+        if {!$trunk || $driver eq "" || [llength $loads] < 2
+            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set source ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set source [$iterm getNet]
+                set source_mterm [[$iterm getMTerm] getName]
+            }
+        }
+        if {$source eq ""} {
+            continue
+        }
+        set worst 0.0
+        foreach load $loads {
+            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $limit_ps} {
+            continue
+        }
+        lassign [pin_centre $driver] x0 y0
+        set far_distance 0
+        foreach load $loads {
+            lassign [pin_centre $load] x y
+            set far_distance [expr {max($far_distance, abs($x - $x0) + abs($y - $y0))}]
+        }
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign [pin_centre $load] x y
+            if {abs($x - $x0) + abs($y - $y0) >= 0.5 * $far_distance} {
+                lappend far $load
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        if {[llength $far] == [llength $loads]} {
+            continue
+        }
+        set x [expr {($x0 + $sum_x / [llength $far]) / 2.0}]
+        set y [expr {($y0 + $sum_y / [llength $far]) / 2.0}]
+        set master [[$driver getInst] getMaster]
+        set twin [odb::dbInst_create $block $master eco_clock_twin_$count]
+        set twin_net [odb::dbNet_create $block eco_clock_net_$count]
+        $twin_net setSigType CLOCK
+        $twin setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $twin setPlacementStatus PLACED
+        foreach iterm [$twin getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $source_mterm} {
+                $iterm connect $source
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $twin_net
+            }
+        }
+        foreach load $far {
+            $load disconnect
+            $load connect $twin_net
+        }
+        puts [format "eco: trunk %s at %.1f ps, %d of %d loads on eco_clock_twin_%d" \
+            [$net getName] $worst [llength $far] [llength $loads] $count]
+        incr count
+    }
+    return $count
+}
+
 proc pin_centre {iterm} {
     set box [$iterm getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -188,18 +287,34 @@ if {$step eq "repair"} {
     set_global_routing_layer_adjustment M6-M7 0.0
     global_route -start_incremental
 
+    # Slow clock trunks are split first, so that every later repair times
+    # the tree as it will be routed.
+    set trunk_limit [expr {75.0 * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
+    puts "eco: [split_slow_trunks $trunk_limit] clock trunks split"
+    slack_line trunks
+
     # Slew is repaired on the extracted wires with the flow's margin. A
     # driver that is upsized keeps its routed wire; a net that is split
     # gets new wires, timed on estimates until routed. Setup repair reaches
-    # beyond the worst endpoint and removes no buffer, so that hold repair
-    # is not undone; hold is repaired last, with a setup margin.
+    # beyond the worst endpoint. Its first round may remove buffers: the
+    # slew repair had put two in series on the sequencer's worst path (R26,
+    # -5.9 ps after the repair with no removal), and with removal the round
+    # ends at +6.9 ps (trial R27d). The slew repair then runs again for any
+    # net that a removal left over its limit, and a second setup round,
+    # which removes nothing, follows it. Hold is repaired last, with a setup
+    # margin, so nothing after it can undo it.
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin 10
     slack_line design
     slew_line design
     puts "eco: [split_detoured_nets $signatures] detoured nets split"
     slack_line split
     slew_line split
+    repair_timing -setup -repair_tns 30 -setup_margin 5
+    slack_line setup
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN_PCT) -cap_margin 10
+    slew_line design
     repair_timing -setup -repair_tns 30 -setup_margin 5 -skip_buffer_removal
+    slack_line setup
     repair_hold
     set movable [dict create]
     foreach name [join_fences] {
@@ -240,11 +355,31 @@ if {$step eq "repair"} {
 # ----------------------------------------------------------------------------
 # Route session
 # ----------------------------------------------------------------------------
-# The database is written as routed; the next stage extracts it.
+# Routed in detail with only the changed nets unwired, the block stopped in
+# the router's second optimization pass with DRT-1231, no access point on the
+# SI pin of a flop that the repair had not touched (R26). The router's pin
+# access then runs beside every kept wire. Here every signal wire is taken
+# off and every net keeps its guides: the unchanged nets' guides are those of
+# the route stage, so they are routed again along the same paths, and the
+# changed nets follow the repair session's incremental global route. Pin
+# access then runs on an empty block, as in the route stage (trial R27a on
+# R26's repair database: no stop, the routes and slack of the route stage
+# kept). The database is written as routed; the next stage extracts it.
 if {$step eq "route"} {
     read_db $::env(FLOW_OUT)/eco_grt.odb
     set ::clock_tree_built 1
     backend_parasitics
+    if {![grt::have_routes]} {
+        error "eco: eco_grt.odb holds no global routes"
+    }
+    set unwired 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unwired
+        }
+    }
+    puts "eco: $unwired signal nets lose their wires and keep their guides"
     detailed_route \
         -output_drc $::env(FLOW_OUT)/eco_drc.rpt \
         -drc_report_iter_step 5 \

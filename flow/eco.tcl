@@ -230,6 +230,7 @@ proc split_slow_trunks {limit_ps} {
             [$net getName] $worst [llength $far] [llength $loads] $count]
         incr count
     }
+    puts "eco: $count clock trunks split"
     return $count
 }
 
@@ -290,7 +291,13 @@ if {$step eq "repair"} {
     # Slow clock trunks are split first, so that every later repair times
     # the tree as it will be routed.
     set trunk_limit [expr {75.0 * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
-    puts "eco: [split_slow_trunks $trunk_limit] clock trunks split"
+    # The twins are made in the database, which the parasitics of the
+    # timer do not follow, so the estimates and the extraction are read
+    # again: the new nets and the shortened trunks take placement
+    # estimates, every other net its extracted wire.
+    if {[split_slow_trunks $trunk_limit] > 0} {
+        read_extraction
+    }
     slack_line trunks
 
     # Slew is repaired on the extracted wires with the flow's margin. A

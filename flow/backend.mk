@@ -104,7 +104,7 @@ $(FLOW_OUT)/route_report_%.txt: $(FLOW_OUT)/route.odb flow/backend_report.tcl co
 eco: $(FLOW_OUT)/eco.odb
 
 $(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/route.odb FORCE
-	@$(STAMP) $@ --value "$(HOLD_SETUP_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT)" $(FLOW_OUT)/route.odb flow/eco.tcl $(BACKEND_COMMON) $(SDC_FILES)
+	@$(STAMP) $@ --value "$(HOLD_SETUP_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(ECO_TRUNK_TWINS)" $(FLOW_OUT)/route.odb flow/eco.tcl $(BACKEND_COMMON) $(SDC_FILES)
 
 $(FLOW_OUT)/eco_route.spef: $(FLOW_OUT)/eco.inputs | $(LOG_DIR)
 	ECO_STEP=extract $(RUN_ECO) -log $(LOG_DIR)/eco_extract.log flow/eco.tcl > /dev/null || (tail -20 $(LOG_DIR)/eco_extract.log; exit 1)

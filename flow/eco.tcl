@@ -295,7 +295,10 @@ if {$step eq "repair"} {
     # timer do not follow, so the estimates and the extraction are read
     # again: the new nets and the shortened trunks take placement
     # estimates, every other net its extracted wire.
-    if {[split_slow_trunks $trunk_limit] > 0} {
+    # The twins stay out of the chain (ECO_TRUNK_TWINS = 0): on R27's block
+    # the setup round after them stopped with GRT-0703 (no route segment
+    # reaches a pin position) in its first move.
+    if {$::env(ECO_TRUNK_TWINS) && [split_slow_trunks $trunk_limit] > 0} {
         read_extraction
     }
     slack_line trunks

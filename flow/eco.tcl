@@ -283,10 +283,11 @@ if {$step eq "repair"} {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
 
-    # The route stage's capacity adjustments (see flow/route.tcl).
-    set_global_routing_layer_adjustment M2-M5 0.25
-    set_global_routing_layer_adjustment M6-M7 0.0
-    global_route -start_incremental
+    # The repairs run with no global route open. With the router's
+    # incremental session open around them (R26), the setup repair on R27's
+    # block stopped in its first buffer removal with GRT-0703 (no route
+    # segment reaches a pin position). The nets that the repairs changed are
+    # routed globally once they are done (below).
 
     # Slow clock trunks are split first, so that every later repair times
     # the tree as it will be routed.
@@ -295,9 +296,9 @@ if {$step eq "repair"} {
     # timer do not follow, so the estimates and the extraction are read
     # again: the new nets and the shortened trunks take placement
     # estimates, every other net its extracted wire.
-    # The twins stay out of the chain (ECO_TRUNK_TWINS = 0): on R27's block
-    # the setup round after them stopped with GRT-0703 (no route segment
-    # reaches a pin position) in its first move.
+    # The twins are off in the chain (ECO_TRUNK_TWINS = 0): the tree stage
+    # makes them on its own estimates (flow/cts.tcl), where every later
+    # repair and route sees them.
     if {$::env(ECO_TRUNK_TWINS) && [split_slow_trunks $trunk_limit] > 0} {
         read_extraction
     }
@@ -344,21 +345,49 @@ if {$step eq "repair"} {
     slack_line repaired
     slew_line repaired
 
+    # Nets that changed or are new lose their wires and guides and are
+    # routed globally, alone: the router is given only them, with the route
+    # stage's layers and capacity adjustments (see flow/route.tcl), so their
+    # guides do not see the other nets' use. The route session then routes
+    # every net in detail and resolves what the guides overlap. Every other
+    # net keeps the route stage's guides.
     set rerouted 0
-    dict for {name signature} $signatures {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [net_signature $net] ne $signature} {
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $signatures $name] || [net_signature $net] ne [dict get $signatures $name]} {
+            if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
-            incr rerouted
+            $net clearGuides
+            lappend changed $net
         }
     }
-    puts "eco: $rerouted routed nets changed and lose their wires"
-    # The session starts from the routed database with no global routes of
-    # its own, so the incremental pass reports congestion that detailed
-    # routing then resolves.
-    global_route -end_incremental -allow_congestion
+    puts "eco: [llength $changed] nets changed or new lose their wires and guides"
+    set_global_routing_layer_adjustment M2-M5 0.25
+    set_global_routing_layer_adjustment M6-M7 0.0
+    foreach net $changed {
+        grt::add_net_to_route $net
+    }
+    global_route -allow_congestion -verbose
+
+    # Every signal net must leave with guides, for the route session.
+    set unguided 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2
+            && [llength [$net getGuides]] == 0} {
+            incr unguided
+            if {$unguided <= 5} {
+                puts "eco: no guides on [$net getName]"
+            }
+        }
+    }
+    if {$unguided} {
+        error "eco: $unguided nets have no guides"
+    }
     write_db $::env(FLOW_OUT)/eco_grt.odb
 }
 

@@ -35,7 +35,7 @@ endef
 cts: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/cts_report_func.txt $(FLOW_OUT)/cts_report_shift.txt
 
 $(FLOW_OUT)/cts.inputs: $(FLOW_OUT)/place.odb FORCE
-	@$(STAMP) $@ --value "$(HOLD_SETUP_MARGIN_PS) $(LEAF_SLEW_PS) $(SLEW_MARGIN_PCT)" $(FLOW_OUT)/place.odb flow/cts.tcl $(BACKEND_COMMON) $(SDC_FILES)
+	@$(STAMP) $@ --value "$(HOLD_SETUP_MARGIN_PS) $(LEAF_SLEW_PS) $(SLEW_MARGIN_PCT) $(TRUNK_SLEW_PS)" $(FLOW_OUT)/place.odb flow/cts.tcl $(BACKEND_COMMON) $(SDC_FILES)
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.inputs | $(LOG_DIR)
 	$(RUN_BACKEND) -log $(LOG_DIR)/cts.log flow/cts.tcl > /dev/null || (tail -20 $(LOG_DIR)/cts.log; exit 1)

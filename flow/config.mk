@@ -66,6 +66,9 @@ export SLEW_MARGIN_PCT         = 20
 # leaf slew target at SS keeps the typical corner under its 40 ps limit.
 export HOLD_SETUP_MARGIN_PS = 20
 export LEAF_SLEW_PS         = 50
+# Trunk nets over this slew at SS on the tree stage's estimate get a twin of
+# their driver (flow/cts.tcl).
+export TRUNK_SLEW_PS        = 50
 
 # ----------------------------------------------------------------------------
 # Routing

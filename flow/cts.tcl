@@ -181,6 +181,131 @@ read_sdc $sdc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Slow trunks
+# ----------------------------------------------------------------------------
+# A trunk net drives tree cells only. The builder leaves the nets from its
+# last level to the leaf buffers with up to 27 loads over 50 to 80 um, and
+# the SRAM hook-up above adds the macros' buffers to them: on R26's tree
+# seven of these nets read over the 75 ps data slew limit at a load on this
+# stage's own estimate (up to 102.9 ps on clknet_4_10__leaf_clk_regs), and
+# sign-off read 33 leaf-buffer inputs over it on the routed block. The
+# drivers are BUFx24 already. A trunk whose worst load slew at SS is over
+# TRUNK_SLEW_PS gets a twin of its driver, fed from the same net and placed
+# halfway to the loads in the far half, which it then drives. No stage is
+# added, so arrivals move by a few picoseconds, and the repairs below time
+# the tree as it is. The target leaves room for the routed wire, which read
+# up to 10% slower than this estimate on R27's trunks.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc twin_slow_trunks {limit_ps round} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            } else {
+                set trunk 0
+            }
+        }
+        if {!$trunk || $driver eq "" || [llength $loads] < 2
+            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set source ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set source [$iterm getNet]
+                set source_mterm [[$iterm getMTerm] getName]
+            }
+        }
+        if {$source eq ""} {
+            continue
+        }
+        set worst 0.0
+        foreach load $loads {
+            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $limit_ps} {
+            continue
+        }
+        lassign [pin_centre $driver] x0 y0
+        set far_distance 0
+        foreach load $loads {
+            lassign [pin_centre $load] x y
+            set far_distance [expr {max($far_distance, abs($x - $x0) + abs($y - $y0))}]
+        }
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign [pin_centre $load] x y
+            if {abs($x - $x0) + abs($y - $y0) >= 0.5 * $far_distance} {
+                lappend far $load
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        if {[llength $far] == [llength $loads]} {
+            continue
+        }
+        set x [expr {($x0 + $sum_x / [llength $far]) / 2.0}]
+        set y [expr {($y0 + $sum_y / [llength $far]) / 2.0}]
+        set master [[$driver getInst] getMaster]
+        set twin [odb::dbInst_create $block $master "clock_twin_${round}_$count"]
+        set twin_net [odb::dbNet_create $block "clock_twin_net_${round}_$count"]
+        $twin_net setSigType CLOCK
+        $twin setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $twin setPlacementStatus PLACED
+        foreach iterm [$twin getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $source_mterm} {
+                $iterm connect $source
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $twin_net
+            }
+        }
+        foreach load $far {
+            $load disconnect
+            $load connect $twin_net
+        }
+        puts [format "cts: trunk %s at %.1f ps, %d of %d loads on clock_twin_%s_%d" \
+            [$net getName] $worst [llength $far] [llength $loads] $round $count]
+        incr count
+    }
+    return $count
+}
+
+# Rounds until no trunk is over the target; returns the number of twins.
+proc twin_rounds {tag} {
+    set total 0
+    for {set round 0} {$round < 3} {incr round} {
+        set twins [twin_slow_trunks $::env(TRUNK_SLEW_PS) ${tag}_$round]
+        puts "cts: trunk round $tag $round, $twins twins"
+        estimate_parasitics -placement
+        incr total $twins
+        if {!$twins} {
+            break
+        }
+    }
+    return $total
+}
+twin_rounds a
+
+# ----------------------------------------------------------------------------
 # Port registers against the mean
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean clock arrival, so a port register
@@ -383,6 +508,11 @@ repair_hold
 legalize second
 repair_timing -setup -repair_tns 0 -setup_margin 5 -skip_buffer_removal
 legalize third
+
+# Repair and legalization move tree cells and loads, so the trunks are
+# checked again before the last hold repair (on R26's placement one twin's
+# net read 67.1 ps here, and five more twins were made).
+twin_rounds b
 repair_hold
 legalize fourth
 

@@ -436,8 +436,10 @@ Each is listed with its fix and the run that shows it.
        block (R26a: 58 minutes, 0 violations). On R26's block the route
        stopped in its third iteration with DRT-1231 (no access point on an
        SI pin that the repair had not touched), so the chain swaps on the
-       routed database (``ECO_STAGE = 0``) and the stage stays open.
-     - R21 (crash), R26a (4 threads), R26 (DRT-1231)
+       routed database (``ECO_STAGE = 0``). From R27 the route session
+       routes every net along the kept guides at 8 threads, where the
+       guides load and the route converges (R27a; F14).
+     - R21 (crash), R26a (4 threads), R26 (DRT-1231), R27a
    * - F9
      - Synthesis maps every constant to one tie cell of each kind, and one
        tie net reached 64 register-file pins at 2.04 ns of slew.
@@ -501,12 +503,48 @@ Each is listed with its fix and the run that shows it.
        that the repair had not touched, nor any cell beside it. Skipping
        pin access (``-no_pin_access``) stops the router at once.
      - Serious
-     - Open. The chain swaps on the routed database (``ECO_STAGE = 0``).
-       Routed again from empty wires, so that pin access runs on an empty
-       block as in the first route, the repaired database converges (R26c:
-       0 violations in 34 minutes) and leaves 171 slew pins at SS after the
-       swap against R26's 693, but setup falls to -15.1 ps by the flow, so
-       a setup repair on that route must follow before it can enter the
-       chain.
-     - R26, R26c
+     - The route session takes the wire off every signal net and routes
+       the block along the kept guides, which for the unchanged nets are
+       the route stage's. On R26's repair database it converged in 26
+       minutes at 8 threads and left 85 slew pins at SS after the swap
+       (R27a), against 171 for a route from empty with a new global route
+       (R26c). The stage is in the chain again (``ECO_STAGE = 1``, R27).
+     - R26, R26c, R27a
+   * - F15
+     - The ECO's slew repair put two buffers in series on the sequencer's
+       worst path (``load_slew35774``, ``load_slew35773``, 56.9 ps), and a
+       setup repair that removes no buffer left it at -5.9 ps. With buffer
+       removal allowed inside the router's incremental session, the first
+       removal stopped the repair with GRT-0703 on R27's block.
+     - Serious
+     - The first setup round may remove buffers, slew and setup repair run
+       again, and no global route is open during the repairs; the changed
+       nets are routed globally alone afterwards (R27d: +6.9 ps after the
+       repair on R26's block; R27: see its record).
+     - R26, R27d, R27
+   * - F16
+     - Clock trunks break the 75 ps data slew limit at the leaf buffers:
+       sign-off counted 33 leaf-buffer inputs at up to 88 ps on R26. The
+       builder's last trunk level drives up to 27 leaf buffers from one
+       BUFx24 over 50 to 80 um, with the SRAM buffers on the same nets,
+       and the tree stage's own estimate already reads seven of them over
+       the limit (up to 102.9 ps).
+     - Serious
+     - The tree stage gives each trunk over 50 ps on its estimate a twin of
+       its driver for the far half of its loads (R28). A twin made on the
+       extracted wires in the ECO stage moved the timer's parasitics out of
+       step (EST-0104) and is off there; a buffer in front of the far loads
+       added a level and lost 14 ps of setup and hold (R27e).
+     - R26, R27e, R27f, R28
+   * - F17
+     - The sample bus held 28.6% of its wire in its M6 band (R26). The
+       global router's capacity adjustment of 0.25 on M6 and M7 sent the
+       bus and the south row's repeater nets round the register files on
+       M2 to M4.
+     - Serious
+     - M6 and M7 keep their whole capacity at global route: 54.1% of the
+       bus in the band at global route, 4% less wire (R27b). A region
+       adjustment on M2 and M4 over the band gave 42.6% and a misread
+       capacity (R27c), and is not used.
+     - R27b, R27c, R27
 

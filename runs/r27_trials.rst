@@ -57,20 +57,20 @@ The route stage's global route on R26's tree database (``shift_hold.odb``),
 with the adjustment of 0.25 kept on M2 to M5 and taken off M6 and M7, on 6
 threads:
 
-==============================  ==================  ==================
+==============================  ===================  ==================
 Figure at global route          R26 (0.25 on M2-M7)  R27b (0 on M6-M7)
-==============================  ==================  ==================
-wire                            813,648 um          781,715 um
-M6 usage                        19.5%               16.0%
-overflow                        0                   0
-setup before repair             -176.4 ps           -138.5 ps
-setup after the repair rounds   -13.8 ps            -13.6 ps
-hold after the repair rounds    +7.6 ps             +10.0 ps
-sample bus in its M6 band       28.5%               54.1%
-sample bus wire                 77,571 um           63,483 um
-trunk nets with guides off      8                   5
+==============================  ===================  ==================
+wire                            813,648 um           781,715 um
+M6 usage                        19.5%                16.0%
+overflow                        0                    0
+setup before repair             -176.4 ps            -138.5 ps
+setup after the repair rounds   -13.8 ps             -13.6 ps
+hold after the repair rounds    +7.6 ps              +10.0 ps
+sample bus in its M6 band       28.5%                54.1%
+sample bus wire                 77,571 um            63,483 um
+trunk nets with guides off      8                    5
 M6/M7
-==============================  ==================  ==================
+==============================  ===================  ==================
 
 With M6 whole, the bus crosses the register files of the south row on M6
 in place of going round them on M2 to M4. The guides of

@@ -116,8 +116,8 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | unit tests, the port-check and read-back test cases, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, stitching, port buffers and the scan_en tree, placement |
-| `make final` | clock tree, shift-mode hold, global route with setup and hold repair on its parasitics, macros onto the M4 grid, detailed route, threshold swap (`make vt`) on the routed database, fill, final database, GDS and hand-off views (`build/views`) |
-| `make eco` | repair on the routed database (extraction, slew, split of detoured nets, setup, hold), legalization of the changed cells and incremental global and detailed route of their nets at 4 threads; the swap reads its database when `ECO_STAGE` is 1 in `flow/config.mk` (0 since R26, whose ECO route stopped with DRT-1231) |
+| `make final` | clock tree (with twins for slow trunks), shift-mode hold, global route with setup and hold repair on its parasitics, macros onto the M4 grid, detailed route, the ECO stage (`make eco`), threshold swap (`make vt`), fill, final database, GDS and hand-off views (`build/views`) |
+| `make eco` | repair on the extracted routed database (slew, split of detoured nets, setup with buffer removal, slew and setup again, hold), legalization of the changed cells, global route of the changed nets alone, then detailed route of every net along the kept guides at 8 threads; the swap reads its database when `ECO_STAGE` is 1 in `flow/config.mk` (1 from R27) |
 | `make -k own-checks` | the project's own checks on the final database and views, `own-views` included |
 | `make signoff` | every stage from a clean checkout, then the whole `signoff run` and the project's own checks |
 

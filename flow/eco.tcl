@@ -66,9 +66,12 @@ proc legalize_only {movable} {
 # The repair sizes and buffers a net on its Steiner estimate, which does not
 # see a route that detours around congestion (R26a: the sample bus's
 # repeater nets, routed at up to three times their pins' half-perimeter).
-# A net of up to four pins that the repair left as it was and that is still
-# over the slew limit on its extracted wire gets a buffer halfway to its far
-# loads, which it then drives.
+# A net that the repair left as it was and that is still over the slew
+# limit on its extracted wire gets a buffer halfway to its far loads, which
+# it then drives: a BUFx4f for up to three loads, a BUFx6f for up to 24. The
+# wider nets are those that the repair does not take up, such as the scan
+# enable's branches, which the func mode holds constant (R27: a branch of
+# 19 loads over 147 um read 96 ps at a clock gate's SE pin after the ECO).
 proc split_detoured_nets {signatures} {
     set block [ord::get_db_block]
     with_output_to_variable report {
@@ -102,7 +105,7 @@ proc split_detoured_nets {signatures} {
                 lappend loads $iterm
             }
         }
-        if {$driver eq "" || [llength $loads] < 1 || [llength $loads] > 3} {
+        if {$driver eq "" || [llength $loads] < 1 || [llength $loads] > 24} {
             continue
         }
 
@@ -125,7 +128,8 @@ proc split_detoured_nets {signatures} {
         }
         set x [expr {($x0 + $sum_x / [llength $far]) / 2.0}]
         set y [expr {($y0 + $sum_y / [llength $far]) / 2.0}]
-        insert_buffer -load_pins $far -buffer_cell BUFx4f_ASAP7_75t_L -location [list $x $y] \
+        set cell [expr {[llength $loads] > 3 ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+        insert_buffer -load_pins $far -buffer_cell $cell -location [list $x $y] \
             -buffer_name eco_split_$count -net_name eco_split_net_$count
         incr count
     }

@@ -30,3 +30,10 @@ R25,543cacb,"release run from a clean clone (flow 8e96f01): R24d routed block wi
 R26a,87bf004,"ECO stage (repair, incremental global and detailed route at 4 threads) and threshold swap on R25's routed database, scratch: slew misses at SS 1,314 to 233 pins (R25: 712), setup +10.0 ps by the flow",+10.0,,+8.4,,0,,r26a_eco_trial.rst
 R26,36ee62e,"closure run from a clean clone (flow 25334c3, swap stage from 3f53e53): M8 pitch 10.8 um, ECO stage stopped in detailed route with DRT-1231, swap on the routed database, whole sign-off run (OPEN: electrical) and own checks",+6.0,0,+2.5,0,0,"15,653",r26_closure_run.rst
 R26c,25334c3,"trial, scratch: R26 ECO database with every wire taken off, routed globally and in detail from empty at 8 threads (0 violations, 34 min), then the threshold swap: slew misses at SS 693 to 171 pins against R26, setup -15.1 ps by the flow",-15.1,,-2.2,0,0,,r26c_eco_full_route.rst
+R27a,25334c3,"trial, scratch: R26 ECO repair database with every signal wire taken off and the guides kept, detailed route at 8 threads (0 violations, 26 min), then the swap: slew misses at SS 85 pins by the flow (R26c: 171), setup -9.7 ps by the flow",-9.7,,-2.1,,0,,r27_trials.rst
+R27b,25334c3,"trial, scratch: global route of R26's tree database with M6 and M7 at 0 capacity adjustment: sample bus 54.1% in its band (28.5%), 781,715 um of wire (813,648), setup -13.6 ps after the repair rounds",-13.6,,+10.0,0,,,r27_trials.rst
+R27c,25334c3,"trial, scratch: R27b with a region adjustment on M2 and M4 over the sample band: 42.6% in the band and a misread M2 capacity, not used",,,,0,,,r27_trials.rst
+R27d,c4a505b,"trial, scratch: ECO repair session on R26's routed database with a setup round that may remove buffers: setup +6.9 ps after the repair (-5.9 ps without)",+6.9,,+2.3,,,,r27_trials.rst
+R27e,c4a505b,"trial, scratch: ECO repair with a buffer in front of the far loads of slow clock trunks: setup -25.6 ps and hold -22.4 ps at once, stopped",-25.6,,-22.4,,,,r27_trials.rst
+R27f,c4a505b,"trial, scratch: ECO repair with a twin of the slow trunks' drivers: setup -12.0 ps and hold -7.6 ps at once (from -12.0 and -8.7), stopped in the slew repair",-12.0,,-7.6,,,,r27_trials.rst
+R27,1428c72,"closure run from a clean clone (flow ad672de, ECO stage from 1428c72): M6 and M7 whole at global route, ECO stage with the route along kept guides, whole sign-off run (FAIL: slack -0.1 ps on one endpoint, record; OPEN: electrical 33 pins at SS) and own checks",-0.1,-0.0001,+9.1,0,0,"15,712",r27_closure_run.rst

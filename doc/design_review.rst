@@ -494,7 +494,10 @@ Each is listed with its fix and the run that shows it.
        cause: without it, 2 of the 4 nets of the first global route keep
        off-layer guides (R26 scratch routes). Why the router leaves the
        layer range for those two was not found. The leaf nets that reach M6 do so because leaf nets have
-       the signal layers M2 to M7.
+       the signal layers M2 to M7. With M6 and M7 whole (R27b) five nets
+       keep off-layer guides after the repair rounds, against eight; on the
+       routed blocks 30 of 143 trunk nets (R27) and 36 of 165 with the
+       twins (R28) have wire off M6 and M7.
      - R26 (own clock report on the guides of ``grt.odb``, on a global
        route without repair, and on ``route.odb``)
    * - F14
@@ -520,8 +523,9 @@ Each is listed with its fix and the run that shows it.
      - The first setup round may remove buffers, slew and setup repair run
        again, and no global route is open during the repairs; the changed
        nets are routed globally alone afterwards (R27d: +6.9 ps after the
-       repair on R26's block; R27: see its record).
-     - R26, R27d, R27
+       repair on R26's block). Sign-off read -0.1 ps on R27, with R26's
+       tree, and +8.6 ps on R28.
+     - R26, R27d, R27, R28
    * - F16
      - Clock trunks break the 75 ps data slew limit at the leaf buffers:
        sign-off counted 33 leaf-buffer inputs at up to 88 ps on R26. The
@@ -534,8 +538,10 @@ Each is listed with its fix and the run that shows it.
        its driver for the far half of its loads (R28). A twin made on the
        extracted wires in the ECO stage moved the timer's parasitics out of
        step (EST-0104) and is off there; a buffer in front of the far loads
-       added a level and lost 14 ps of setup and hold (R27e).
-     - R26, R27e, R27f, R28
+       added a level and lost 14 ps of setup and hold (R27e). On R28 no
+       clock-tree pin is among sign-off's slew misses (R27: the four
+       trunks read 75.5 to 84.7 ps at SS by the flow).
+     - R26, R27e, R27f, R27, R28
    * - F17
      - The sample bus held 28.6% of its wire in its M6 band (R26). The
        global router's capacity adjustment of 0.25 on M6 and M7 sent the
@@ -545,6 +551,7 @@ Each is listed with its fix and the run that shows it.
      - M6 and M7 keep their whole capacity at global route: 54.1% of the
        bus in the band at global route, 4% less wire (R27b). A region
        adjustment on M2 and M4 over the band gave 42.6% and a misread
-       capacity (R27c), and is not used.
-     - R27b, R27c, R27
+       capacity (R27c), and is not used. Routed, R27 and R28 hold 54.1%;
+       the check stays open after these three attempts.
+     - R27b, R27c, R27, R28
 

@@ -11,7 +11,7 @@ passes through in exactly two cycles. The block is one flat level on ASAP7 at
 1.06 GHz with four multiply-accumulate columns and 12 SRAM macros, graded for
 end of life.
 
-![Routed layout of R26, M2 to M7](runs/layout.png)
+![Routed layout of R28, M2 to M7](runs/layout.png)
 
 ## Release 1.0
 
@@ -37,68 +37,79 @@ R25's swapped database byte for byte.
 Each figure names the run that made it: the run records are in `runs/` and
 their table in `runs/runs.csv`. Timing is at SS (0.63 V, 100 C) with the
 1.1235 end-of-life late derate, 5% OCV and the specification's uncertainty,
-and at FF for hold. The figures are those of R26 (`runs/r26_closure_run.rst`):
-`make final` from a clean clone that started at commit 25334c3 and took
-commit 3f53e53 before its swap stage, judged by the whole `signoff run` at
-commit 36ee62e, again at e08c710 with the same verdict and figures, and by
-`make -k own-checks`. R25 is the release run.
+and at FF for hold. The figures are those of R28 (`runs/r28_closure_run.rst`):
+a clean clone with `build/` empty that built placement at commit b1bfc11 and
+ran `make final` at commit f435b90, taking commit 8e2e305 before its ECO
+stage, judged by the whole `signoff run` (with `--record`) and by
+`make -k own-checks` at 8e2e305. Every stage input is hashed by content, so
+a clean clone of 8e2e305 builds the same final database. R27 is the run
+before it (`runs/r27_closure_run.rst`), R25 the release run.
 
-| Target | Limit | Measured (R26) | Before (R25) |
+| Target | Limit | Measured (R28) | Before (R26) |
 | --- | --- | --- | --- |
 | Throughput, C = 4 | 1,100 cycles an inversion | 1,037 | 1,037 |
 | Bench runs, bit-exact with the model | all | 15 of 15 bench items, 22 of 22 gate-level items pass | the same |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | the same |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%); the three survivors each proved harmless (`tests/mutants/run.sh`: PROOFS PASS, R19) | the same; the column-3 survivor proved in part |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%); the three survivors each proved harmless (`tests/mutants/run.sh`: PROOFS PASS) | the same |
 | Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.37 of the limit (`tests/review/error_limit.py`, 07ab180) | |
-| Cells | about 85,000 planned (specification, section 6.2), 100,000 ceiling | 85,262 synthesized; 110,683 placed, 15,653 um2 of cells | 85,262; 110,564, 15,643 um2 |
+| Cells | about 85,000 planned (specification, section 6.2), 100,000 ceiling | 85,262 synthesized; 110,857 in the final database besides taps, fill and macros, 15,686 um2 of cells | 85,262; 15,653 um2 |
 | Die area | 34,000 um2 | 33,901 um2 (231.66 x 146.34 um) | 33,901 um2 |
-| Routed setup, func | no negative slack | +6.0 ps at SS, +165.8 ps at TT, +231.9 ps at FF | +14.7 ps at SS |
-| Routed setup, shift | no negative slack | +874.4 ps at SS | +898.4 ps |
-| Routed hold, both modes | no negative slack | +2.5 ps at FF, +14.3 ps at TT, +15.1 ps at SS | +8.6 ps at FF |
-| Data-net slew | 75 ps | 685 pins over at SS, 215 at TT, 174 at FF; worst 175 ps | 700 / 253 / 209; worst 220 ps |
-| SLVT share | 32% of cells | 5.6% (422 cells swapped after routing) | 5.9% |
-| Clock skew | 80 ps (aim 50 ps) | clk 54.6 ps SS (over the aim), 44.7 TT, 44.9 FF with the SRAM clock pins (own); axi_clk 18.8 ps | 49.0 / 42.7 / 40.5 ps |
-| Clock-pin slew | 40 ps at TT | 34.5 ps (sign-off and own) | 35.2 ps |
-| Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 24.2 ps SS, 27.4 TT, 29.1 FF (own, fails at TT and FF); 23.8, 25.8, 27.1 ps by sign-off (passes); axi_clk 12.3 ps | 18.0 / 19.5 / 22.0 ps |
-| Clock trunks on M6 and M7 | every trunk segment | 37 of 143 trunk nets have wire off M6 and M7 (300 of its 322 um on 8 nets whose global-route guides leave those layers); 16 of 781 leaf nets reach M6 | 33 of 141; 26 leaf nets |
-| Static IR drop | 3% a rail (2% design share) | VDD 2.22%, VSS 2.09% (`runs/ir_r26.png`) | 3.28%, 3.09% |
-| Sample bus in its M6 band | the band | 28.6% of its routed wire | 25.5% |
-| Delivered SDCs read back | 1 ps of the project SDC | 6 of 6 mode and corner files agree | 2 of 6 |
+| Routed setup, func | no negative slack | +8.6 ps at SS, +164.4 ps at TT, +232.7 ps at FF | +6.0 ps at SS |
+| Routed setup, shift | no negative slack | +874.9 ps at SS | +874.4 ps |
+| Routed hold, both modes | no negative slack | +9.7 ps at FF, +17.9 ps at TT, +22.7 ps at SS | +2.5 ps at FF |
+| Data-net slew | 75 ps | 19 pins over at SS, 4 at TT, 6 at FF; worst 82.2 ps | 685 / 215 / 174; worst 175 ps |
+| SLVT share | 32% of cells | 5.35% (48 cells swapped after the ECO) | 5.6% |
+| Clock skew | 80 ps (aim 50 ps) | clk 44.9 ps SS, 35.6 TT, 35.8 FF with the SRAM clock pins (own); axi_clk 18.6 ps | 54.6 / 44.7 / 44.9 ps |
+| Clock-pin slew | 40 ps at TT | 35.4 ps (sign-off and own) | 34.5 ps |
+| Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 18.2 ps SS, 20.4 TT, 21.9 FF (own); 18.2, 19.3 ps by sign-off; axi_clk 12.4 ps | 24.2 / 27.4 / 29.1 ps |
+| Clock trunks on M6 and M7 | every trunk segment | 36 of 165 trunk nets have wire off M6 and M7; 16 of 781 leaf nets reach M6 | 37 of 143; 16 leaf nets |
+| Static IR drop | 3% a rail (2% design share) | VDD 2.22%, VSS 2.09% | the same |
+| Sample bus in its M6 band | the band | 54.1% of its routed wire | 28.6% |
+| Delivered SDCs read back | 1 ps of the project SDC | 6 of 6 mode and corner files agree | 6 of 6 |
+| End-of-life timing (own) | no negative slack | func SS setup +10.9 ps, FF hold +9.7 ps | passed |
 | DRC, LVS | clean | both pass | both pass |
-| Detailed-route violations | none | 0 (636,450 um, 1,099,792 vias) | 0 |
-| Power | | 143.58 mW (workload, func, TT) | 143.99 mW |
+| Detailed-route violations | none | 0 (607,085 um after the ECO's route) | 0 (636,450 um) |
+| Power | | 143.45 mW (workload, func, TT) | 143.58 mW |
 
 ## Status
 
-The block is **not signed off**. R26's whole `signoff run` ended
-`SIGNOFF OPEN canby_minv (not signed off): 28 passed; open: electrical`.
+The block is **not signed off**. R28's whole `signoff run` ended
+`SIGNOFF OPEN canby_minv (not signed off): 27 passed; open: electrical`
+(record not applicable, as the run wrote `runs/signoff.csv`).
 
-Closed on R26: setup and hold in both modes at every corner; the static IR
-drop, by the 10.8 um M8 pitch; DRC, LVS and routing; the SDC read-back of
-the hand-off views, by reading the parasitics before the SDC; the scan
-shift simulation, the reset check, the design targets, the port check and
-the end-of-life timing report. The mutant survivors are each proved by
-`tests/mutants/run.sh` (PROOFS PASS, k-induction for the three claims that
-PDR did not reliably decide); sign-off still counts them as survivors.
+Closed on R28: setup and hold in both modes at every corner, with the ECO
+stage in the chain; static IR drop; DRC, LVS and routing; the SDC read-back;
+the own end-of-life timing report, scan shift simulation, reset check,
+design targets and port check; and, within the clock report, skew (under the
+50 ps aim at every corner), port registers and clock-pin slew. The mutant
+survivors are each proved by `tests/mutants/run.sh`; sign-off still counts
+them as survivors.
+
+What changed from R26 to R28, each at its cause:
+
+- global route keeps M6 and M7 whole (no capacity adjustment there), so the
+  sample bus and the south row's repeater nets cross the register files on
+  M6 instead of going round them (R27b);
+- the ECO stage is back in the chain: it repairs on the extracted wires with
+  no global route open, with a setup round that may remove buffers, routes
+  the changed nets globally alone, and routes every net in detail along the
+  kept guides, which avoids the DRT-1231 stop (R27a, R27d, R27);
+- the tree stage gives each trunk over 50 ps on its estimate a twin of its
+  driver for its far loads (R28), for the trunks that broke the data slew
+  limit at the leaf buffers.
 
 Open (each in `signoff/pending`):
 
-- data-net slew: 685 pins over 75 ps at SS, 215 at TT, 174 at FF, on routed
-  nets of two to four pins that detour around the horizontal congestion of
-  the south macro row, the sample bus's repeater nets first among them. The
-  ECO stage that repairs on extracted wires brought R25's block to 233 pins
-  (R26a), but on R26's block its detailed route stopped with DRT-1231 (no
-  access point on an unchanged flop's SI pin), so `ECO_STAGE` is 0 and the
-  chain swaps on the routed database. Routed again from empty wires, the
-  repaired block converges and leaves 171 pins, but with setup at -15.1 ps
-  by the flow (R26c, a trial);
-- the clock report: 37 trunk nets with wire below M6, 300 um of the 322 um
-  on 8 nets that the global router itself routes off the clock layers (the
-  0.25 capacity adjustment on M6 and M7 is part of the cause, the rest not
-  found), 16 leaf nets on M6 because leaf nets have the signal layers,
-  and the clk port registers 27.4 ps and 29.1 ps from the mean at TT and FF
-  against the own 25 ps (sign-off's 47.2 ps passes);
-- the sample bus keeps 28.6% of its wire in its M6 band.
+- data-net slew: 19 pins over 75 ps at SS, 4 at TT and 6 at FF, worst
+  82.2 ps; 18 of them are loads of one 33-load net in a 9 x 5 um box, the
+  last is the end of a 60 um two-pin net along the south row. The ECO runs
+  one round, and a second on R28's extraction was not run;
+- the clock report on layers: 36 of 165 trunk nets with wire off M6 and M7,
+  mostly from global-route guides that leave the clock layers, and 16 leaf
+  nets on M6 because leaf nets have the signal layers and the router has no
+  layer range for a single net;
+- the sample bus keeps 54.1% of its wire in its M6 band, after three
+  attempts (R27c was the third).
 
 The `signoff` command served every check; no item stands as a fault of the
 command.

@@ -92,7 +92,8 @@ Of the 19 slew pins at SS, 18 are loads of one net (``net9215``, 33 loads
 in a 9 x 5 um box, a BUFx6f that an INVx1 drives) and one is the end of a
 60 um two-pin net along the south row (``net10220``, a BUFx3). The ECO's
 slew repair left 11 pins over on its estimates, and the stage runs one
-round; a second round on R28's extraction was not run.
+round; a second round on R28's swapped database (R29a, a scratch trial)
+took the flow's count from 27 to 9 pins with setup kept.
 
 Own checks (``make -k own-checks``):
 

@@ -103,7 +103,9 @@ Open (each in `signoff/pending`):
 - data-net slew: 19 pins over 75 ps at SS, 4 at TT and 6 at FF, worst
   82.2 ps; 18 of them are loads of one 33-load net in a 9 x 5 um box, the
   last is the end of a 60 um two-pin net along the south row. The ECO runs
-  one round, and a second on R28's extraction was not run;
+  one round; a second round on R28's swapped database (trial R29a, not
+  judged by sign-off) took the flow's count from 27 to 9 pins with setup
+  kept;
 - the clock report on layers: 36 of 165 trunk nets with wire off M6 and M7,
   mostly from global-route guides that leave the clock layers, and 16 leaf
   nets on M6 because leaf nets have the signal layers and the router has no

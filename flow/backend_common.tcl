@@ -110,3 +110,107 @@ proc extract_routed {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 }
+
+# ----------------------------------------------------------------------------
+# Slow clock trunks
+# ----------------------------------------------------------------------------
+# A pin's centre in um.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# A trunk net drives tree cells only. Each trunk whose worst load slew is
+# over limit_ps gets a twin of its driver: the same cell on the driver's input
+# net, placed halfway to the loads in the far half, which it then drives. The
+# twins and their nets are named by the stems given and a count, typed CLOCK,
+# and printed under tag. Returns the number of twins (see flow/cts.tcl and
+# flow/eco.tcl for why).
+proc twin_slow_trunks {limit_ps tag inst_stem net_stem} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend loads $iterm
+            } else {
+                set trunk 0
+            }
+        }
+        if {!$trunk || $driver eq "" || [llength $loads] < 2
+            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set source ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set source [$iterm getNet]
+                set source_mterm [[$iterm getMTerm] getName]
+            }
+        }
+        if {$source eq ""} {
+            continue
+        }
+        set worst 0.0
+        foreach load $loads {
+            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $limit_ps} {
+            continue
+        }
+        lassign [pin_centre $driver] x0 y0
+        set far_distance 0
+        foreach load $loads {
+            lassign [pin_centre $load] x y
+            set far_distance [expr {max($far_distance, abs($x - $x0) + abs($y - $y0))}]
+        }
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach load $loads {
+            lassign [pin_centre $load] x y
+            if {abs($x - $x0) + abs($y - $y0) >= 0.5 * $far_distance} {
+                lappend far $load
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        if {[llength $far] == [llength $loads]} {
+            continue
+        }
+        set x [expr {($x0 + $sum_x / [llength $far]) / 2.0}]
+        set y [expr {($y0 + $sum_y / [llength $far]) / 2.0}]
+        set master [[$driver getInst] getMaster]
+        set twin [odb::dbInst_create $block $master "$inst_stem$count"]
+        set twin_net [odb::dbNet_create $block "$net_stem$count"]
+        $twin_net setSigType CLOCK
+        $twin setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+        $twin setPlacementStatus PLACED
+        foreach iterm [$twin getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $source_mterm} {
+                $iterm connect $source
+            } elseif {[$iterm isOutputSignal]} {
+                $iterm connect $twin_net
+            }
+        }
+        foreach load $far {
+            $load disconnect
+            $load connect $twin_net
+        }
+        puts [format "%s: trunk %s at %.1f ps, %d of %d loads on %s%d" \
+            $tag [$net getName] $worst [llength $far] [llength $loads] $inst_stem $count]
+        incr count
+    }
+    return $count
+}

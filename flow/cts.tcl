@@ -194,106 +194,14 @@ estimate_parasitics -placement
 # halfway to the loads in the far half, which it then drives. No stage is
 # added, so arrivals move by a few picoseconds, and the repairs below time
 # the tree as it is. The target leaves room for the routed wire, which read
-# up to 10% slower than this estimate on R27's trunks.
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc twin_slow_trunks {limit_ps round} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set count 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} {
-            continue
-        }
-        set driver ""
-        set loads {}
-        set trunk 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-                lappend loads $iterm
-            } else {
-                set trunk 0
-            }
-        }
-        if {!$trunk || $driver eq "" || [llength $loads] < 2
-            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        set source ""
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set source [$iterm getNet]
-                set source_mterm [[$iterm getMTerm] getName]
-            }
-        }
-        if {$source eq ""} {
-            continue
-        }
-        set worst 0.0
-        foreach load $loads {
-            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-        if {$worst <= $limit_ps} {
-            continue
-        }
-        lassign [pin_centre $driver] x0 y0
-        set far_distance 0
-        foreach load $loads {
-            lassign [pin_centre $load] x y
-            set far_distance [expr {max($far_distance, abs($x - $x0) + abs($y - $y0))}]
-        }
-        set far {}
-        set sum_x 0
-        set sum_y 0
-        foreach load $loads {
-            lassign [pin_centre $load] x y
-            if {abs($x - $x0) + abs($y - $y0) >= 0.5 * $far_distance} {
-                lappend far $load
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-        }
-        if {[llength $far] == [llength $loads]} {
-            continue
-        }
-        set x [expr {($x0 + $sum_x / [llength $far]) / 2.0}]
-        set y [expr {($y0 + $sum_y / [llength $far]) / 2.0}]
-        set master [[$driver getInst] getMaster]
-        set twin [odb::dbInst_create $block $master "clock_twin_${round}_$count"]
-        set twin_net [odb::dbNet_create $block "clock_twin_net_${round}_$count"]
-        $twin_net setSigType CLOCK
-        $twin setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-        $twin setPlacementStatus PLACED
-        foreach iterm [$twin getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $source_mterm} {
-                $iterm connect $source
-            } elseif {[$iterm isOutputSignal]} {
-                $iterm connect $twin_net
-            }
-        }
-        foreach load $far {
-            $load disconnect
-            $load connect $twin_net
-        }
-        puts [format "cts: trunk %s at %.1f ps, %d of %d loads on clock_twin_%s_%d" \
-            [$net getName] $worst [llength $far] [llength $loads] $round $count]
-        incr count
-    }
-    return $count
-}
+# up to 10% slower than this estimate on R27's trunks. The twins are made by
+# twin_slow_trunks (flow/backend_common.tcl).
 
 # Rounds until no trunk is over the target; returns the number of twins.
 proc twin_rounds {tag} {
     set total 0
     for {set round 0} {$round < 3} {incr round} {
-        set twins [twin_slow_trunks $::env(TRUNK_SLEW_PS) ${tag}_$round]
+        set twins [twin_slow_trunks $::env(TRUNK_SLEW_PS) cts clock_twin_${tag}_${round}_ clock_twin_net_${tag}_${round}_]
         puts "cts: trunk round $tag $round, $twins twins"
         estimate_parasitics -placement
         incr total $twins

@@ -148,101 +148,8 @@ proc split_detoured_nets {signatures} {
 # (A buffer in front of the far loads in place of the twin added a stage and
 # took setup from -12.0 to -25.6 ps and hold from -8.7 to -22.4 ps on R26's
 # block, trial R27e.) The new net is typed CLOCK, so the router holds it to
-# the clock layers.
-proc split_slow_trunks {limit_ps} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set count 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} {
-            continue
-        }
-        set driver ""
-        set loads {}
-        set trunk 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
-                lappend loads $iterm
-            } else {
-                set trunk 0
-            }
-        }
-        if {!$trunk || $driver eq "" || [llength $loads] < 2
-            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        set source ""
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set source [$iterm getNet]
-                set source_mterm [[$iterm getMTerm] getName]
-            }
-        }
-        if {$source eq ""} {
-            continue
-        }
-        set worst 0.0
-        foreach load $loads {
-            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-        if {$worst <= $limit_ps} {
-            continue
-        }
-        lassign [pin_centre $driver] x0 y0
-        set far_distance 0
-        foreach load $loads {
-            lassign [pin_centre $load] x y
-            set far_distance [expr {max($far_distance, abs($x - $x0) + abs($y - $y0))}]
-        }
-        set far {}
-        set sum_x 0
-        set sum_y 0
-        foreach load $loads {
-            lassign [pin_centre $load] x y
-            if {abs($x - $x0) + abs($y - $y0) >= 0.5 * $far_distance} {
-                lappend far $load
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-            }
-        }
-        if {[llength $far] == [llength $loads]} {
-            continue
-        }
-        set x [expr {($x0 + $sum_x / [llength $far]) / 2.0}]
-        set y [expr {($y0 + $sum_y / [llength $far]) / 2.0}]
-        set master [[$driver getInst] getMaster]
-        set twin [odb::dbInst_create $block $master eco_clock_twin_$count]
-        set twin_net [odb::dbNet_create $block eco_clock_net_$count]
-        $twin_net setSigType CLOCK
-        $twin setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-        $twin setPlacementStatus PLACED
-        foreach iterm [$twin getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $source_mterm} {
-                $iterm connect $source
-            } elseif {[$iterm isOutputSignal]} {
-                $iterm connect $twin_net
-            }
-        }
-        foreach load $far {
-            $load disconnect
-            $load connect $twin_net
-        }
-        puts [format "eco: trunk %s at %.1f ps, %d of %d loads on eco_clock_twin_%d" \
-            [$net getName] $worst [llength $far] [llength $loads] $count]
-        incr count
-    }
-    puts "eco: $count clock trunks split"
-    return $count
-}
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
+# the clock layers. The twins are made by twin_slow_trunks
+# (flow/backend_common.tcl), as in the tree stage.
 
 # ----------------------------------------------------------------------------
 # Repair session
@@ -303,8 +210,12 @@ if {$step eq "repair"} {
     # The twins are off in the chain (ECO_TRUNK_TWINS = 0): the tree stage
     # makes them on its own estimates (flow/cts.tcl), where every later
     # repair and route sees them.
-    if {$::env(ECO_TRUNK_TWINS) && [split_slow_trunks $trunk_limit] > 0} {
-        read_extraction
+    if {$::env(ECO_TRUNK_TWINS)} {
+        set twins [twin_slow_trunks $trunk_limit eco eco_clock_twin_ eco_clock_net_]
+        puts "eco: $twins clock trunks split"
+        if {$twins > 0} {
+            read_extraction
+        }
     }
     slack_line trunks
 
@@ -355,7 +266,6 @@ if {$step eq "repair"} {
     # guides do not see the other nets' use. The route session then routes
     # every net in detail and resolves what the guides overlap. Every other
     # net keeps the route stage's guides.
-    set rerouted 0
     set changed {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {

@@ -10,7 +10,10 @@ commit f435b90, which holds the trunk twins. Commit 8e2e305 (the wider
 split) was pulled while the detailed route ran, before the ECO stage
 started. The stage inputs are hashed by content, so the final database is
 the one that a clean clone of 8e2e305 builds. It was judged by the whole
-``signoff run`` with ``--record`` and by ``make -k own-checks``.
+``signoff run`` with ``--record`` and by ``make -k own-checks``. Commit
+d302b8c later moved the twin procedure into ``flow/backend_common.tcl`` for
+both stages; the tree stage rerun with it on R28's placement gave R28's
+``cts.odb`` byte for byte. The later stages were not rerun with it.
 
 1. Stages
 =========

@@ -95,27 +95,51 @@ $(FLOW_OUT)/route_report_%.txt: $(FLOW_OUT)/route.odb flow/backend_report.tcl co
 # ----------------------------------------------------------------------------
 # Slew, setup and hold repair on the routed database (ECO)
 # ----------------------------------------------------------------------------
-# Three sessions (see flow/eco.tcl): the routed database is extracted in one
-# that writes no database; the repair session reads that file, repairs,
-# legalizes what changed, takes the wires off the changed nets and routes
-# them globally; the route session takes every signal wire off and routes
-# the block in detail along the kept guides. The extraction and the repair
-# run on 4 threads, the route on 8 (trial R27a).
-eco: $(FLOW_OUT)/eco.odb
+# A round is three sessions (see flow/eco.tcl): the routed database is
+# extracted in one that writes no database; the repair session reads that
+# file, repairs, legalizes what changed, takes the wires off the changed
+# nets and routes them globally; the route session routes the block in
+# detail. The extraction and the repair run on 4 threads, the route on 8
+# (trial R27a). The first round reads the routed database and takes every
+# signal wire off before its detailed route; the second reads the first's
+# and keeps the unchanged nets' wires, so that what it timed stays routed as
+# it was (R28: the first round alone left 19 pins over the slew limit by
+# sign-off, on wires that its route had laid anew; trial R29a, a second
+# round with every wire taken off, left 9 by the flow). ECO_ROUNDS = 1
+# stops after the first.
+ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),eco2,eco)
 
-$(FLOW_OUT)/eco.inputs: $(FLOW_OUT)/route.odb FORCE
-	@$(STAMP) $@ --value "$(HOLD_SETUP_MARGIN_PS) $(ECO_SLEW_MARGIN_PCT) $(ECO_TRUNK_TWINS)" $(FLOW_OUT)/route.odb flow/eco.tcl $(BACKEND_COMMON) $(SDC_FILES)
+eco: $(FLOW_OUT)/$(ECO_LAST).odb
 
-$(FLOW_OUT)/eco_route.spef: $(FLOW_OUT)/eco.inputs | $(LOG_DIR)
-	ECO_STEP=extract $(RUN_ECO) -log $(LOG_DIR)/eco_extract.log flow/eco.tcl > /dev/null || (tail -20 $(LOG_DIR)/eco_extract.log; exit 1)
+# One round: $(1) the input database, $(2) the round's name, $(3) whether
+# the route session keeps the unchanged nets' wires. Should the router stop
+# with the wires kept, the round is routed again with every wire taken off,
+# and the log says so.
+define eco_round
+$$(FLOW_OUT)/$(2).inputs: $$(FLOW_OUT)/$(1).odb FORCE
+	@$$(STAMP) $$@ --value "$$(HOLD_SETUP_MARGIN_PS) $$(ECO_SLEW_MARGIN_PCT) $$(ECO_TRUNK_TWINS) $(3)" $$(FLOW_OUT)/$(1).odb flow/eco.tcl $$(BACKEND_COMMON) $$(SDC_FILES)
 
-$(FLOW_OUT)/eco_grt.odb: $(FLOW_OUT)/eco_route.spef | $(LOG_DIR)
-	ECO_STEP=repair $(RUN_ECO) -log $(LOG_DIR)/eco.log flow/eco.tcl > /dev/null || (tail -20 $(LOG_DIR)/eco.log; exit 1)
-	grep "^eco:" $(LOG_DIR)/eco.log
+$$(FLOW_OUT)/$(2)_route.spef: $$(FLOW_OUT)/$(2).inputs | $$(LOG_DIR)
+	ECO_STEP=extract ECO_IN=$(1) ECO_OUT=$(2) $$(RUN_ECO) -log $$(LOG_DIR)/$(2)_extract.log flow/eco.tcl > /dev/null \
+	    || (tail -20 $$(LOG_DIR)/$(2)_extract.log; exit 1)
 
-$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco_grt.odb
-	ECO_STEP=route $(RUN_ECO_ROUTE) -log $(LOG_DIR)/eco_route.log flow/eco.tcl > /dev/null || (tail -20 $(LOG_DIR)/eco_route.log; exit 1)
-	grep "Number of violations" $(LOG_DIR)/eco_route.log | tail -2
+$$(FLOW_OUT)/$(2)_grt.odb: $$(FLOW_OUT)/$(2)_route.spef | $$(LOG_DIR)
+	ECO_STEP=repair ECO_IN=$(1) ECO_OUT=$(2) $$(RUN_ECO) -log $$(LOG_DIR)/$(2).log flow/eco.tcl > /dev/null \
+	    || (tail -20 $$(LOG_DIR)/$(2).log; exit 1)
+	grep "^eco:" $$(LOG_DIR)/$(2).log
+
+$$(FLOW_OUT)/$(2).odb: $$(FLOW_OUT)/$(2)_grt.odb
+	rm -f $$(LOG_DIR)/$(2)_route_all.log
+	ECO_STEP=route ECO_IN=$(1) ECO_OUT=$(2) ECO_KEEP_WIRES=$(3) $$(RUN_ECO_ROUTE) -log $$(LOG_DIR)/$(2)_route.log flow/eco.tcl > /dev/null \
+	    || ( [ $(3) = 1 ] && tail -5 $$(LOG_DIR)/$(2)_route.log \
+	         && echo "eco: $(2): the route with the unchanged wires kept stopped; every signal wire is taken off and the round routed again" \
+	         && ECO_STEP=route ECO_IN=$(1) ECO_OUT=$(2) ECO_KEEP_WIRES=0 $$(RUN_ECO_ROUTE) -log $$(LOG_DIR)/$(2)_route_all.log flow/eco.tcl > /dev/null ) \
+	    || (tail -20 $$(LOG_DIR)/$(2)_route*.log; exit 1)
+	grep -h "^eco:\|Number of violations" $$(LOG_DIR)/$(2)_route*.log | tail -4
+endef
+
+$(eval $(call eco_round,route,eco,0))
+$(eval $(call eco_round,eco,eco2,1))
 
 # ----------------------------------------------------------------------------
 # Threshold swap on the repaired or routed database
@@ -126,7 +150,7 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco_grt.odb
 # makes them and swaps back what would break hold there.
 vt: $(FLOW_OUT)/vt.odb
 
-VT_SOURCE := $(if $(filter 1,$(ECO_STAGE)),eco,route)
+VT_SOURCE := $(if $(filter 1,$(ECO_STAGE)),$(ECO_LAST),route)
 export VT_SOURCE
 
 $(FLOW_OUT)/vt.inputs: $(FLOW_OUT)/$(VT_SOURCE).odb FORCE

@@ -1,16 +1,23 @@
 # ============================================================================
 # eco.tcl : timing and slew repair on the routed database
 # ============================================================================
-# Three sessions (ECO_STEP). "extract" extracts the routed database and
-# writes eco_route.spef, and no database. "repair" reads the routed database
-# and that file, repairs slew, setup and hold, legalizes only what changed,
-# takes the wires off the changed nets and routes them globally
-# (eco_grt.odb). "route" reads that database, takes every signal wire off,
-# keeps every net's guides, and routes the block in detail (eco.odb).
+# Three sessions (ECO_STEP) make one round. A round reads the routed
+# database ECO_IN.odb and writes its files under the name ECO_OUT. "extract"
+# extracts the input and writes ECO_OUT_route.spef, and no database.
+# "repair" reads the input and that file, repairs slew, setup and hold,
+# legalizes only what changed, takes the wires off the changed nets and
+# routes them globally (ECO_OUT_grt.odb). "route" reads that database and
+# routes it in detail (ECO_OUT.odb): with ECO_KEEP_WIRES at 0 it first takes
+# every signal wire off and keeps every net's guides; at 1 it keeps the
+# unchanged nets' wires and routes only the changed ones. The first round
+# (route to eco) takes every wire off; the second (eco to eco2) keeps them
+# (see flow/backend.mk).
 
 source $::env(FLOW_DIR)/backend_common.tcl
 set step $::env(ECO_STEP)
 set sdc  $::env(FLOW_DIR)/../constraints/canby_minv_func.sdc
+set eco_in  $::env(FLOW_OUT)/$::env(ECO_IN)
+set eco_out $::env(FLOW_OUT)/$::env(ECO_OUT)
 
 # ----------------------------------------------------------------------------
 # Slack on extracted parasitics
@@ -23,15 +30,15 @@ set sdc  $::env(FLOW_DIR)/../constraints/canby_minv_func.sdc
 # overrides them for every routed net.
 proc read_extraction {} {
     estimate_parasitics -placement
-    read_spef -corner SS $::env(FLOW_OUT)/eco_route.spef
-    read_spef -corner FF $::env(FLOW_OUT)/eco_route.spef
+    read_spef -corner SS ${::eco_out}_route.spef
+    read_spef -corner FF ${::eco_out}_route.spef
 }
 
 if {$step eq "extract"} {
-    read_db $::env(FLOW_OUT)/route.odb
+    read_db $eco_in.odb
     backend_parasitics
     extract_routed
-    write_spef $::env(FLOW_OUT)/eco_route.spef
+    write_spef ${eco_out}_route.spef
     exit
 }
 
@@ -42,6 +49,33 @@ proc slack_line {tag} {
 proc slew_line {tag} {
     puts [format "eco: %-8s %d pins over their slew limit, %d over their capacitance limit" $tag \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Each pin left over the slew limit at SS, with its net, the net's driver
+# and load count, so that the stage's log says what the repair left.
+proc slew_violators {tag} {
+    with_output_to_variable report {
+        report_check_types -max_slew -violators -corner SS
+    }
+    foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)} $line -> name limit slew slack]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "eco: $tag over $name $slew ps (limit $limit)"
+            continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        set driver "-"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver "[[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]"
+            }
+        }
+        puts "eco: $tag over $name $slew ps (limit $limit) net [$net getName] [$net getSigType],\
+            [expr {[llength [$net getITerms]] - 1}] loads, driver $driver"
+    }
 }
 
 # Cells outside the movable set are locked while detailed placement runs,
@@ -66,17 +100,25 @@ proc legalize_only {movable} {
 # The repair sizes and buffers a net on its Steiner estimate, which does not
 # see a route that detours around congestion (R26a: the sample bus's
 # repeater nets, routed at up to three times their pins' half-perimeter).
-# A net that the repair left as it was and that is still over the slew
-# limit on its extracted wire gets a buffer halfway to its far loads, which
-# it then drives: a BUFx4f for up to three loads, a BUFx6f for up to 24. The
+# A net that the repair left as it was and that is still over the repair's
+# target (the slew limit less ECO_SLEW_MARGIN_PCT) on its extracted wire
+# gets a buffer halfway to its far loads, which it then drives: a BUFx4f
+# for up to three loads, a BUFx6f for up to 24 and a BUFx12f above. The
 # wider nets are those that the repair does not take up, such as the scan
 # enable's branches, which the func mode holds constant (R27: a branch of
-# 19 loads over 147 um read 96 ps at a clock gate's SE pin after the ECO).
+# 19 loads over 147 um read 96 ps at a clock gate's SE pin after the ECO),
+# and nets whose slew grows along the wire rather than at the driver (R28:
+# a BUFx6f read 53 ps at its output and 82 ps at the far end of its 33
+# loads in a 9 x 5 um box; on the routed wire before the ECO, 60 and
+# 74 ps, over the target of 67.5 ps, and the repair left it).
 proc split_detoured_nets {signatures} {
     set block [ord::get_db_block]
+    set target [expr {75.0 * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
+    set_max_transition $target [current_design]
     with_output_to_variable report {
         report_check_types -max_slew -violators -corner SS
     }
+    set_max_transition 75 [current_design]
     set nets [dict create]
     foreach line [split $report "\n"] {
         if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> name]} {
@@ -105,7 +147,7 @@ proc split_detoured_nets {signatures} {
                 lappend loads $iterm
             }
         }
-        if {$driver eq "" || [llength $loads] < 1 || [llength $loads] > 24} {
+        if {$driver eq "" || [llength $loads] < 1} {
             continue
         }
 
@@ -128,9 +170,10 @@ proc split_detoured_nets {signatures} {
         }
         set x [expr {($x0 + $sum_x / [llength $far]) / 2.0}]
         set y [expr {($y0 + $sum_y / [llength $far]) / 2.0}]
-        set cell [expr {[llength $loads] > 3 ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
+        set cell [expr {[llength $loads] > 24 ? "BUFx12f_ASAP7_75t_L"
+                        : [llength $loads] > 3 ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
         insert_buffer -load_pins $far -buffer_cell $cell -location [list $x $y] \
-            -buffer_name eco_split_$count -net_name eco_split_net_$count
+            -buffer_name $::env(ECO_OUT)_split_$count -net_name $::env(ECO_OUT)_split_net_$count
         incr count
     }
     return $count
@@ -155,7 +198,7 @@ proc split_detoured_nets {signatures} {
 # Repair session
 # ----------------------------------------------------------------------------
 if {$step eq "repair"} {
-    read_db $::env(FLOW_OUT)/route.odb
+    read_db $eco_in.odb
     set ::clock_tree_built 1
     backend_parasitics
     bar_cells
@@ -259,6 +302,7 @@ if {$step eq "repair"} {
     puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [dict size $movable] movable, $held held in place"
     slack_line repaired
     slew_line repaired
+    slew_violators repaired
 
     # Nets that changed or are new lose their wires and guides and are
     # routed globally, alone: the router is given only them, with the route
@@ -302,7 +346,7 @@ if {$step eq "repair"} {
     if {$unguided} {
         error "eco: $unguided nets have no guides"
     }
-    write_db $::env(FLOW_OUT)/eco_grt.odb
+    write_db ${eco_out}_grt.odb
 }
 
 # ----------------------------------------------------------------------------
@@ -310,35 +354,50 @@ if {$step eq "repair"} {
 # ----------------------------------------------------------------------------
 # Routed in detail with only the changed nets unwired, the block stopped in
 # the router's second optimization pass with DRT-1231, no access point on the
-# SI pin of a flop that the repair had not touched (R26). The router's pin
-# access then runs beside every kept wire. Here every signal wire is taken
-# off and every net keeps its guides: the unchanged nets' guides are those of
-# the route stage, so they are routed again along the same paths, and the
-# changed nets follow the repair session's incremental global route. Pin
-# access then runs on an empty block, as in the route stage (trial R27a on
-# R26's repair database: no stop, the routes and slack of the route stage
-# kept). The database is written as routed; the next stage extracts it.
+# SI pin of a flop that the repair had not touched (R26, 1,243 changed
+# nets). With ECO_KEEP_WIRES at 0, every signal wire is taken off and every
+# net keeps its guides: the unchanged nets' guides are those of the route
+# stage, so they are routed again along the same paths, and the changed nets
+# follow the repair session's global route. Pin access then runs on an empty
+# block, as in the route stage (trial R27a on R26's repair database: no
+# stop, the routes and slack of the route stage kept). Those new routes of
+# unchanged nets are not what the repair timed: on R28 a net of 33 loads
+# went from 74 to 82 ps at its far end. The second round therefore keeps the
+# unchanged nets' wires (ECO_KEEP_WIRES at 1), so that only the few nets
+# that it changes leave the wires it read; should the router stop, the
+# recipe routes the round again with every wire taken off (flow/backend.mk).
+# The database is written as routed; the next stage extracts it.
 if {$step eq "route"} {
-    read_db $::env(FLOW_OUT)/eco_grt.odb
+    read_db ${eco_out}_grt.odb
     set ::clock_tree_built 1
     backend_parasitics
     if {![grt::have_routes]} {
-        error "eco: eco_grt.odb holds no global routes"
+        error "eco: ${eco_out}_grt.odb holds no global routes"
     }
     set unwired 0
+    set wired 0
     foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            if {$::env(ECO_KEEP_WIRES)} {
+                incr wired
+            } else {
+                odb::dbWire_destroy [$net getWire]
+                incr unwired
+            }
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
             incr unwired
         }
     }
-    puts "eco: $unwired signal nets lose their wires and keep their guides"
+    puts "eco: $unwired signal nets to route along their guides, $wired keep their wires"
     detailed_route \
-        -output_drc $::env(FLOW_OUT)/eco_drc.rpt \
+        -output_drc ${eco_out}_drc.rpt \
         -drc_report_iter_step 5 \
         -verbose 1
     if {![design_is_routed]} {
         error "eco: the design has unrouted nets"
     }
-    write_db $::env(FLOW_OUT)/eco.odb
+    write_db $eco_out.odb
 }

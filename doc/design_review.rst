@@ -554,4 +554,21 @@ Each is listed with its fix and the run that shows it.
        capacity (R27c), and is not used. Routed, R27 and R28 hold 54.1%;
        the check stays open after these three attempts.
      - R27b, R27c, R27, R28
+   * - F18
+     - The ECO stage's detailed route lays every wire anew, so the slews
+       that its repair read are not those that sign-off reads: on R28 a net
+       of 33 loads went from 74 to 82 ps at its far end, and 19 pins at SS
+       were over the 75 ps limit by sign-off. The split of nets that the
+       repair cannot mend took only nets over the limit itself and of up
+       to 24 loads, so that net was left.
+     - Serious
+     - A second ECO round reads the first's routed database and keeps the
+       unchanged nets' wires in its detailed route (incremental, 0
+       violations in 16 minutes on the trial); the split takes every net
+       over the repair's target of 67.5 ps, of any load count. Trial S30
+       on R28's routed database (the same as R30's): 8 pins over by the
+       flow after the swap, all SRAM clock pins against the 40 ps clock
+       limit at SS, which sign-off judges at TT; sign-off's electrical
+       group passed on it, with setup +6.7 ps and hold +11.3 ps.
+     - R28, S30
 

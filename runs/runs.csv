@@ -39,3 +39,4 @@ R27f,c4a505b,"trial, scratch: ECO repair with a twin of the slow trunks' drivers
 R27,1428c72,"closure run from a clean clone (flow ad672de, ECO stage from 1428c72): M6 and M7 whole at global route, ECO stage with the route along kept guides, whole sign-off run (FAIL: slack -0.1 ps on one endpoint, record; OPEN: electrical 33 pins at SS) and own checks",-0.1,-0.0001,+9.1,0,0,"15,712",r27_closure_run.rst
 R28,8e2e305,"closure run from a clean clone (placement at b1bfc11, make final at f435b90, ECO split from 8e2e305): trunk twins in the tree stage, whole sign-off run with --record (OPEN: electrical, 19/4/6 slew pins at SS/TT/FF, worst 82.2 ps) and own checks (clock report fails on layers only)",+8.6,0,+9.7,0,0,"15,686",r28_closure_run.rst
 R29a,8e2e305,"trial, scratch: a second ECO round on R28's swapped database, then the swap's func session: slew misses at SS 27 to 9 pins by the flow, setup +10.3 ps by the flow, route 0 violations in 34 min at 6 threads",+10.3,,+2.6,,0,,r29a_second_eco_round.rst
+S30,4cb7dcb,"trial, scratch: two ECO rounds (the second keeps the unchanged wires) and the wider split on R28's routed database, run to the hand-off views; signoff --only electrical,slack: every slew item passes, setup +6.7 ps, hold +11.3 ps",+6.7,,+11.3,,0,,s30_two_eco_rounds.rst

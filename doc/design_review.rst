@@ -497,9 +497,18 @@ Each is listed with its fix and the run that shows it.
        the signal layers M2 to M7. With M6 and M7 whole (R27b) five nets
        keep off-layer guides after the repair rounds, against eight; on the
        routed blocks 30 of 143 trunk nets (R27) and 36 of 165 with the
-       twins (R28) have wire off M6 and M7.
+       twins (R28) have wire off M6 and M7; 34 of 165 on R30. Cause found
+       (R30 record, section 4): 123 of the 140 off-layer segments lie under
+       the M8 straps, where the grid's M5-to-M8 via stacks draw an M6
+       piece 0.534 um tall at every M5 strap, which cuts the horizontal M6
+       tracks; the router's two-dimensional stage does not see the clock
+       nets' layer range, routes trunks along those rows and puts the
+       segments on M4 and M5. Stacks of three rows of cuts instead of
+       seven left no trunk guide off M6 and M7 at global route (trial
+       S31, 0 of 165 against 6 of 165); the grid change is not yet in the
+       chain, and its IR drop and DRC were not judged.
      - R26 (own clock report on the guides of ``grt.odb``, on a global
-       route without repair, and on ``route.odb``)
+       route without repair, and on ``route.odb``), R30, S31
    * - F14
      - The ECO stage's detailed route on R26's block stopped in its third
        iteration with DRT-1231, no access point on the SI pin of a flop
@@ -570,5 +579,6 @@ Each is listed with its fix and the run that shows it.
        flow after the swap, all SRAM clock pins against the 40 ps clock
        limit at SS, which sign-off judges at TT; sign-off's electrical
        group passed on it, with setup +6.7 ps and hold +11.3 ps.
-     - R28, S30
+     - R28, S30, R30 (sign-off: every slew item passes, worst 74.0 ps at
+       SS; SIGNOFF PASS)
 

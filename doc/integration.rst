@@ -270,31 +270,29 @@ memories' own layout.
 =============
 
 The items below are open at hand-off, each with its figure and the run that
-measured it (R28, judged by the whole sign-off run and the own checks).
+measured it (R30, judged by the whole sign-off run, which passed, and the
+own checks). Both are own checks of the project; sign-off passes every one
+of its checks on R30.
 
 ==============================  ==============================================  =====
 Item                            Figure                                          Run
 ==============================  ==============================================  =====
-data-net slew                   19 pins above 75 ps at SS, 4 at TT, 6 at FF,    R28
-                                worst 82.2 ps; 18 on one 33-load net, one on
-                                a 60 um net along the south row
-clock layers                    36 of 165 trunk nets with wire below M6, 16     R28
+clock layers                    34 of 165 trunk nets with wire below M6, 15     R30
                                 leaf nets on M6 (own clock report)
-sample bus band                 54.1% of the bus wire on M6 in its band         R28
+sample bus band                 54.1% of the bus wire on M6 in its band         R30
 ==============================  ==============================================  =====
 
-Setup is met in both modes at every corner (+8.6 ps at SS end of life in
-func), and hold in both modes at SS, TT and FF (+9.7 ps at FF). The clk port
-registers lie within 18.2 ps (SS), 20.4 ps (TT) and 21.9 ps (FF) of the
-mean by the own clock report. The static drop is VDD 2.22% and VSS 2.09%,
-inside the 3% limit and a little above the block's 2% share of the chip
-budget. The delivered SDCs read back within 1 ps of the project SDC's worst
-port slacks in every mode and corner (R28).
+Setup is met in both modes at every corner (+6.7 ps at SS end of life in
+func), and hold in both modes at SS, TT and FF (+11.3 ps at FF). No pin is
+over the 75 ps data-slew limit at any corner (worst 74.0 ps at SS). The clk
+port registers lie within 17.6 ps (SS), 19.8 ps (TT) and 21.3 ps (FF) of
+the mean by the own clock report. The static drop is VDD 2.22% and VSS
+2.09%, inside the 3% limit and a little above the block's 2% share of the
+chip budget. The delivered SDCs read back within 1 ps of the project SDC's
+worst port slacks in every mode and corner (R30).
 
 The Liberty views carry the port timing of a block that meets its own
-setup and hold. On R25's block, of the 700 pins over the slew limit at SS
-(R25 validation build), 11 were inputs of output-port buffers and 3 of
-input-port buffers, so a few port arcs were timed through slews above the
-limit, and 31 were inputs of clock-tree leaf buffers (up to 85 ps at SS,
-while the clock-slew limit of 40 ps at TT passed). None of R28's 19 pins
-is a port buffer's input or a clock-tree pin.
+setup, hold and slew limits at every corner (R30). On R25's block, of the
+700 pins then over the slew limit at SS, 11 were inputs of output-port
+buffers and 3 of input-port buffers, so a few port arcs were timed through
+slews above the limit; on R30 there is no such pin.

@@ -11,7 +11,7 @@ passes through in exactly two cycles. The block is one flat level on ASAP7 at
 1.06 GHz with four multiply-accumulate columns and 12 SRAM macros, graded for
 end of life.
 
-![Routed layout of R28, M2 to M7](runs/layout.png)
+![Routed layout of R30, M2 to M7](runs/layout.png)
 
 ## Release 1.0
 
@@ -37,79 +37,81 @@ R25's swapped database byte for byte.
 Each figure names the run that made it: the run records are in `runs/` and
 their table in `runs/runs.csv`. Timing is at SS (0.63 V, 100 C) with the
 1.1235 end-of-life late derate, 5% OCV and the specification's uncertainty,
-and at FF for hold. The figures are those of R28 (`runs/r28_closure_run.rst`):
-a clean clone with `build/` empty that built placement at commit b1bfc11 and
-ran `make final` at commit f435b90, taking commit 8e2e305 before its ECO
-stage, judged by the whole `signoff run` (with `--record`) and by
-`make -k own-checks` at 8e2e305. Every stage input is hashed by content, so
-a clean clone of 8e2e305 builds the same final database. R27 is the run
-before it (`runs/r27_closure_run.rst`), R25 the release run.
+and at FF for hold. The figures are those of R30 (`runs/r30_closure_run.rst`):
+a clean clone beside the project's other folders, with `build/` empty and an
+empty HOME, that ran `make route` at commit ca5148f and `make final` at
+commit 4cb7dcb (the two ECO rounds; no stage before the ECO stage reads what
+it changed), judged by the whole `signoff run` (with `--record`) and by
+`make -k own-checks` at commit 5e1f474, which adds only records, documents
+and the removal of a pending row. Every stage input is hashed by content,
+so a clean clone of 4cb7dcb builds the same final database. R28 is the run
+before it (`runs/r28_closure_run.rst`), R25 the release run.
 
-| Target | Limit | Measured (R28) | Before (R26) |
+| Target | Limit | Measured (R30) | Before (R28) |
 | --- | --- | --- | --- |
+| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS canby_minv: 28 passed` | OPEN on electrical |
 | Throughput, C = 4 | 1,100 cycles an inversion | 1,037 | 1,037 |
 | Bench runs, bit-exact with the model | all | 15 of 15 bench items, 22 of 22 gate-level items pass | the same |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | the same |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%); the three survivors each proved harmless (`tests/mutants/run.sh`: PROOFS PASS) | the same |
 | Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.37 of the limit (`tests/review/error_limit.py`, 07ab180) | |
-| Cells | about 85,000 planned (specification, section 6.2), 100,000 ceiling | 85,262 synthesized; 110,857 in the final database besides taps, fill and macros, 15,686 um2 of cells | 85,262; 15,653 um2 |
+| Cells | about 85,000 planned (specification, section 6.2), 100,000 ceiling | 85,262 synthesized; 110,970 in the final database besides taps, fill and macros, 15,699 um2 of cells | 85,262; 110,857; 15,686 um2 |
 | Die area | 34,000 um2 | 33,901 um2 (231.66 x 146.34 um) | 33,901 um2 |
-| Routed setup, func | no negative slack | +8.6 ps at SS, +164.4 ps at TT, +232.7 ps at FF | +6.0 ps at SS |
-| Routed setup, shift | no negative slack | +874.9 ps at SS | +874.4 ps |
-| Routed hold, both modes | no negative slack | +9.7 ps at FF, +17.9 ps at TT, +22.7 ps at SS | +2.5 ps at FF |
-| Data-net slew | 75 ps | 19 pins over at SS, 4 at TT, 6 at FF; worst 82.2 ps | 685 / 215 / 174; worst 175 ps |
-| SLVT share | 32% of cells | 5.35% (48 cells swapped after the ECO) | 5.6% |
-| Clock skew | 80 ps (aim 50 ps) | clk 44.9 ps SS, 35.6 TT, 35.8 FF with the SRAM clock pins (own); axi_clk 18.6 ps | 54.6 / 44.7 / 44.9 ps |
-| Clock-pin slew | 40 ps at TT | 35.4 ps (sign-off and own) | 34.5 ps |
-| Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 18.2 ps SS, 20.4 TT, 21.9 FF (own); 18.2, 19.3 ps by sign-off; axi_clk 12.4 ps | 24.2 / 27.4 / 29.1 ps |
-| Clock trunks on M6 and M7 | every trunk segment | 36 of 165 trunk nets have wire off M6 and M7; 16 of 781 leaf nets reach M6 | 37 of 143; 16 leaf nets |
+| Routed setup, func | no negative slack | +6.7 ps at SS, +164.5 ps at TT, +231.2 ps at FF | +8.6 ps at SS |
+| Routed setup, shift | no negative slack | +874.9 ps at SS | +874.9 ps |
+| Routed hold, both modes | no negative slack | +11.3 ps at FF, +18.6 ps at TT, +25.6 ps at SS | +9.7 ps at FF |
+| Data-net slew | 75 ps | 0 pins over at SS, TT and FF; worst 74.0 ps at SS, 65.0 at TT, 67.1 at FF | 19 / 4 / 6 pins over; worst 82.2 ps |
+| SLVT share | 32% of cells | 5.32% (4 cells swapped after the ECO) | 5.35% |
+| Clock skew | 80 ps (aim 50 ps) | clk 45.3 ps SS, 35.9 TT, 35.4 FF with the SRAM clock pins (own); axi_clk 18.7 ps | 44.9 / 35.6 / 35.8 ps |
+| Clock-pin slew | 40 ps at TT | 36.4 ps (sign-off and own) | 35.4 ps |
+| Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 17.6 ps SS, 19.8 TT, 21.3 FF (own); 17.8, 18.8, 19.9 ps by sign-off; axi_clk 12.5 ps | 18.2 / 20.4 / 21.9 ps |
+| Clock trunks on M6 and M7 | every trunk segment | 34 of 165 trunk nets have wire off M6 and M7; 15 of 781 leaf nets reach M6 | 36 of 165; 16 leaf nets |
 | Static IR drop | 3% a rail (2% design share) | VDD 2.22%, VSS 2.09% | the same |
-| Sample bus in its M6 band | the band | 54.1% of its routed wire | 28.6% |
+| Sample bus in its M6 band | the band | 54.1% of its routed wire | 54.1% |
 | Delivered SDCs read back | 1 ps of the project SDC | 6 of 6 mode and corner files agree | 6 of 6 |
-| End-of-life timing (own) | no negative slack | func SS setup +10.9 ps, FF hold +9.7 ps | passed |
+| End-of-life timing (own) | no negative slack | func SS setup +11.8 ps, FF hold +11.3 ps | +10.9 ps, +9.7 ps |
 | DRC, LVS | clean | both pass | both pass |
-| Detailed-route violations | none | 0 (607,085 um after the ECO's route) | 0 (636,450 um) |
-| Power | | 143.45 mW (workload, func, TT) | 143.58 mW |
+| Detailed-route violations | none | 0 (607,040 um after the ECO's two routes) | 0 (607,085 um) |
+| Power | | 143.47 mW (workload, func, TT) | 143.45 mW |
 
 ## Status
 
-The block is **not signed off**. R28's whole `signoff run` ended
-`SIGNOFF OPEN canby_minv (not signed off): 27 passed; open: electrical`
-(record not applicable, as the run wrote `runs/signoff.csv`).
+R30's whole `signoff run` ended
+`SIGNOFF PASS canby_minv: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record` (record not applicable, as the run wrote
+`runs/signoff.csv`). This is the project's sign-off: the block is signed
+off by the `signoff` command in both modes at every corner.
 
-Closed on R28: setup and hold in both modes at every corner, with the ECO
-stage in the chain; static IR drop; DRC, LVS and routing; the SDC read-back;
-the own end-of-life timing report, scan shift simulation, reset check,
-design targets and port check; and, within the clock report, skew (under the
-50 ps aim at every corner), port registers and clock-pin slew. The mutant
-survivors are each proved by `tests/mutants/run.sh`; sign-off still counts
-them as survivors.
+Closed on R30: every sign-off check, the data-net slew among them (no pin
+over 75 ps at any corner, against 19/4/6 on R28); setup and hold in both
+modes at every corner; static IR drop; DRC, LVS and routing; the SDC
+read-back; the own end-of-life timing report, scan shift simulation, reset
+check, design targets and port check; and, within the clock report, skew
+(under the 50 ps aim at every corner), port registers and clock-pin slew.
+The mutant survivors are each proved by `tests/mutants/run.sh`; sign-off
+still counts them as survivors.
 
-What changed from R26 to R28, each at its cause:
+What changed from R28 to R30, at its cause: the ECO stage's detailed route
+laid every wire anew, so the slews that its repair read were not those that
+sign-off read (a 33-load net went from 74 to 82 ps). The stage now runs two
+rounds; the second reads the first's routed database, repairs what that
+route left, and keeps the unchanged nets' wires in an incremental detailed
+route (276 nets routed, 111,684 kept, 8 minutes). The split of nets that the
+repair cannot mend takes every net over the repair's target of 67.5 ps, of
+any load count (S30, then R30).
 
-- global route keeps M6 and M7 whole (no capacity adjustment there), so the
-  sample bus and the south row's repeater nets cross the register files on
-  M6 instead of going round them (R27b);
-- the ECO stage is back in the chain: it repairs on the extracted wires with
-  no global route open, with a setup round that may remove buffers, routes
-  the changed nets globally alone, and routes every net in detail along the
-  kept guides, which avoids the DRT-1231 stop (R27a, R27d, R27);
-- the tree stage gives each trunk over 50 ps on its estimate a twin of its
-  driver for its far loads (R28), for the trunks that broke the data slew
-  limit at the leaf buffers.
+Open (each in `signoff/pending`; both are the project's own checks, and
+neither is a sign-off item):
 
-Open (each in `signoff/pending`):
-
-- data-net slew: 19 pins over 75 ps at SS, 4 at TT and 6 at FF, worst
-  82.2 ps; 18 of them are loads of one 33-load net in a 9 x 5 um box, the
-  last is the end of a 60 um two-pin net along the south row. The ECO runs
-  one round; a second round on R28's swapped database (trial R29a, not
-  judged by sign-off) took the flow's count from 27 to 9 pins with setup
-  kept;
-- the clock report on layers: 36 of 165 trunk nets with wire off M6 and M7,
-  mostly from global-route guides that leave the clock layers, and 16 leaf
-  nets on M6 because leaf nets have the signal layers and the router has no
-  layer range for a single net;
+- the clock report on layers: 34 of 165 trunk nets with wire off M6 and
+  M7, and 15 leaf nets on M6. The trunks' cause is found (R30 record,
+  section 4): under the M8 straps the grid's via stacks draw M6 pieces
+  that cut the horizontal M6 tracks every 4.32 um, and the global router
+  puts trunk segments along those rows on M4 and M5. Stacks of three rows
+  of cuts instead of seven left no trunk guide off M6 and M7 at global
+  route (trial S31, not yet in the chain, its IR drop and DRC not judged).
+  The leaf nets reach M6 because leaf nets have the signal layers and the
+  router has no layer range for a single net;
 - the sample bus keeps 54.1% of its wire in its M6 band, after three
   attempts (R27c was the third).
 
@@ -130,7 +132,7 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `make ci` | unit tests, the port-check and read-back test cases, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, stitching, port buffers and the scan_en tree, placement |
 | `make final` | clock tree (with twins for slow trunks), shift-mode hold, global route with setup and hold repair on its parasitics, macros onto the M4 grid, detailed route, the ECO stage (`make eco`), threshold swap (`make vt`), fill, final database, GDS and hand-off views (`build/views`) |
-| `make eco` | repair on the extracted routed database (slew, split of detoured nets, setup with buffer removal, slew and setup again, hold), legalization of the changed cells, global route of the changed nets alone, then detailed route of every net along the kept guides at 8 threads; the swap reads its database when `ECO_STAGE` is 1 in `flow/config.mk` (1 from R27) |
+| `make eco` | two rounds (`ECO_ROUNDS` in `flow/config.mk`, 2 from R30) of repair on the extracted routed database (slew, split of nets over the repair's target, setup with buffer removal, slew and setup again, hold), legalization of the changed cells and global route of the changed nets alone; the first round then routes every net in detail along the kept guides, the second only the changed nets with the other wires kept, at 8 threads; the swap reads its database when `ECO_STAGE` is 1 (1 from R27) |
 | `make -k own-checks` | the project's own checks on the final database and views, `own-views` included |
 | `make signoff` | every stage from a clean checkout, then the whole `signoff run` and the project's own checks |
 

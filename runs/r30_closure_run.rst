@@ -64,6 +64,14 @@ The whole ``signoff run`` (8 jobs, 17 minutes, with ``--record``) ended::
 ``--record`` wrote the run's figures to ``runs/signoff.csv`` in place of
 comparing them, so the record check reads not applicable in this run; the
 file is committed with R30's figures (``runs/r30/signoff_excerpt.txt``).
+A second whole run on the same final database, without ``--record``, in
+the clone at commit cf851fb, which holds that file (6 jobs, 24 minutes,
+beside a scratch route), compared the figures and ended
+(``runs/r30/signoff_check_excerpt.txt``)::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS canby_minv: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
 
 ==============================  ==================  ==================
 Check (sign-off)                R28                 R30

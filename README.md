@@ -49,7 +49,7 @@ before it (`runs/r28_closure_run.rst`), R25 the release run.
 
 | Target | Limit | Measured (R30) | Before (R28) |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS canby_minv: 28 passed` | OPEN on electrical |
+| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS canby_minv: 29 passed` (28 with `--record`) | OPEN on electrical |
 | Throughput, C = 4 | 1,100 cycles an inversion | 1,037 | 1,037 |
 | Bench runs, bit-exact with the model | all | 15 of 15 bench items, 22 of 22 gate-level items pass | the same |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | the same |
@@ -79,8 +79,11 @@ before it (`runs/r28_closure_run.rst`), R25 the release run.
 R30's whole `signoff run` ended
 `SIGNOFF PASS canby_minv: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record` (record not applicable, as the run wrote
-`runs/signoff.csv`). This is the project's sign-off: the block is signed
-off by the `signoff` command in both modes at every corner.
+`runs/signoff.csv`). A second whole run on the same final database, at
+commit cf851fb, which holds that file, compared the figures and ended
+`SIGNOFF PASS canby_minv: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`. The block is signed off by the `signoff` command
+in both modes at every corner.
 
 Closed on R30: every sign-off check, the data-net slew among them (no pin
 over 75 ps at any corner, against 19/4/6 on R28); setup and hold in both

@@ -145,7 +145,9 @@ the segment on M4 or M5 (R28's ``grt.odb``: a 16.5 um M4 guide of
 ``clknet_2_1_0_engine.grid[3]...`` in the row under the VSS strap at
 y = 69.76 to 71.36 um, with M6 pieces at x = 128.5, 132.8, 137.1, 141.5
 and 145.8 um). Trial S31 (scratch) held the stacks to three rows of cuts
-instead of seven and rebuilt the block to global route: 0 of 165 trunk
-nets have guides off M6 and M7 there, against 6 of 165 on R30's
-``grt.odb``. Its routed layers, IR drop and DRC were not judged by
-sign-off in this session; the leaf nets on M6 (15) are a separate cause.
+instead of seven and rebuilt the block: 0 of 165 trunk nets have guides
+off M6 and M7 at global route, against 6 of 165 on R30's ``grt.odb``, and
+after detailed route 21 of 165 trunk nets keep 18.4 um of off-layer wire
+in jogs of up to 4 um, against 35 nets and 178.6 um on R30's
+``route.odb`` (``runs/s31_via_stack_rows.rst``). The leaf nets on M6 (15)
+are a separate cause.

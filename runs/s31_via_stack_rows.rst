@@ -1,0 +1,44 @@
+=====================================
+S31 Shorter via stacks under M8
+=====================================
+
+S31 is a scratch trial of the cause found for the clock trunks' wire off
+M6 and M7 (R30 record, section 4). The grid's M5-to-M8 via stacks, in the
+core grid and in the macro grid, were held to three rows of cuts
+(``add_pdn_connect -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 3``)
+instead of seven, so that the M6 piece of each stack spans fewer
+horizontal M6 tracks. Everything else is commit 5e1f474. The block was
+rebuilt from synthesis in a scratch folder, with the stages' thread counts
+of the chain, and judged by the own clock report; this section of the
+record was written before its later stages ran.
+
+================================  ==================  ==================
+Figure                            R30                 S31
+================================  ==================  ==================
+trunk nets with guides off M6     6 of 165            0 of 165
+and M7 (global route, own
+clock report on ``grt.odb``)
+leaf nets with guides on M6       15 of 781           15 of 781
+global route: overflow, setup     0, -2.0 / +10.0 ps  0, -3.4 / +10.0 ps
+/ hold after the repair rounds
+sample bus in its M6 band         54.1%               56.9%
+(global route)
+detailed route                    0 violations,       0 violations,
+                                  607,548 um          604,902 um,
+                                                      19 min 3 s
+trunk nets with wire off M6 and   35 of 165,          21 of 165,
+M7 (own clock report on           178.6 um,           18.4 um,
+``route.odb``)                    longest 15.9 um     longest 4.0 um
+leaf nets with wire on M6         16 of 781           15 of 781
+(``route.odb``)
+sample bus in its M6 band         54.1%               56.7%
+(routed)
+================================  ==================  ==================
+
+The stacks' shorter M6 pieces remove the global router's off-layer trunk
+guides, and with them 90% of the routed off-layer trunk wire. What is left
+are detailed-route jogs of up to 4 um on 21 nets, which the own check still
+fails. The leaf nets on M6 are a separate cause (leaf nets have the signal
+layers at global route) and do not change. Fewer cuts in each stack raise
+the grid's resistance between M5 and M8; the static IR drop, the grid's DRC
+and the rest of sign-off were not judged on S31 when this was written.

@@ -112,7 +112,9 @@ neither is a sign-off item):
   that cut the horizontal M6 tracks every 4.32 um, and the global router
   puts trunk segments along those rows on M4 and M5. Stacks of three rows
   of cuts instead of seven left no trunk guide off M6 and M7 at global
-  route (trial S31, not yet in the chain, its IR drop and DRC not judged).
+  route and cut the routed off-layer trunk wire from 178.6 to 18.4 um, in
+  jogs of up to 4 um on 21 nets (trial S31, `runs/s31_via_stack_rows.rst`;
+  not yet in the chain).
   The leaf nets reach M6 because leaf nets have the signal layers and the
   router has no layer range for a single net;
 - the sample bus keeps 54.1% of its wire in its M6 band, after three

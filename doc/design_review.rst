@@ -506,8 +506,9 @@ Each is listed with its fix and the run that shows it.
        segments on M4 and M5. Stacks of three rows of cuts instead of
        seven left no trunk guide off M6 and M7 at global route (trial
        S31, 0 of 165 against 6 of 165) and, routed, 18.4 um of off-layer
-       trunk wire on 21 nets against 178.6 um on 35; the grid change is
-       not yet in the chain.
+       trunk wire on 21 nets against 178.6 um on 35, but the static VDD
+       drop rose to 3.10% against the 3% limit (R30: 2.22%), so it is not
+       taken.
      - R26 (own clock report on the guides of ``grt.odb``, on a global
        route without repair, and on ``route.odb``), R30, S31
    * - F14

@@ -149,5 +149,7 @@ instead of seven and rebuilt the block: 0 of 165 trunk nets have guides
 off M6 and M7 at global route, against 6 of 165 on R30's ``grt.odb``, and
 after detailed route 21 of 165 trunk nets keep 18.4 um of off-layer wire
 in jogs of up to 4 um, against 35 nets and 178.6 um on R30's
-``route.odb`` (``runs/s31_via_stack_rows.rst``). The leaf nets on M6 (15)
-are a separate cause.
+``route.odb`` (``runs/s31_via_stack_rows.rst``). Its static VDD drop,
+however, rose to 3.10% against the 3% limit (R30: 2.22%), so that cure is
+not taken; a stack that keeps its cut area and leaves the M6 tracks open
+is the next attempt. The leaf nets on M6 (15) are a separate cause.

@@ -41,4 +41,4 @@ R28,8e2e305,"closure run from a clean clone (placement at b1bfc11, make final at
 R29a,8e2e305,"trial, scratch: a second ECO round on R28's swapped database, then the swap's func session: slew misses at SS 27 to 9 pins by the flow, setup +10.3 ps by the flow, route 0 violations in 34 min at 6 threads",+10.3,,+2.6,,0,,r29a_second_eco_round.rst
 S30,4cb7dcb,"trial, scratch: two ECO rounds (the second keeps the unchanged wires) and the wider split on R28's routed database, run to the hand-off views; signoff --only electrical,slack: every slew item passes, setup +6.7 ps, hold +11.3 ps",+6.7,,+11.3,,0,,s30_two_eco_rounds.rst
 R30,4cb7dcb,"closure run from a clean clone (make route at ca5148f, make final at 4cb7dcb): two ECO rounds, the second keeping the unchanged wires, and the wider split; whole sign-off run with --record: SIGNOFF PASS, 28 passed (slew 0/0/0 pins at SS/TT/FF, worst 74.0 ps); own checks pass but the clock report's layers (34 of 165 trunk nets off M6 and M7)",+6.7,0,+11.3,0,0,"15,699",r30_closure_run.rst
-S31,5e1f474,"trial, scratch: the grid's M5-to-M8 via stacks held to three rows of cuts instead of seven, rebuilt from synthesis: 0 of 165 trunk nets with guides off M6 and M7 at global route (R30: 6), 21 nets and 18.4 um of off-layer trunk wire after detailed route (R30: 35 nets, 178.6 um); sample bus 56.7% in its band",,,,0,0,,s31_via_stack_rows.rst
+S31,5e1f474,"trial, scratch: the grid's M5-to-M8 via stacks held to three rows of cuts instead of seven, rebuilt from synthesis to the views: 0 of 165 trunk nets with guides off M6 and M7 at global route (R30: 6), 20 nets and 16.1 um of off-layer trunk wire on the final database (R30: 34 nets); signoff --only physical and timing groups: IR VDD 3.10% fails (R30: 2.22%), slew and slack pass; not taken",+4.7,,+11.3,0,0,,s31_via_stack_rows.rst

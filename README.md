@@ -113,8 +113,10 @@ neither is a sign-off item):
   puts trunk segments along those rows on M4 and M5. Stacks of three rows
   of cuts instead of seven left no trunk guide off M6 and M7 at global
   route and cut the routed off-layer trunk wire from 178.6 to 18.4 um, in
-  jogs of up to 4 um on 21 nets (trial S31, `runs/s31_via_stack_rows.rst`;
-  not yet in the chain).
+  jogs of up to 4 um on 21 nets (trial S31, `runs/s31_via_stack_rows.rst`),
+  but raised the static VDD drop to 3.10% against the 3% limit, so it is
+  not taken; a stack that keeps its cut area and leaves the M6 tracks open
+  is the next attempt.
   The leaf nets reach M6 because leaf nets have the signal layers and the
   router has no layer range for a single net;
 - the sample bus keeps 54.1% of its wire in its M6 band, after three

@@ -70,7 +70,7 @@ before it (`runs/r28_closure_run.rst`), R25 the release run.
 | Sample bus in its M6 band | the band | 54.1% of its routed wire | 54.1% |
 | Delivered SDCs read back | 1 ps of the project SDC | 6 of 6 mode and corner files agree | 6 of 6 |
 | End-of-life timing (own) | no negative slack | func SS setup +11.8 ps, FF hold +11.3 ps | +10.9 ps, +9.7 ps |
-| DRC, LVS | clean | both pass | both pass |
+| DRC, LVS | clean | both pass (DRC on the 72 of the die's 360 windows that the command draws) | both pass |
 | Detailed-route violations | none | 0 (607,040 um after the ECO's two routes) | 0 (607,085 um) |
 | Power | | 143.47 mW (workload, func, TT) | 143.45 mW |
 
@@ -83,7 +83,9 @@ rebuilt, levels, faults, record` (record not applicable, as the run wrote
 commit cf851fb, which holds that file, compared the figures and ended
 `SIGNOFF PASS canby_minv: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults`. The block is signed off by the `signoff` command
-in both modes at every corner.
+in both modes at every corner. The test command, `bash .ci/run`, passed in
+a clean clone with an empty HOME at commit 1d6ae7d (9 passed, 0 failed);
+the commits after it change records and documents only.
 
 Closed on R30: every sign-off check, the data-net slew among them (no pin
 over 75 ps at any corner, against 19/4/6 on R28); setup and hold in both

@@ -51,16 +51,26 @@ proc slew_line {tag} {
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Each pin left over the slew limit at SS, with its net, the net's driver
-# and load count, so that the stage's log says what the repair left.
-proc slew_violators {tag} {
+# Each pin or port over its slew limit at SS, as {name limit slew}, from
+# the timer's violator report.
+proc slew_violations {} {
     with_output_to_variable report {
         report_check_types -max_slew -violators -corner SS
     }
+    set violations {}
     foreach line [split $report "\n"] {
-        if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+)} $line -> name limit slew slack]} {
-            continue
+        if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-[\d.]+} $line -> name limit slew]} {
+            lappend violations [list $name $limit $slew]
         }
+    }
+    return $violations
+}
+
+# Each pin left over the slew limit at SS, with its net, the net's driver
+# and load count, so that the stage's log says what the repair left.
+proc slew_violators {tag} {
+    foreach violation [slew_violations] {
+        lassign $violation name limit slew
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
             puts "eco: $tag over $name $slew ps (limit $limit)"
@@ -113,17 +123,13 @@ proc legalize_only {movable} {
 # 74 ps, over the target of 67.5 ps, and the repair left it).
 proc split_detoured_nets {signatures} {
     set block [ord::get_db_block]
-    set target [expr {75.0 * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
+    set target [expr {$::grade_data_slew_ps * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
     set_max_transition $target [current_design]
-    with_output_to_variable report {
-        report_check_types -max_slew -violators -corner SS
-    }
-    set_max_transition 75 [current_design]
+    set violations [slew_violations]
+    set_max_transition $::grade_data_slew_ps [current_design]
     set nets [dict create]
-    foreach line [split $report "\n"] {
-        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> name]} {
-            continue
-        }
+    foreach violation $violations {
+        set name [lindex $violation 0]
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
             continue
@@ -245,7 +251,7 @@ if {$step eq "repair"} {
 
     # Slow clock trunks are split first, so that every later repair times
     # the tree as it will be routed.
-    set trunk_limit [expr {75.0 * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
+    set trunk_limit [expr {$::grade_data_slew_ps * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
     # The twins are made in the database, which the parasitics of the
     # timer do not follow, so the estimates and the extraction are read
     # again: the new nets and the shortened trunks take placement

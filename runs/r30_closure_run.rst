@@ -13,7 +13,11 @@ inputs are hashed by content, so the final database is the one that a
 clean clone of 4cb7dcb builds. Commit 5e1f474 (records, documents and the
 removal of the electrical pending row) was pulled before sign-off. It was
 judged by the whole ``signoff run`` with ``--record`` and by
-``make -k own-checks``.
+``make -k own-checks``. Commit 019425e later gave the ECO stage one parser
+of the violator report in place of two and took the slew limit from the
+graded limit; its first round's repair session, rerun on R30's routed
+database, gives R30's ``eco_grt.odb`` byte for byte and the same log lines.
+The later sessions and stages were not rerun with it.
 
 1. Stages
 =========

@@ -84,8 +84,11 @@ commit cf851fb, which holds that file, compared the figures and ended
 `SIGNOFF PASS canby_minv: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults`. The block is signed off by the `signoff` command
 in both modes at every corner. The test command, `bash .ci/run`, passed in
-a clean clone with an empty HOME at commit 1d6ae7d (9 passed, 0 failed);
-the commits after it change records and documents only.
+a clean clone with an empty HOME at commit 1d6ae7d and again at 019425e
+(9 passed, 0 failed each); the commits after it change records and
+documents only. Commit 019425e changes the ECO script's code but not what
+it does: its first repair session, rerun on R30's routed database, gives
+R30's database byte for byte (`runs/r30_closure_run.rst`).
 
 Closed on R30: every sign-off check, the data-net slew among them (no pin
 over 75 ps at any corner, against 19/4/6 on R28); setup and hold in both

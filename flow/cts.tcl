@@ -173,6 +173,127 @@ dict for {macro_name entries} $macro_pins {
     puts [format "cts: %-50s by %-24s from %-40s %6.1f um" $macro_name [$buffer getName] [$parent getName] \
         [expr {$best_distance eq "inf" ? -1 : $best_distance / double($dbu)}]]
 }
+
+# ----------------------------------------------------------------------------
+# Leaves across a macro
+# ----------------------------------------------------------------------------
+# A leaf net is routed on M2 to M5, and over a macro, whose obstruction takes
+# M1 to M4, the only horizontal layer left to it is M6. The builder's sink
+# clusters can hold registers on both sides of a register-file macro, whose
+# 8.4 to 8.9 um width the leaf then crosses on M6 (R31's route.odb: each of
+# the 15 leaf nets that reach M6 does so in one segment over a macro, 132 of
+# its 164 um of M6 and M7 wire). A leaf whose clock pins lie on both sides of
+# a macro that their rows share gets a twin of its buffer for the side away
+# from the driver, fed from the same net and placed at those pins' centre.
+# The net above then crosses the macro, on the trunk layers, and no stage is
+# added. Returns the number of twins.
+proc split_macro_leaves {inst_stem net_stem} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        }
+    }
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[is_tree_cell [[$iterm getInst] getMaster]]} {
+                set leaf 0
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        if {!$leaf || $driver eq "" || [llength $sinks] < 2
+            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set source ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set source [$iterm getNet]
+                set source_mterm [[$iterm getMTerm] getName]
+            }
+        }
+        if {$source eq ""} {
+            continue
+        }
+        lassign [pin_centre $driver] x0 y0
+        foreach macro $macros {
+            lassign $macro name mx0 my0 mx1 my1
+            set left {}
+            set right {}
+            foreach sink $sinks {
+                lassign [pin_centre $sink] x y
+                if {$y < $my0 || $y > $my1} {
+                    continue
+                }
+                if {$x < $mx0} {
+                    lappend left $sink
+                } elseif {$x > $mx1} {
+                    lappend right $sink
+                }
+            }
+            if {![llength $left] || ![llength $right]} {
+                continue
+            }
+            # The side away from the driver moves; every sink beyond the
+            # macro on that side goes with it, in its rows or not.
+            set far {}
+            set sum_x 0
+            set sum_y 0
+            set east [expr {$x0 < ($mx0 + $mx1) / 2.0}]
+            foreach sink $sinks {
+                lassign [pin_centre $sink] x y
+                if {($east && $x > $mx1) || (!$east && $x < $mx0)} {
+                    lappend far $sink
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                }
+            }
+            if {[llength $far] == [llength $sinks]} {
+                continue
+            }
+            set master [[$driver getInst] getMaster]
+            set twin [odb::dbInst_create $block $master "$inst_stem$count"]
+            set twin_net [odb::dbNet_create $block "$net_stem$count"]
+            $twin_net setSigType CLOCK
+            set x [expr {$sum_x / [llength $far]}]
+            set y [expr {$sum_y / [llength $far]}]
+            $twin setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+            $twin setPlacementStatus PLACED
+            foreach iterm [$twin getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $source_mterm} {
+                    $iterm connect $source
+                } elseif {[$iterm isOutputSignal]} {
+                    $iterm connect $twin_net
+                }
+            }
+            foreach sink $far {
+                $sink disconnect
+                $sink connect $twin_net
+            }
+            puts [format "cts: leaf %s crosses %s, %d of %d clock pins to %s" [$net getName] $name \
+                [llength $far] [llength $sinks] [$twin getName]]
+            incr count
+            break
+        }
+    }
+    return $count
+}
+set leaf_twins [split_macro_leaves clock_leaf_twin_ clock_leaf_twin_net_]
+puts "cts: $leaf_twins leaves split at a macro"
 repair_clock_nets
 
 # The tree is timed with propagated clocks from here on.

@@ -508,9 +508,15 @@ Each is listed with its fix and the run that shows it.
        S31, 0 of 165 against 6 of 165) and, routed, 18.4 um of off-layer
        trunk wire on 21 nets against 178.6 um on 35, but the static VDD
        drop rose to 3.10% against the 3% limit (R30: 2.22%), so it is not
-       taken.
+       taken. Three rows in the core grid and seven in the macro grid
+       (R31) keep the drop at 2.23% and leave 15.5 um of off-layer trunk
+       wire on 15 nets, in jogs of up to 4 um; it is kept, and the trunk
+       check stays open (R32: 16 of 172 nets, 15.7 um). Every leaf net on
+       M6 crossed a register-file macro there, whose obstruction leaves M6
+       the only horizontal layer over it (R31); from R32 the tree stage
+       splits a leaf that straddles a macro, and no leaf net reaches M6.
      - R26 (own clock report on the guides of ``grt.odb``, on a global
-       route without repair, and on ``route.odb``), R30, S31
+       route without repair, and on ``route.odb``), R30, S31, R31, R32
    * - F14
      - The ECO stage's detailed route on R26's block stopped in its third
        iteration with DRT-1231, no access point on the SI pin of a flop

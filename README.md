@@ -11,7 +11,7 @@ passes through in exactly two cycles. The block is one flat level on ASAP7 at
 1.06 GHz with four multiply-accumulate columns and 12 SRAM macros, graded for
 end of life.
 
-![Routed layout of R30, M2 to M7](runs/layout.png)
+![Routed layout of R32, M2 to M7](runs/layout.png)
 
 ## Release 1.0
 
@@ -37,95 +37,91 @@ R25's swapped database byte for byte.
 Each figure names the run that made it: the run records are in `runs/` and
 their table in `runs/runs.csv`. Timing is at SS (0.63 V, 100 C) with the
 1.1235 end-of-life late derate, 5% OCV and the specification's uncertainty,
-and at FF for hold. The figures are those of R30 (`runs/r30_closure_run.rst`):
+and at FF for hold. The figures are those of R32 (`runs/r32_closure_run.rst`):
 a clean clone beside the project's other folders, with `build/` empty and an
-empty HOME, that ran `make route` at commit ca5148f and `make final` at
-commit 4cb7dcb (the two ECO rounds; no stage before the ECO stage reads what
-it changed), judged by the whole `signoff run` (with `--record`) and by
-`make -k own-checks` at commit 5e1f474, which adds only records, documents
-and the removal of a pending row. Every stage input is hashed by content,
-so a clean clone of 4cb7dcb builds the same final database. R28 is the run
-before it (`runs/r28_closure_run.rst`), R25 the release run.
+empty HOME, that ran `make final` at commit a204b7a, judged by the whole
+`signoff run` (with `--record`) and by `make -k own-checks`. R31 is the run
+before it (`runs/r31_closure_run.rst`, the grid's split via stacks), R30 the
+one before that, R25 the release run.
 
-| Target | Limit | Measured (R30) | Before (R28) |
+| Target | Limit | Measured (R32) | Before (R31) |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS canby_minv: 29 passed` (28 with `--record`) | OPEN on electrical |
+| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS canby_minv: 28 passed` (with `--record`) | PASS, 28 passed |
 | Throughput, C = 4 | 1,100 cycles an inversion | 1,037 | 1,037 |
 | Bench runs, bit-exact with the model | all | 15 of 15 bench items, 22 of 22 gate-level items pass | the same |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | the same |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%); the three survivors each proved harmless (`tests/mutants/run.sh`: PROOFS PASS) | the same |
 | Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.37 of the limit (`tests/review/error_limit.py`, 07ab180) | |
-| Cells | about 85,000 planned (specification, section 6.2), 100,000 ceiling | 85,262 synthesized; 110,970 in the final database besides taps, fill and macros, 15,699 um2 of cells | 85,262; 110,857; 15,686 um2 |
+| Cells | about 85,000 planned (specification, section 6.2), 100,000 ceiling | 85,262 synthesized; 111,085 in the final database besides taps, fill and macros, 15,719 um2 of cells | 85,262; 110,981; 15,701 um2 |
 | Die area | 34,000 um2 | 33,901 um2 (231.66 x 146.34 um) | 33,901 um2 |
-| Routed setup, func | no negative slack | +6.7 ps at SS, +164.5 ps at TT, +231.2 ps at FF | +8.6 ps at SS |
-| Routed setup, shift | no negative slack | +874.9 ps at SS | +874.9 ps |
-| Routed hold, both modes | no negative slack | +11.3 ps at FF, +18.6 ps at TT, +25.6 ps at SS | +9.7 ps at FF |
-| Data-net slew | 75 ps | 0 pins over at SS, TT and FF; worst 74.0 ps at SS, 65.0 at TT, 67.1 at FF | 19 / 4 / 6 pins over; worst 82.2 ps |
-| SLVT share | 32% of cells | 5.32% (4 cells swapped after the ECO) | 5.35% |
-| Clock skew | 80 ps (aim 50 ps) | clk 45.3 ps SS, 35.9 TT, 35.4 FF with the SRAM clock pins (own); axi_clk 18.7 ps | 44.9 / 35.6 / 35.8 ps |
-| Clock-pin slew | 40 ps at TT | 36.4 ps (sign-off and own) | 35.4 ps |
-| Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 17.6 ps SS, 19.8 TT, 21.3 FF (own); 17.8, 18.8, 19.9 ps by sign-off; axi_clk 12.5 ps | 18.2 / 20.4 / 21.9 ps |
-| Clock trunks on M6 and M7 | every trunk segment | 34 of 165 trunk nets have wire off M6 and M7; 15 of 781 leaf nets reach M6 | 36 of 165; 16 leaf nets |
-| Static IR drop | 3% a rail (2% design share) | VDD 2.22%, VSS 2.09% | the same |
-| Sample bus in its M6 band | the band | 54.1% of its routed wire | 54.1% |
+| Routed setup, func | no negative slack | +5.7 ps at SS, +164.9 ps at TT, +231.7 ps at FF | +6.3 ps at SS |
+| Routed setup, shift | no negative slack | +843.3 ps at SS | +879.2 ps |
+| Routed hold, both modes | no negative slack | +11.2 ps at FF, +18.9 ps at TT, +25.1 ps at SS | +11.3 ps at FF |
+| Data-net slew | 75 ps | 0 pins over at SS, TT and FF; worst 71.7 ps at SS, 64.4 at TT, 66.5 at FF | 0 / 0 / 0 pins; worst 70.8 ps |
+| SLVT share | 32% of cells | 5.26% (30 cells swapped after the ECO) | 5.34% |
+| Clock skew | 80 ps (aim 50 ps) | clk 45.8 ps SS, 36.1 TT, 36.3 FF with the SRAM clock pins (own); axi_clk 15.8 ps | 44.9 / 35.4 / 35.6 ps |
+| Clock-pin slew | 40 ps at TT | 33.1 ps (sign-off), 33.8 ps (own) | 34.0 ps |
+| Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 17.8 ps SS, 20.3 TT, 22.0 FF (own); 17.9, 19.2, 20.4 ps by sign-off; axi_clk 6.5 ps | 17.6 / 20.1 / 21.8 ps |
+| Clock trunks on M6 and M7, leaves on M2 to M5 | every trunk segment, every leaf net | 16 of 172 trunk nets have 15.7 um of wire off M6 and M7 (longest 3.97 um); 0 of 802 leaf nets reach M6 | 15 of 165 (15.5 um); 18 leaf nets |
+| Static IR drop | 3% a rail (2% design share) | VDD 2.23%, VSS 2.10% | the same |
+| Sample bus in its M6 band | the band | 54.6% of its routed wire | 54.9% |
 | Delivered SDCs read back | 1 ps of the project SDC | 6 of 6 mode and corner files agree | 6 of 6 |
-| End-of-life timing (own) | no negative slack | func SS setup +11.8 ps, FF hold +11.3 ps | +10.9 ps, +9.7 ps |
+| End-of-life timing (own) | no negative slack | func SS setup +1.4 ps, FF hold +11.2 ps | +8.7 ps, +11.3 ps |
 | DRC, LVS | clean | both pass (DRC on the 72 of the die's 360 windows that the command draws) | both pass |
-| Detailed-route violations | none | 0 (607,040 um after the ECO's two routes) | 0 (607,085 um) |
-| Power | | 143.47 mW (workload, func, TT) | 143.45 mW |
+| Detailed-route violations | none | 0 (607,332 um after the ECO's two routes) | 0 (606,764 um) |
+| Power | | 143.73 mW (workload, func, TT) | 143.46 mW |
 
 ## Status
 
-R30's whole `signoff run` ended
+R32's whole `signoff run` ended
 `SIGNOFF PASS canby_minv: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record` (record not applicable, as the run wrote
-`runs/signoff.csv`). A second whole run on the same final database, at
-commit cf851fb, which holds that file, compared the figures and ended
-`SIGNOFF PASS canby_minv: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults`. The block is signed off by the `signoff` command
-in both modes at every corner. The test command, `bash .ci/run`, passed in
-a clean clone with an empty HOME at commit 1d6ae7d and again at 019425e
-(9 passed, 0 failed each); the commits after it change records and
-documents only. Commit 019425e changes the ECO script's code but not what
-it does: its first repair session, rerun on R30's routed database, gives
-R30's database byte for byte (`runs/r30_closure_run.rst`).
+`runs/signoff.csv`; no run without `--record` has compared that file with
+R32's figures yet). The block is signed off by the `signoff` command in
+both modes at every corner. The test command, `bash .ci/run`, passed in a
+clean clone with an empty HOME at commit b79b013 on this machine (9 passed,
+0 failed); the CI run at the last commit is named in the closing record of
+the session that lands it, and the commits after a204b7a change records and
+documents only.
 
-Closed on R30: every sign-off check, the data-net slew among them (no pin
-over 75 ps at any corner, against 19/4/6 on R28); setup and hold in both
-modes at every corner; static IR drop; DRC, LVS and routing; the SDC
-read-back; the own end-of-life timing report, scan shift simulation, reset
-check, design targets and port check; and, within the clock report, skew
-(under the 50 ps aim at every corner), port registers and clock-pin slew.
-The mutant survivors are each proved by `tests/mutants/run.sh`; sign-off
-still counts them as survivors.
+Closed on R32: every sign-off check; setup and hold in both modes at every
+corner; data-net slew (no pin over 75 ps at any corner); static IR drop;
+DRC, LVS and routing; the SDC read-back; the own end-of-life timing report,
+scan shift simulation, reset check, design targets and port check; and,
+within the clock report, skew, port registers, clock-pin slew and, for the
+first time, the leaf layers (0 of 802 leaf nets off M2 to M5, against 18 on
+R31). The mutant survivors are each proved by `tests/mutants/run.sh`;
+sign-off still counts them as survivors.
 
-What changed from R28 to R30, at its cause: the ECO stage's detailed route
-laid every wire anew, so the slews that its repair read were not those that
-sign-off read (a 33-load net went from 74 to 82 ps). The stage now runs two
-rounds; the second reads the first's routed database, repairs what that
-route left, and keeps the unchanged nets' wires in an incremental detailed
-route (276 nets routed, 111,684 kept, 8 minutes). The split of nets that the
-repair cannot mend takes every net over the repair's target of 67.5 ps, of
-any load count (S30, then R30).
+What changed from R30 to R32, at its cause:
+
+- R31 (commit 28fb5b9): the core grid's M5-to-M8 via stacks keep three
+  rows of cuts and the macro grid's seven. The stacks' M6 pads cut the
+  horizontal M6 tracks under the M8 straps, where the global router put
+  trunk segments on M4 and M5. Off-layer trunk wire fell from 178.6 um on
+  35 nets (R30's `route.odb`) to 15.5 um on 15 nets, and the drop stayed
+  at 2.23% (three rows everywhere gave 3.10%, S31).
+- R32 (commit a204b7a): every leaf net that reached M6 crossed a
+  register-file macro there, whose obstruction takes M1 to M4 and leaves M6
+  the only horizontal layer over it. The tree stage now gives a leaf whose
+  clock pins lie on both sides of a macro a twin of its buffer for the far
+  side (21 leaves); no leaf net reaches M6.
 
 Open (each in `signoff/pending`; both are the project's own checks, and
 neither is a sign-off item):
 
-- the clock report on layers: 34 of 165 trunk nets with wire off M6 and
-  M7, and 15 leaf nets on M6. The trunks' cause is found (R30 record,
-  section 4): under the M8 straps the grid's via stacks draw M6 pieces
-  that cut the horizontal M6 tracks every 4.32 um, and the global router
-  puts trunk segments along those rows on M4 and M5. Stacks of three rows
-  of cuts instead of seven left no trunk guide off M6 and M7 at global
-  route and cut the routed off-layer trunk wire from 178.6 to 18.4 um, in
-  jogs of up to 4 um on 21 nets (trial S31, `runs/s31_via_stack_rows.rst`),
-  but raised the static VDD drop to 3.10% against the 3% limit, so it is
-  not taken; a stack that keeps its cut area and leaves the M6 tracks open
-  is the next attempt.
-  The leaf nets reach M6 because leaf nets have the signal layers and the
-  router has no layer range for a single net;
-- the sample bus keeps 54.1% of its wire in its M6 band, after three
+- the clock report on trunk layers: 16 of 172 trunk nets keep 15.7 um of
+  wire off M6 and M7, in detailed-route jogs of 0.1 to 0.34 um and three M5
+  segments of about 4 um, after three attempts (R27b, S31/R31, S32); the
+  detailed router has no layer range for a single net;
+- the sample bus keeps 54.6% of its wire in its M6 band, after three
   attempts (R27c was the third).
+
+A weakness found on R32 and not yet mended: the tree stage's balancing of
+axi_clk against clk overshot by three buffers, and axi_clk's mean arrival
+is 60.3 ps after clk's at SS on the routed block (R31: 12.9 ps); sign-off
+passes the crossings and slack with it (`runs/r32_closure_run.rst`,
+section 3).
 
 The `signoff` command served every check; no item stands as a fault of the
 command.
@@ -143,7 +139,7 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | unit tests, the port-check and read-back test cases, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, stitching, port buffers and the scan_en tree, placement |
-| `make final` | clock tree (with twins for slow trunks), shift-mode hold, global route with setup and hold repair on its parasitics, macros onto the M4 grid, detailed route, the ECO stage (`make eco`), threshold swap (`make vt`), fill, final database, GDS and hand-off views (`build/views`) |
+| `make final` | clock tree (with twins for slow trunks and for leaves that straddle a macro), shift-mode hold, global route with setup and hold repair on its parasitics, macros onto the M4 grid, detailed route, the ECO stage (`make eco`), threshold swap (`make vt`), fill, final database, GDS and hand-off views (`build/views`) |
 | `make eco` | two rounds (`ECO_ROUNDS` in `flow/config.mk`, 2 from R30) of repair on the extracted routed database (slew, split of nets over the repair's target, setup with buffer removal, slew and setup again, hold), legalization of the changed cells and global route of the changed nets alone; the first round then routes every net in detail along the kept guides, the second only the changed nets with the other wires kept, at 8 threads; the swap reads its database when `ECO_STAGE` is 1 (1 from R27) |
 | `make -k own-checks` | the project's own checks on the final database and views, `own-views` included |
 | `make signoff` | every stage from a clean checkout, then the whole `signoff run` and the project's own checks |

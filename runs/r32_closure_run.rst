@@ -62,7 +62,14 @@ The whole ``signoff run`` ended::
     rebuilt, levels, faults, record
 
 ``--record`` wrote the run's figures to ``runs/signoff.csv``, which is
-committed with R32's figures.
+committed with R32's figures. A second whole run on the same final
+database, without ``--record``, in the clone at commit 3d5ad03, which holds
+that file (6 jobs), compared the figures and ended
+(``runs/r32/signoff_check_excerpt.txt``)::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS canby_minv: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
 
 ==============================  ==================  ==================
 Check (sign-off)                R31                 R32

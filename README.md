@@ -46,7 +46,7 @@ one before that, R25 the release run.
 
 | Target | Limit | Measured (R32) | Before (R31) |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS canby_minv: 28 passed` (with `--record`) | PASS, 28 passed |
+| Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS canby_minv: 29 passed` (28 with `--record`) | PASS, 28 passed |
 | Throughput, C = 4 | 1,100 cycles an inversion | 1,037 | 1,037 |
 | Bench runs, bit-exact with the model | all | 15 of 15 bench items, 22 of 22 gate-level items pass | the same |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | the same |
@@ -76,13 +76,14 @@ one before that, R25 the release run.
 R32's whole `signoff run` ended
 `SIGNOFF PASS canby_minv: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record` (record not applicable, as the run wrote
-`runs/signoff.csv`; no run without `--record` has compared that file with
-R32's figures yet). The block is signed off by the `signoff` command in
-both modes at every corner. The test command, `bash .ci/run`, passed in a
-clean clone with an empty HOME at commit b79b013 on this machine (9 passed,
-0 failed); the CI run at the last commit is named in the closing record of
-the session that lands it, and the commits after a204b7a change records and
-documents only.
+`runs/signoff.csv`). A second whole run on the same final database, at
+commit 3d5ad03, which holds that file, compared the figures and ended
+`SIGNOFF PASS canby_minv: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults` (`runs/r32/signoff_check_excerpt.txt`). The block
+is signed off by the `signoff` command in both modes at every corner. The
+test command, `bash .ci/run`, passed in a clean clone with an empty HOME at
+commit 3d5ad03 (9 passed, 0 failed); the commits after a204b7a change
+records and documents only.
 
 Closed on R32: every sign-off check; setup and hold in both modes at every
 corner; data-net slew (no pin over 75 ps at any corner); static IR drop;

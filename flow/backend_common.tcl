@@ -121,6 +121,43 @@ proc pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# The net and pin name on a tree buffer's input, or {} when it has none.
+proc driver_source {driver} {
+    set source {}
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set source [list [$iterm getNet] [[$iterm getMTerm] getName]]
+        }
+    }
+    return $source
+}
+
+# A twin of a tree buffer: the same cell, named inst_name, placed at x y um,
+# on the driver's input net (source, from driver_source), driving a new CLOCK
+# net named net_name, to which the given loads move. Returns the twin.
+proc make_twin {driver source loads x y inst_name net_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $source source_net source_mterm
+    set twin [odb::dbInst_create $block [[$driver getInst] getMaster] $inst_name]
+    set twin_net [odb::dbNet_create $block $net_name]
+    $twin_net setSigType CLOCK
+    $twin setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $twin setPlacementStatus PLACED
+    foreach iterm [$twin getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $source_mterm} {
+            $iterm connect $source_net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $twin_net
+        }
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $twin_net
+    }
+    return $twin
+}
+
 # A trunk net drives tree cells only. Each trunk whose worst load slew is
 # over limit_ps gets a twin of its driver: the same cell on the driver's input
 # net, placed halfway to the loads in the far half, which it then drives. The
@@ -129,7 +166,6 @@ proc pin_centre {iterm} {
 # flow/eco.tcl for why).
 proc twin_slow_trunks {limit_ps tag inst_stem net_stem} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set count 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} {
@@ -151,13 +187,7 @@ proc twin_slow_trunks {limit_ps tag inst_stem net_stem} {
             || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
             continue
         }
-        set source ""
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set source [$iterm getNet]
-                set source_mterm [[$iterm getMTerm] getName]
-            }
-        }
+        set source [driver_source $driver]
         if {$source eq ""} {
             continue
         }
@@ -191,23 +221,7 @@ proc twin_slow_trunks {limit_ps tag inst_stem net_stem} {
         }
         set x [expr {($x0 + $sum_x / [llength $far]) / 2.0}]
         set y [expr {($y0 + $sum_y / [llength $far]) / 2.0}]
-        set master [[$driver getInst] getMaster]
-        set twin [odb::dbInst_create $block $master "$inst_stem$count"]
-        set twin_net [odb::dbNet_create $block "$net_stem$count"]
-        $twin_net setSigType CLOCK
-        $twin setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-        $twin setPlacementStatus PLACED
-        foreach iterm [$twin getITerms] {
-            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $source_mterm} {
-                $iterm connect $source
-            } elseif {[$iterm isOutputSignal]} {
-                $iterm connect $twin_net
-            }
-        }
-        foreach load $far {
-            $load disconnect
-            $load connect $twin_net
-        }
+        make_twin $driver $source $far $x $y "$inst_stem$count" "$net_stem$count"
         puts [format "%s: trunk %s at %.1f ps, %d of %d loads on %s%d" \
             $tag [$net getName] $worst [llength $far] [llength $loads] $inst_stem $count]
         incr count

@@ -219,23 +219,21 @@ proc split_macro_leaves {inst_stem net_stem} {
             || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
             continue
         }
-        set source ""
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set source [$iterm getNet]
-                set source_mterm [[$iterm getMTerm] getName]
-            }
-        }
+        set source [driver_source $driver]
         if {$source eq ""} {
             continue
         }
         lassign [pin_centre $driver] x0 y0
+        set centres [dict create]
+        foreach sink $sinks {
+            dict set centres $sink [pin_centre $sink]
+        }
         foreach macro $macros {
             lassign $macro name mx0 my0 mx1 my1
             set left {}
             set right {}
             foreach sink $sinks {
-                lassign [pin_centre $sink] x y
+                lassign [dict get $centres $sink] x y
                 if {$y < $my0 || $y > $my1} {
                     continue
                 }
@@ -255,7 +253,7 @@ proc split_macro_leaves {inst_stem net_stem} {
             set sum_y 0
             set east [expr {$x0 < ($mx0 + $mx1) / 2.0}]
             foreach sink $sinks {
-                lassign [pin_centre $sink] x y
+                lassign [dict get $centres $sink] x y
                 if {($east && $x > $mx1) || (!$east && $x < $mx0)} {
                     lappend far $sink
                     set sum_x [expr {$sum_x + $x}]
@@ -265,25 +263,8 @@ proc split_macro_leaves {inst_stem net_stem} {
             if {[llength $far] == [llength $sinks]} {
                 continue
             }
-            set master [[$driver getInst] getMaster]
-            set twin [odb::dbInst_create $block $master "$inst_stem$count"]
-            set twin_net [odb::dbNet_create $block "$net_stem$count"]
-            $twin_net setSigType CLOCK
-            set x [expr {$sum_x / [llength $far]}]
-            set y [expr {$sum_y / [llength $far]}]
-            $twin setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-            $twin setPlacementStatus PLACED
-            foreach iterm [$twin getITerms] {
-                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $source_mterm} {
-                    $iterm connect $source
-                } elseif {[$iterm isOutputSignal]} {
-                    $iterm connect $twin_net
-                }
-            }
-            foreach sink $far {
-                $sink disconnect
-                $sink connect $twin_net
-            }
+            set twin [make_twin $driver $source $far [expr {$sum_x / [llength $far]}] \
+                [expr {$sum_y / [llength $far]}] "$inst_stem$count" "$net_stem$count"]
             puts [format "cts: leaf %s crosses %s, %d of %d clock pins to %s" [$net getName] $name \
                 [llength $far] [llength $sinks] [$twin getName]]
             incr count

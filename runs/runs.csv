@@ -45,3 +45,5 @@ S31,5e1f474,"trial, scratch: the grid's M5-to-M8 via stacks held to three rows o
 S32,28fb5b9,"trials, scratch, on S31's databases: leaf guides moved from M6/M7 to M4/M5 before detailed route (15 of 781 leaf nets still on M6); a detailed route held to M2-M5 (stopped, DRT-0415); the 20 off-layer trunk nets routed again with every other wire kept (15 of 165 left, jogs of 0.1 to 0.4 um); none taken",,,,,0,,s32_clock_net_reroutes.rst
 R31,28fb5b9,"closure run from a clean clone (make final at b79b013): core grid stacks of three rows of cuts, macro grid stacks of seven; whole sign-off run with --record: SIGNOFF PASS, 28 passed, IR VDD 2.23%; own checks pass but the clock report layers (15 of 165 trunk nets, 15.5 um, off M6 and M7; 18 leaf nets on M6, each over a macro); grid kept",+6.3,0,+11.3,0,0,"15,701",r31_closure_run.rst
 R32,a204b7a,"closure run from a clean clone (make final at a204b7a): leaves whose clock pins lie on both sides of a macro split by a twin of their buffer (21); whole sign-off run with --record: SIGNOFF PASS, 28 passed; own checks pass but the clock report trunk layers (16 of 172 trunk nets, 15.7 um, off M6 and M7); 0 of 802 leaf nets on M6 (R31: 18); axi_clk balanced 47 ps late at the tree stage",+5.7,0,+11.2,0,0,"15,719",r32_closure_run.rst
+S33,b79b013,"trial, scratch, on R31's route.odb: the 15 leaf nets on M6 routed again on M2-M5 with every other net held as special wiring; the first pass's 66 shorts lie on M4 over the register-file macros, where every one of those nets crosses; not taken, the cause leads to R32's split",,,,,,,r31_closure_run.rst
+S34,a204b7a,"trial, scratch: R32's tree stage rerun to its axi_clk balancing with each round printed: the first root buffer moves the mean arrival by 8.7 ps, the first round adds 14 and overshoots by 3 buffers; cause recorded, not mended",,,,,,,r32_closure_run.rst

@@ -82,8 +82,11 @@ commit 3d5ad03, which holds that file, compared the figures and ended
 rebuilt, levels, faults` (`runs/r32/signoff_check_excerpt.txt`). The block
 is signed off by the `signoff` command in both modes at every corner. The
 test command, `bash .ci/run`, passed in a clean clone with an empty HOME at
-commit 3d5ad03 (9 passed, 0 failed); the commits after a204b7a change
-records and documents only.
+commit 3d5ad03 (9 passed, 0 failed). After a204b7a, one commit changes flow
+code but not what it does: the leaf split and the trunk twins share one
+helper for the twin's creation; R32's tree stage, rerun with it from R32's
+`place.odb`, gives R32's `cts.odb` byte for byte (scratch S34's folder).
+The other commits change records and documents only.
 
 Closed on R32: every sign-off check; setup and hold in both modes at every
 corner; data-net slew (no pin over 75 ps at any corner); static IR drop;

@@ -82,7 +82,7 @@ commit 3d5ad03, which holds that file, compared the figures and ended
 rebuilt, levels, faults` (`runs/r32/signoff_check_excerpt.txt`). The block
 is signed off by the `signoff` command in both modes at every corner. The
 test command, `bash .ci/run`, passed in a clean clone with an empty HOME at
-commit 3d5ad03 (9 passed, 0 failed). After a204b7a, one commit changes flow
+commit 3d5ad03 (9 passed, 0 failed). After a204b7a, commit 852cd61 changes flow
 code but not what it does: the leaf split and the trunk twins share one
 helper for the twin's creation; R32's tree stage, rerun with it from R32's
 `place.odb`, gives R32's `cts.odb` byte for byte (scratch S34's folder).

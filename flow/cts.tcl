@@ -447,13 +447,16 @@ set axi_port [$block findBTerm axi_clk]
 set axi_root [lindex [[$axi_port getNet] getITerms] 0]
 lassign [[$axi_root getInst] getLocation] axi_x axi_y
 set core_arrival [mean_clock_arrival clk SS]
-set axi_arrival  [mean_clock_arrival axi_clk SS]
-puts [format "cts: mean arrival at SS before balancing: clk %.1f ps, axi_clk %.1f ps" $core_arrival $axi_arrival]
+set axi_arrival_bare [mean_clock_arrival axi_clk SS]
+puts [format "cts: mean arrival at SS before balancing: clk %.1f ps, axi_clk %.1f ps" $core_arrival $axi_arrival_bare]
 
 # Each arrival measure times the whole design, so the chain grows in a few
-# rounds, each sized from the average stage delay so far. A round adds only
-# 70% of the estimate, because a lone buffer reads faster than one in a
-# chain, and the chain must not overshoot.
+# rounds, each sized from the stage delay of a buffer in the chain. The first
+# buffer also takes over the port's drive and sharpens the edge into the
+# tree, so it moves the arrival by less than a chained buffer does (8.7 ps
+# against 16 ps, seen when a trunk twin stood on the root net): the stage
+# delay is measured from the second buffer on. A round adds the whole buffers
+# still missing, and the loop stops within half a buffer of clk's mean.
 proc add_root_buffers {port count first} {
     global axi_x axi_y dbu
     for {set index $first} {$index < $first + $count} {incr index} {
@@ -464,17 +467,26 @@ proc add_root_buffers {port count first} {
     return [expr {$first + $count}]
 }
 
-set unbalanced $axi_arrival
 set added [add_root_buffers $axi_port 1 0]
+set first_arrival [mean_clock_arrival axi_clk SS]
+set added [add_root_buffers $axi_port 1 $added]
 set axi_arrival [mean_clock_arrival axi_clk SS]
+puts [format "cts: axi_clk mean arrival at SS: %.1f ps bare, %.1f ps with one root buffer, %.1f ps with two" \
+    $axi_arrival_bare $first_arrival $axi_arrival]
 for {set round 0} {$round < 5} {incr round} {
-    set stage_delay [expr {max(5.0, ($axi_arrival - $unbalanced) / $added)}]
+    set stage_delay [expr {max(5.0, ($axi_arrival - $first_arrival) / ($added - 1))}]
     set missing [expr {($core_arrival - $axi_arrival) / $stage_delay}]
     if {$missing < 0.5} {
         break
     }
-    set added [add_root_buffers $axi_port [expr {max(1, int(0.7 * $missing))}] $added]
+    set added [add_root_buffers $axi_port [expr {max(1, int($missing))}] $added]
     set axi_arrival [mean_clock_arrival axi_clk SS]
+    puts [format "cts: balancing round %d: %d root buffers, %.1f ps a stage, axi_clk mean arrival %.1f ps" \
+        $round $added $stage_delay $axi_arrival]
+}
+if {$axi_arrival - $core_arrival > $stage_delay} {
+    puts [format "cts: WARNING axi_clk mean arrival %.1f ps after clk's, more than one stage" \
+        [expr {$axi_arrival - $core_arrival}]]
 }
 puts [format "cts: %d root buffers on axi_clk at %.1f ps each, mean arrival at SS: clk %.1f ps, axi_clk %.1f ps" \
     $added $stage_delay $core_arrival $axi_arrival]

@@ -11,7 +11,7 @@ passes through in exactly two cycles. The block is one flat level on ASAP7 at
 1.06 GHz with four multiply-accumulate columns and 12 SRAM macros, graded for
 end of life.
 
-![Routed layout of R32, M2 to M7](runs/layout.png)
+![Routed layout of R33, M2 to M7](runs/layout.png)
 
 ## Release 1.0
 
@@ -37,7 +37,10 @@ R25's swapped database byte for byte.
 Each figure names the run that made it: the run records are in `runs/` and
 their table in `runs/runs.csv`. Timing is at SS (0.63 V, 100 C) with the
 1.1235 end-of-life late derate, 5% OCV and the specification's uncertainty,
-and at FF for hold. The figures are those of R32 (`runs/r32_closure_run.rst`):
+and at FF for hold. The newest run is R33 (`runs/r33_closure_run.rst`, make
+final at commit 2691908, SIGNOFF PASS): its figures are in the table under
+Status, and `runs/signoff.csv` holds its recorded figures. The table below
+gives those of R32 (`runs/r32_closure_run.rst`):
 a clean clone beside the project's other folders, with `build/` empty and an
 empty HOME, that ran `make final` at commit a204b7a, judged by the whole
 `signoff run` (with `--record`) and by `make -k own-checks`. R31 is the run
@@ -72,6 +75,35 @@ one before that, R25 the release run.
 | Power | | 143.73 mW (workload, func, TT) | 143.46 mW |
 
 ## Status
+
+R33 (commit 2691908) mends the axi_clk balancing that overshot on R32: the
+tree stage now sizes its rounds from a chained buffer's delay and adds 12
+root buffers in place of 15. R33 ran `make final` from a clean clone with
+`build/` empty and an empty HOME; its whole `signoff run` (with `--record`)
+ended `SIGNOFF PASS canby_minv: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record` (`runs/r33/signoff_excerpt.txt`). No
+second run has compared `runs/signoff.csv` with R33's database.
+
+| Figure | R33 | R32 |
+| --- | --- | --- |
+| Setup, worst (sign-off) | +6.9 ps | +5.7 ps |
+| Hold, worst (sign-off) | +10.8 ps | +11.2 ps |
+| Static IR drop, VDD / VSS | 2.23% / 2.10% | the same |
+| Cell area; routed wire; power | 15,718.5 um2; 607,572 um; 143.73 mW | 15,719 um2; 607,332 um; 143.73 mW |
+| End-of-life timing (own) | func SS setup +1.7 ps, FF hold +10.8 ps | +1.4 ps, +11.2 ps |
+| clk skew SS / TT / FF (own) | 46.5 / 36.1 / 35.7 ps | 45.8 / 36.1 / 36.3 ps |
+| clk port registers SS / TT / FF (own) | 18.5 / 20.3 / 21.7 ps | 17.8 / 20.3 / 22.0 ps |
+| axi_clk mean arrival after clk's, SS / TT / FF (own) | 5.8 / 4.0 / 3.5 ps | 60.3 / 42.4 / 34.7 ps |
+| Clock-pin slew at TT (own) | 34.4 ps | 33.8 ps |
+| Trunk nets off M6 and M7 (own) | 16 of 169, 17.3 um, longest 3.97 um | 16 of 172, 15.7 um |
+| Leaf nets on M6 (own) | 1 of 802, 0.5 um | 0 of 802 |
+| Sample bus in its M6 band | 54.6% | 54.6% |
+
+A fourth attempt on the trunk layers, routing the trunks alone before every
+other net (S36, `runs/s35_s36_trunks_first.rst`, not taken), showed that 15
+of 172 trunk nets still jog through M5 or M4 with no signal wire on M6 or
+M7 at all: the jogs are the detailed router's own choice. R33 also has one
+leaf net with 0.5 um on M6, which R32 did not; its cause was not read.
 
 R32's whole `signoff run` ended
 `SIGNOFF PASS canby_minv: 28 passed; not applicable: frozen, antenna,
@@ -115,17 +147,18 @@ Open (each in `signoff/pending`; both are the project's own checks, and
 neither is a sign-off item):
 
 - the clock report on trunk layers: 16 of 172 trunk nets keep 15.7 um of
-  wire off M6 and M7, in detailed-route jogs of 0.1 to 0.34 um and three M5
-  segments of about 4 um, after three attempts (R27b, S31/R31, S32); the
-  detailed router has no layer range for a single net;
+  wire off M6 and M7 on R32 (R33: 16 of 169, 17.3 um), in detailed-route
+  jogs of 0.1 to 0.34 um and three M5 segments of about 4 um, after four
+  attempts (R27b, S31/R31, S32, S36); the detailed router has no layer
+  range for a single net, and it makes the short jogs with the trunks
+  routed alone (S36); R33 adds one leaf net with 0.5 um on M6;
 - the sample bus keeps 54.6% of its wire in its M6 band, after three
   attempts (R27c was the third).
 
-A weakness found on R32 and not yet mended: the tree stage's balancing of
+A weakness found on R32, mended by R33: the tree stage's balancing of
 axi_clk against clk overshot by three buffers, and axi_clk's mean arrival
-is 60.3 ps after clk's at SS on the routed block (R31: 12.9 ps); sign-off
-passes the crossings and slack with it (`runs/r32_closure_run.rst`,
-section 3).
+was 60.3 ps after clk's at SS on the routed block (R33: 5.8 ps)
+(`runs/r32_closure_run.rst`, section 3; `runs/r33_closure_run.rst`).
 
 The `signoff` command served every check; no item stands as a fault of the
 command.

@@ -48,5 +48,5 @@ R32,a204b7a,"closure run from a clean clone (make final at a204b7a): leaves whos
 S33,b79b013,"trial, scratch, on R31's route.odb: the 15 leaf nets on M6 routed again on M2-M5 with every other net held as special wiring; the first pass's 66 shorts lie on M4 over the register-file macros, where every one of those nets crosses; not taken, the cause leads to R32's split",,,,,,,r31_closure_run.rst
 S34,a204b7a,"trial, scratch: R32's tree stage rerun to its axi_clk balancing with each round printed: the first root buffer moves the mean arrival by 8.7 ps, the first round adds 14 and overshoots by 3 buffers; cause recorded, not mended",,,,,,,r32_closure_run.rst
 S35,5c8b966,"trial, scratch: R32's stages rerun from a clean clone to the route stage (the same tree lines; route.odb 16 of 172 trunk nets off M6/M7), and its placement given to the tree stage of 2691908: 12 root buffers on axi_clk, mean arrival 2.6 ps before clk's at SS",,,,,0,,s35_s36_trunks_first.rst
-S36,44e1c54,"trial, scratch, on S35's grt_tracks.odb: the clock trunks routed in detail alone first, the other nets' guides set aside (runs/s36/trunks_first.patch): 15 of 172 trunk nets still jog through M5/M4 with no signal wire on M6/M7 (longest 0.448 um); the jogs are the router's own; not taken",,,,,,,s35_s36_trunks_first.rst
+S36,2691908,"trial, scratch, with runs/s36/trunks_first.patch applied to 2691908, on S35's grt_tracks.odb: the clock trunks routed in detail alone first, the other nets' guides set aside (runs/s36/trunks_first.patch): 15 of 172 trunk nets still jog through M5/M4 with no signal wire on M6/M7 (longest 0.448 um); the jogs are the router's own; not taken",,,,,,,s35_s36_trunks_first.rst
 R33,2691908,"closure run from a clean clone (make final at 2691908): axi_clk root buffers balanced from a chained buffer's delay (12 buffers; mean arrivals 5.8 ps apart at SS, R32 60.3 ps); whole sign-off run with --record: SIGNOFF PASS, 28 passed; own checks pass but the clock report layers (16 of 169 trunk nets, 17.3 um, off M6/M7; 1 leaf net with 0.5 um on M6)",+6.9,0.0,+10.8,0,0,15718.5,r33_closure_run.rst

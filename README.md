@@ -82,7 +82,9 @@ root buffers in place of 15. R33 ran `make final` from a clean clone with
 `build/` empty and an empty HOME; its whole `signoff run` (with `--record`)
 ended `SIGNOFF PASS canby_minv: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record` (`runs/r33/signoff_excerpt.txt`). No
-second run has compared `runs/signoff.csv` with R33's database.
+second run has compared `runs/signoff.csv` with R33's database. The test
+command, `bash .ci/run`, passed in a clean clone with an empty HOME at
+commit c360fa6 (9 passed, 0 failed).
 
 | Figure | R33 | R32 |
 | --- | --- | --- |

@@ -75,8 +75,8 @@ scan shift, reset, targets,     pass                pass
 ports, SDC read-back
 ==============================  ==================  ==================
 
-The balancing is mended: axi_clk's registers are clocked within 6 ps of
-clk's mean at every corner. The clock report's layer check still fails, on
+The balancing is mended: axi_clk's mean arrival is within 6 ps of clk's
+at every corner. The clock report's layer check still fails, on
 16 trunk nets (the jogs of S35 and S36, ``runs/s35_s36_trunks_first.rst``)
 and on one leaf net, ``clknet_leaf_100_clk_regs``, with 0.5 um on M6; why
 that leaf reaches M6 was not read. The sample band is unchanged.

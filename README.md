@@ -145,15 +145,17 @@ What changed from R30 to R32, at its cause:
   clock pins lie on both sides of a macro a twin of its buffer for the far
   side (21 leaves); no leaf net reaches M6.
 
-Open (each in `signoff/pending`; both are the project's own checks, and
-neither is a sign-off item):
+Open (each in `signoff/pending`; all are the project's own checks, and
+none is a sign-off item):
 
-- the clock report on trunk layers: 16 of 172 trunk nets keep 15.7 um of
-  wire off M6 and M7 on R32 (R33: 16 of 169, 17.3 um), in detailed-route
-  jogs of 0.1 to 0.34 um and three M5 segments of about 4 um, after four
-  attempts (R27b, S31/R31, S32, S36); the detailed router has no layer
-  range for a single net, and it makes the short jogs with the trunks
-  routed alone (S36); R33 adds one leaf net with 0.5 um on M6;
+- the clock report on trunk layers: 16 of 169 trunk nets keep 17.3 um of
+  wire off M6 and M7 on R33 (R32: 16 of 172, 15.7 um), in detailed-route
+  jogs of 0.1 to 0.45 um, two M5 segments of about 4 um and two of about
+  2 um, after four attempts (R27b, S31/R31, S32, S36); the detailed router
+  has no layer range for a single net, and it makes the short jogs with
+  the trunks routed alone (S36);
+- the clock report on leaf layers, closed on R32, fails again on R33: one
+  leaf net of 802 has 0.5 um on M6, and why was not read;
 - the sample bus keeps 54.6% of its wire in its M6 band, after three
   attempts (R27c was the third).
 

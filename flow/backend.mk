@@ -16,9 +16,10 @@ RUN_ROUTE      = env -u COLUMNS THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -n
 RUN_ECO        = env -u COLUMNS THREADS=$(ECO_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit
 RUN_ECO_ROUTE  = env -u COLUMNS THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -threads $(ECO_ROUTE_THREADS) -exit
 RUN_BACKEND_PY = env -u COLUMNS $(OPENROAD) -python -no_splash -threads 1
+RUN_TREE_LAYERS = env -u COLUMNS THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) -python -no_splash -threads $(ECO_ROUTE_THREADS)
 BACKEND_COMMON = flow/backend_common.tcl flow/kit_views.tcl $(GRADE_OUT)/grade.inputs
 
-.PHONY: cts grt route vt eco finish gds views backend
+.PHONY: cts grt route vt eco tree_layers finish gds views backend
 
 backend: views
 
@@ -142,6 +143,31 @@ $(eval $(call eco_round,route,eco,0))
 $(eval $(call eco_round,eco,eco2,1))
 
 # ----------------------------------------------------------------------------
+# Clock tree nets onto their layers
+# ----------------------------------------------------------------------------
+# The tree nets that the detailed router took off their layers (trunks off
+# M6 and M7, leaves onto M6 or M7) are routed again with the other wires
+# kept and the layers they must not use barred along their paths (see
+# flow/tree_layers.py). It reads the last routed database: the ECO stage's
+# when ECO_STAGE is 1, else the route stage's.
+TREE_SOURCE := $(if $(filter 1,$(ECO_STAGE)),$(ECO_LAST),route)
+
+tree_layers: $(FLOW_OUT)/tree_layers.odb
+
+$(FLOW_OUT)/tree_layers.inputs: $(FLOW_OUT)/$(TREE_SOURCE).odb FORCE
+	@$(STAMP) $@ --value "$(TREE_SOURCE)" $(FLOW_OUT)/$(TREE_SOURCE).odb flow/tree_layers.py $(BACKEND_COMMON)
+
+# The Python bindings print a line for every box object that they free; the
+# log keeps the rest.
+$(FLOW_OUT)/tree_layers.odb: $(FLOW_OUT)/tree_layers.inputs | $(LOG_DIR)
+	$(RUN_TREE_LAYERS) flow/tree_layers.py $(FLOW_OUT)/$(TREE_SOURCE).odb $@ $(FLOW_OUT)/tree_layers.txt \
+	    > $(LOG_DIR)/tree_layers.raw 2>&1; status=$$?; \
+	    grep -v "^swig/python detected a memory leak" $(LOG_DIR)/tree_layers.raw > $(LOG_DIR)/tree_layers.log; \
+	    rm -f $(LOG_DIR)/tree_layers.raw; \
+	    [ $$status -eq 0 ] || (tail -20 $(LOG_DIR)/tree_layers.log; rm -f $@; exit 1)
+	grep "^tree_layers: \(before\|round\)\|Number of violations" $(LOG_DIR)/tree_layers.log | tail -8
+
+# ----------------------------------------------------------------------------
 # Threshold swap on the repaired or routed database
 # ----------------------------------------------------------------------------
 # Cells on the last setup misses and the drivers of slew misses take their
@@ -150,7 +176,7 @@ $(eval $(call eco_round,eco,eco2,1))
 # makes them and swaps back what would break hold there.
 vt: $(FLOW_OUT)/vt.odb
 
-VT_SOURCE := $(if $(filter 1,$(ECO_STAGE)),$(ECO_LAST),route)
+VT_SOURCE := tree_layers
 export VT_SOURCE
 
 $(FLOW_OUT)/vt.inputs: $(FLOW_OUT)/$(VT_SOURCE).odb FORCE

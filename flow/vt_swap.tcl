@@ -5,9 +5,9 @@
 # a cell or a wire. Each LVT and RVT cell of the kit has an SLVT twin of the
 # same outline and pin shapes, so swapping the master keeps the placement
 # and the routes as they are; only the implant in the GDS changes. It runs
-# on the ECO stage's last database (eco2.odb with two rounds, eco.odb with
-# one) or on the routed one (route.odb), as VT_SOURCE says, and needs no
-# router itself.
+# on the database of the tree-layer stage (tree_layers.odb, made from the ECO
+# stage's last database or the routed one; see flow/tree_layers.py), as
+# VT_SOURCE says, and needs no router itself.
 #
 # Candidates:
 #   - every combinational cell on a func path at SS whose slack is under

@@ -1,0 +1,406 @@
+# ============================================================================
+# tree_layers.py : clock tree nets back onto their layers (routed ECO)
+# ============================================================================
+#
+# usage: openroad -python tree_layers.py INPUT.odb OUTPUT.odb REPORT
+#
+# The clock tree's trunk nets are routed on M6 and M7 and its leaf nets on M2
+# to M5. Global route holds them there, but the detailed router still steps
+# off: a trunk changes M6 track through a short M5 jog where an M7 jog would
+# do as well, and now and then runs a few microns on M5 beside its own M7
+# path, and a leaf in a crowded register cluster climbs to M6 (trial S37 on
+# R33's routed database: 16 trunk nets with 40 such pieces, one leaf net).
+# Routing order does not change this (S36: the trunks routed alone on an
+# empty M6 and M7 still jog through M5), and the router has no layer range
+# for a single net.
+#
+# This stage takes the wires off the tree nets that leave their layers and
+# routes them again in detail, with every other wire kept, while the layer
+# next to the net's own is barred along its path:
+#   - a trunk: M5 over its M6 and M7 guides, except within PIN_CLEAR_UM of
+#     its pins, where it drops to the cells; M4 and below can then be
+#     reached only at a pin;
+#   - a leaf: M6 over its pins' bounding box grown by LEAF_GROW_UM, which
+#     also keeps it off M7.
+# A bar is an obstruction on a free track, as wide as a wire, where no other
+# net's shape, supply shape or macro obstruction lies within the layer's
+# spacing across the track and END_CLEAR_UM along it, nor within the kit's
+# end-of-line keep-out on the next track, so that no routed wire comes to
+# break a rule against it (trial S37: bars that kept only the spacing gave
+# 77 end-of-line keep-out violations in the first pass). The bars are
+# removed once the nets are routed, before the database is written, so
+# they reach no view.
+# Should a net still leave its layers, a second round bars the new pieces'
+# surroundings as well. The report lists each round's nets and pieces.
+#
+# Tree nets and pin access are read here as the own clock report reads them
+# (scripts/own/clock_report.py), but written again rather than imported, so
+# that the check does not share code with the stage that it judges.
+
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import odb
+from openroad import Design, Tech
+
+if len(sys.argv) != 4:
+    sys.exit("usage: tree_layers.py INPUT.odb OUTPUT.odb REPORT")
+source, output, report_path = sys.argv[1:]
+flow_dir = Path(__file__).resolve().parent
+drc_stem = str(Path(output).with_suffix(""))
+
+TRUNK_LAYERS = ("M6", "M7")
+LEAF_LAYERS = ("M2", "M3", "M4", "M5")
+TRUNK_BARRED = ("M5",)
+LEAF_BARRED = ("M6",)
+# The clock report allows 1 um of wire off the net's layers at each pin; the
+# bars stop short of that, so that the net's drop to a cell pin stays free.
+PIN_CLEAR_UM = 0.8
+ACCESS_UM = 1.0
+LEAF_GROW_UM = 1.0
+END_CLEAR_UM = 0.08
+# The kit's end-of-line keep-out: 0.048 um before and after a line end, and
+# 0.02425 um (M4, M5) or 0.03225 um (M6, M7) to the side, past the spacing.
+KEEPOUT_ALONG_UM = 0.08
+KEEPOUT_SIDE_UM = {"M4": 0.02425, "M5": 0.02425, "M6": 0.03225, "M7": 0.03225}
+ROUNDS = 2
+# Tree cells: buffers, inverters and clock gates. Anything else on a clock
+# net is a register or macro clock pin.
+TREE_CELL = re.compile(r"^(BUF|INV|ICG)")
+
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    wrapped = "set tl_status [catch {" + command + "} tl_result]; format {%d %s} $tl_status $tl_result"
+    status, _, text = design.evalTclString(wrapped).partition(" ")
+    if status != "0":
+        raise RuntimeError(f"{command.split()[0]}: {text}")
+    return text
+
+
+tcl(f"source {flow_dir}/backend_common.tcl")
+tcl(f"read_db {source}")
+tcl("backend_parasitics")
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+layers = {name: tech.getDB().getTech().findLayer(name) for name in ("M1", "M2", "M3", "M4", "M5", "M6", "M7")}
+lines = [f"tree_layers: {source} -> {output}"]
+
+
+def say(text):
+    print(f"tree_layers: {text}")
+    lines.append(text)
+
+
+# ----------------------------------------------------------------------------
+# Tree nets
+# ----------------------------------------------------------------------------
+def tree_class(net):
+    """trunk, leaf or None. An inverter with an open output is a dummy load."""
+    if net.isSpecial() or net.getSigType() != "CLOCK":
+        return None
+    tree = registers = 0
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster()
+        if TREE_CELL.match(master.getName()) and not master.isBlock():
+            outputs = [other for other in inst.getITerms() if other.isOutputSignal()]
+            if master.getName().startswith("INV") and all(other.getNet() is None for other in outputs):
+                continue
+            tree += 1
+        else:
+            registers += 1
+    if tree:
+        return "trunk"
+    if registers:
+        return "leaf"
+    return None
+
+
+def wire_shapes(net):
+    """(layer name, Rect, is via) of every shape of a net's wire. A via is
+    given once for each of its two metal layers, by its bounding box."""
+    shapes = []
+    wire = net.getWire()
+    if wire is None:
+        return shapes
+    iterator = odb.dbWirePathItr()
+    iterator.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while iterator.getNextPath(path):
+        while iterator.getNextShape(item):
+            shape = item.shape
+            box = odb.Rect(shape.getBox())
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                for layer in {via.getBottomLayer().getName(), via.getTopLayer().getName()}:
+                    shapes.append((layer, box, True))
+            else:
+                shapes.append((shape.getTechLayer().getName(), box, False))
+    return shapes
+
+
+def pin_boxes(net):
+    return [iterm.getBBox() for iterm in net.getITerms()]
+
+
+def touches(box, pin, reach):
+    return (box.xMin() <= pin.xMax() + reach and pin.xMin() - reach <= box.xMax()
+            and box.yMin() <= pin.yMax() + reach and pin.yMin() - reach <= box.yMax())
+
+
+def off_layer(net, kind):
+    """Wire pieces of a tree net off its layers, beyond pin access as the
+    clock report counts it."""
+    own = TRUNK_LAYERS if kind == "trunk" else LEAF_LAYERS
+    reach = int(ACCESS_UM * dbu)
+    pins = pin_boxes(net)
+    pieces = []
+    for layer, box, is_via in wire_shapes(net):
+        if is_via or layer in own or layer == "M1":
+            continue
+        length = max(box.dx(), box.dy()) - min(box.dx(), box.dy())
+        if kind == "trunk" and any(touches(box, pin, reach) and length <= 2 * reach + max(pin.dx(), pin.dy())
+                                   for pin in pins):
+            continue
+        pieces.append((layer, box))
+    return pieces
+
+
+def survey():
+    found = {}
+    for net in block.getNets():
+        kind = tree_class(net)
+        if kind is None:
+            continue
+        pieces = off_layer(net, kind)
+        if pieces:
+            found[net.getName()] = (net, kind, pieces)
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Free tracks
+# ----------------------------------------------------------------------------
+def track_pattern(layer):
+    """(vertical, origin, count, step) of a layer's preferred-direction tracks."""
+    for grid in block.getTrackGrids():
+        if grid.getTechLayer().getName() != layer:
+            continue
+        vertical = layers[layer].getDirection() == "VERTICAL"
+        if vertical and grid.getNumGridPatternsX() == 1:
+            return (True,) + tuple(grid.getGridPatternX(0))
+        if not vertical and grid.getNumGridPatternsY() == 1:
+            return (False,) + tuple(grid.getGridPatternY(0))
+    raise RuntimeError(f"no single track pattern on {layer}")
+
+
+def blockages(layer_names, skip_nets):
+    """Shapes on each layer that a bar must keep clear of: every other net's
+    wires and vias, supply wires and vias, block obstructions and macro
+    obstructions (the macros' obstructions take M1 to M4 whole)."""
+    shapes = defaultdict(list)
+    for net in block.getNets():
+        if net.isSpecial():
+            for swire in net.getSWires():
+                for sbox in swire.getWires():
+                    rect = odb.Rect(sbox.xMin(), sbox.yMin(), sbox.xMax(), sbox.yMax())
+                    if sbox.isVia():
+                        via = sbox.getTechVia() or sbox.getBlockVia()
+                        for layer in {via.getBottomLayer().getName(), via.getTopLayer().getName()}:
+                            if layer in layer_names:
+                                shapes[layer].append(rect)
+                    elif sbox.getTechLayer().getName() in layer_names:
+                        shapes[sbox.getTechLayer().getName()].append(rect)
+            continue
+        if net.getName() in skip_nets:
+            continue
+        for layer, box, _ in wire_shapes(net):
+            if layer in layer_names:
+                shapes[layer].append(box)
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        layer = box.getTechLayer().getName()
+        if layer in layer_names:
+            shapes[layer].append(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            continue
+        obstructed = {box.getTechLayer().getName() for box in master.getObstructions() if box.getTechLayer()}
+        box = inst.getBBox()
+        for layer in obstructed & set(layer_names):
+            shapes[layer].append(odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return shapes
+
+
+def subtract(intervals, cut):
+    low, high = cut
+    result = []
+    for start, end in intervals:
+        if end <= low or start >= high:
+            result.append((start, end))
+            continue
+        if start < low:
+            result.append((start, low))
+        if end > high:
+            result.append((high, end))
+    return result
+
+
+def bars(layer, regions, clear_boxes, shapes):
+    """Rects on the free tracks of a layer inside the regions, clear of the
+    shapes and of the clear boxes. A shape takes its own track and the
+    tracks within the layer's spacing of it, with END_CLEAR_UM beyond its
+    ends. The end-of-line keep-out of the kit's M4 to M7 reaches past the
+    spacing onto the next track, within KEEPOUT_ALONG_UM of a line end: a
+    bar leaves that much room beside every end of a shape on the next
+    track, and no bar ends beside a shape there."""
+    vertical, origin, count, step = track_pattern(layer)
+    width = layers[layer].getWidth()
+    spacing = layers[layer].getSpacing()
+    side = int(KEEPOUT_SIDE_UM[layer] * dbu)
+    along = int(END_CLEAR_UM * dbu)
+    keepout = int(KEEPOUT_ALONG_UM * dbu)
+    occupied = defaultdict(list)
+    beside = defaultdict(list)
+
+    def span_across(box):
+        return (box.xMin(), box.xMax()) if vertical else (box.yMin(), box.yMax())
+
+    def span_along(box):
+        return (box.yMin(), box.yMax()) if vertical else (box.xMin(), box.xMax())
+
+    def tracks_of(low, high):
+        first = max(0, -(-(low - origin) // step))
+        last = min(count - 1, (high - origin) // step)
+        return range(first, last + 1)
+
+    for box in shapes:
+        low, high = span_across(box)
+        start, end = span_along(box)
+        reach = width // 2 + max(spacing, side) + 1
+        for index in tracks_of(low - reach, high + reach):
+            position = origin + index * step
+            gap = max(low - position, position - high, 0) - width // 2
+            if gap < spacing:
+                occupied[index].append((start - along, end + along))
+            elif gap <= side:
+                beside[index].append((start, end))
+                occupied[index].append((start - keepout, start + keepout))
+                occupied[index].append((end - keepout, end + keepout))
+    result = []
+    for region in regions:
+        low, high = span_across(region)
+        start, end = span_along(region)
+        for index in tracks_of(low, high):
+            position = origin + index * step
+            free = [(start, end)]
+            for cut in occupied[index]:
+                free = subtract(free, cut)
+            for clear in clear_boxes:
+                c_low, c_high = span_across(clear)
+                if c_low - width // 2 - spacing < position < c_high + width // 2 + spacing:
+                    free = subtract(free, span_along(clear))
+            for piece_start, piece_end in free:
+                # Neither end of the bar may lie beside a shape on the next track.
+                moved = True
+                while moved and piece_start < piece_end:
+                    moved = False
+                    for n_start, n_end in beside[index]:
+                        if n_start - keepout < piece_start < n_end + keepout:
+                            piece_start = n_end + keepout
+                            moved = True
+                        if n_start - keepout < piece_end < n_end + keepout:
+                            piece_end = n_start - keepout
+                            moved = True
+                if piece_end - piece_start < 2 * width:
+                    continue
+                if vertical:
+                    result.append((position - width // 2, piece_start, position + width // 2, piece_end))
+                else:
+                    result.append((piece_start, position - width // 2, piece_end, position + width // 2))
+    return sorted(set(result))
+
+
+def grown(box, by):
+    return odb.Rect(box.xMin() - by, box.yMin() - by, box.xMax() + by, box.yMax() + by)
+
+
+def regions_of(net, kind, pieces):
+    """Where the net's barred layers are barred, and the boxes kept clear."""
+    if kind == "trunk":
+        regions = [odb.Rect(guide.getBox()) for guide in net.getGuides()
+                   if guide.getLayer().getName() in TRUNK_LAYERS]
+        regions += [grown(box, int(0.3 * dbu)) for _, box in pieces]
+        clear = [grown(pin, int(PIN_CLEAR_UM * dbu)) for pin in pin_boxes(net)]
+        return TRUNK_BARRED, regions, clear
+    pins = pin_boxes(net)
+    box = odb.Rect(min(p.xMin() for p in pins), min(p.yMin() for p in pins),
+                   max(p.xMax() for p in pins), max(p.yMax() for p in pins))
+    regions = [grown(box, int(LEAF_GROW_UM * dbu))] + [grown(piece, int(0.3 * dbu)) for _, piece in pieces]
+    return LEAF_BARRED, regions, []
+
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+barred = {}
+found = survey()
+say(f"before: {len(found)} tree nets off their layers, "
+    f"{sum(len(item[2]) for item in found.values())} pieces, "
+    f"{sum(max(b.dx(), b.dy()) - min(b.dx(), b.dy()) for item in found.values() for _, b in item[2]) / dbu:.3f} um")
+for name, (net, kind, pieces) in sorted(found.items()):
+    say(f"  {kind} {name}: " + ", ".join(
+        f"{layer} {(max(b.dx(), b.dy()) - min(b.dx(), b.dy())) / dbu:.3f} at ({b.xMin() / dbu:.2f}, {b.yMin() / dbu:.2f})"
+        for layer, b in pieces))
+
+for round_index in range(1, ROUNDS + 1):
+    if not found:
+        break
+    for name, (net, kind, pieces) in found.items():
+        previous = barred.get(name, (kind, [], []))
+        layer_names, regions, clear = regions_of(net, kind, pieces)
+        barred[name] = (kind, previous[1] + regions, clear)
+    skip = set(barred)
+    shapes = blockages(TRUNK_BARRED + LEAF_BARRED, skip)
+    created = []
+    per_layer = defaultdict(int)
+    for name, (kind, regions, clear) in barred.items():
+        layer_names = TRUNK_BARRED if kind == "trunk" else LEAF_BARRED
+        for layer in layer_names:
+            for rect in bars(layer, regions, clear, shapes[layer]):
+                created.append(odb.dbObstruction_create(block, layers[layer], *rect))
+                per_layer[layer] += 1
+    for name in barred:
+        net = block.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    say(f"round {round_index}: {len(barred)} nets routed again, bars "
+        + ", ".join(f"{layer} {count}" for layer, count in sorted(per_layer.items())))
+    drc_report = Path(f"{drc_stem}_drc_{round_index}.rpt")
+    tcl(f"detailed_route -output_drc {drc_report} -drc_report_iter_step 5 -verbose 1")
+    for obstruction in created:
+        odb.dbObstruction_destroy(obstruction)
+    if tcl("design_is_routed") != "1":
+        raise RuntimeError("the design has unrouted nets")
+    if not drc_report.is_file():
+        raise RuntimeError(f"the router wrote no violation report {drc_report}")
+    violations = sum(1 for line in drc_report.read_text().splitlines() if line.startswith("violation type"))
+    found = survey()
+    say(f"round {round_index}: {violations} routing violations left, {len(found)} tree nets off their layers, "
+        f"{sum(len(item[2]) for item in found.values())} pieces")
+    for name, (net, kind, pieces) in sorted(found.items()):
+        say(f"  {kind} {name}: " + ", ".join(
+            f"{layer} {(max(b.dx(), b.dy()) - min(b.dx(), b.dy())) / dbu:.3f} at ({b.xMin() / dbu:.2f}, {b.yMin() / dbu:.2f})"
+            for layer, b in pieces))
+
+tcl(f"write_db {output}")
+Path(report_path).write_text("\n".join(lines) + "\n")

@@ -15,21 +15,20 @@
 # for a single net.
 #
 # This stage takes the wires off the tree nets that leave their layers and
-# routes them again in detail, with every other wire kept, while the layer
-# next to the net's own is barred along its path:
-#   - a trunk: M5 over its M6 and M7 guides, except within PIN_CLEAR_UM of
-#     its pins, where it drops to the cells; M4 and below can then be
-#     reached only at a pin;
-#   - a leaf: M6 over its pins' bounding box grown by LEAF_GROW_UM, which
-#     also keeps it off M7.
+# routes them again in detail, with every other wire kept, while the layers
+# that the net must not use are barred along its path:
+#   - a trunk: M4 and M5 over its M6 and M7 guides, except within
+#     PIN_CLEAR_UM of its pins, where it drops to the cells;
+#   - a leaf: M6 and M7 over its pins' bounding box grown by LEAF_GROW_UM.
 # A bar is an obstruction on a free track, as wide as a wire, where no other
 # net's shape, supply shape or macro obstruction lies within the layer's
-# spacing across the track and END_CLEAR_UM along it, nor within the kit's
-# end-of-line keep-out on the next track, so that no routed wire comes to
-# break a rule against it (trial S37: bars that kept only the spacing gave
-# 77 end-of-line keep-out violations in the first pass). The bars are
-# removed once the nets are routed, before the database is written, so
-# they reach no view.
+# spacing across the track and END_CLEAR_UM along it. The kit's end-of-line
+# keep-out reaches one track further near a line end, and the router mends
+# what a bar breaks there by moving the other net's wire. Bars that kept
+# that keep-out as well left gaps, and two trunk nets jogged through them
+# (trial S37b: 2 nets left after one round, against 0 with these bars,
+# trial S37). The bars are removed once the nets are routed, before the
+# database is written, so they reach no view.
 # Should a net still leave its layers, a second round bars the new pieces'
 # surroundings as well. The report lists each round's nets and pieces.
 #
@@ -53,18 +52,14 @@ drc_stem = str(Path(output).with_suffix(""))
 
 TRUNK_LAYERS = ("M6", "M7")
 LEAF_LAYERS = ("M2", "M3", "M4", "M5")
-TRUNK_BARRED = ("M5",)
-LEAF_BARRED = ("M6",)
+TRUNK_BARRED = ("M4", "M5")
+LEAF_BARRED = ("M6", "M7")
 # The clock report allows 1 um of wire off the net's layers at each pin; the
 # bars stop short of that, so that the net's drop to a cell pin stays free.
 PIN_CLEAR_UM = 0.8
 ACCESS_UM = 1.0
 LEAF_GROW_UM = 1.0
 END_CLEAR_UM = 0.08
-# The kit's end-of-line keep-out: 0.048 um before and after a line end, and
-# 0.02425 um (M4, M5) or 0.03225 um (M6, M7) to the side, past the spacing.
-KEEPOUT_ALONG_UM = 0.08
-KEEPOUT_SIDE_UM = {"M4": 0.02425, "M5": 0.02425, "M6": 0.03225, "M7": 0.03225}
 ROUNDS = 2
 # Tree cells: buffers, inverters and clock gates. Anything else on a clock
 # net is a register or macro clock pin.
@@ -259,18 +254,13 @@ def bars(layer, regions, clear_boxes, shapes):
     """Rects on the free tracks of a layer inside the regions, clear of the
     shapes and of the clear boxes. A shape takes its own track and the
     tracks within the layer's spacing of it, with END_CLEAR_UM beyond its
-    ends. The end-of-line keep-out of the kit's M4 to M7 reaches past the
-    spacing onto the next track, within KEEPOUT_ALONG_UM of a line end: a
-    bar leaves that much room beside every end of a shape on the next
-    track, and no bar ends beside a shape there."""
+    ends."""
     vertical, origin, count, step = track_pattern(layer)
     width = layers[layer].getWidth()
     spacing = layers[layer].getSpacing()
-    side = int(KEEPOUT_SIDE_UM[layer] * dbu)
+    across = width // 2 + spacing
     along = int(END_CLEAR_UM * dbu)
-    keepout = int(KEEPOUT_ALONG_UM * dbu)
     occupied = defaultdict(list)
-    beside = defaultdict(list)
 
     def span_across(box):
         return (box.xMin(), box.xMax()) if vertical else (box.yMin(), box.yMax())
@@ -286,16 +276,8 @@ def bars(layer, regions, clear_boxes, shapes):
     for box in shapes:
         low, high = span_across(box)
         start, end = span_along(box)
-        reach = width // 2 + max(spacing, side) + 1
-        for index in tracks_of(low - reach, high + reach):
-            position = origin + index * step
-            gap = max(low - position, position - high, 0) - width // 2
-            if gap < spacing:
-                occupied[index].append((start - along, end + along))
-            elif gap <= side:
-                beside[index].append((start, end))
-                occupied[index].append((start - keepout, start + keepout))
-                occupied[index].append((end - keepout, end + keepout))
+        for index in tracks_of(low - across + 1, high + across - 1):
+            occupied[index].append((start - along, end + along))
     result = []
     for region in regions:
         low, high = span_across(region)
@@ -307,20 +289,9 @@ def bars(layer, regions, clear_boxes, shapes):
                 free = subtract(free, cut)
             for clear in clear_boxes:
                 c_low, c_high = span_across(clear)
-                if c_low - width // 2 - spacing < position < c_high + width // 2 + spacing:
+                if c_low - across < position < c_high + across:
                     free = subtract(free, span_along(clear))
             for piece_start, piece_end in free:
-                # Neither end of the bar may lie beside a shape on the next track.
-                moved = True
-                while moved and piece_start < piece_end:
-                    moved = False
-                    for n_start, n_end in beside[index]:
-                        if n_start - keepout < piece_start < n_end + keepout:
-                            piece_start = n_end + keepout
-                            moved = True
-                        if n_start - keepout < piece_end < n_end + keepout:
-                            piece_end = n_start - keepout
-                            moved = True
                 if piece_end - piece_start < 2 * width:
                     continue
                 if vertical:

@@ -87,7 +87,7 @@ lines = [f"tree_layers: {source} -> {output}"]
 
 
 def say(text):
-    print(f"tree_layers: {text}")
+    print(f"tree_layers: {text}", flush=True)
     lines.append(text)
 
 

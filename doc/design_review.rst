@@ -490,8 +490,8 @@ Each is listed with its fix and the run that shows it.
        rounds' incremental routes. The detailed router adds 22 um on 29
        other nets, in jogs of up to 4 um.
      - Serious
-     - Open. The 0.25 capacity adjustment on M6 and M7 is part of the
-       cause: without it, 2 of the 4 nets of the first global route keep
+     - Closed by R34 (see the end of this entry). The 0.25 capacity
+       adjustment on M6 and M7 is part of the cause: without it, 2 of the 4 nets of the first global route keep
        off-layer guides (R26 scratch routes). Why the router leaves the
        layer range for those two was not found. The leaf nets that reach M6 do so because leaf nets have
        the signal layers M2 to M7. With M6 and M7 whole (R27b) five nets
@@ -515,8 +515,17 @@ Each is listed with its fix and the run that shows it.
        M6 crossed a register-file macro there, whose obstruction leaves M6
        the only horizontal layer over it (R31); from R32 the tree stage
        splits a leaf that straddles a macro, and no leaf net reaches M6.
+       What was left on R33 (16 of 169 trunk nets, 17.3 um, and one leaf
+       net with 0.5 um on M6) is the detailed router's own choice: routed
+       alone on empty M6 and M7, the trunks still jog through M5 (S36).
+       From R34 a tree-layer stage after the ECO stage routes those nets
+       again with every other wire kept and the layers they must not use
+       barred along their paths (``flow/tree_layers.py``): on R33's ECO
+       database one round left none of the 17 nets off its layers and no
+       routing violation (S37, and R34 in the chain).
      - R26 (own clock report on the guides of ``grt.odb``, on a global
-       route without repair, and on ``route.odb``), R30, S31, R31, R32
+       route without repair, and on ``route.odb``), R30, S31, R31, R32,
+       S36, S37, R34
    * - F14
      - The ECO stage's detailed route on R26's block stopped in its third
        iteration with DRT-1231, no access point on the SI pin of a flop

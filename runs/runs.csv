@@ -50,3 +50,7 @@ S34,a204b7a,"trial, scratch: R32's tree stage rerun to its axi_clk balancing wit
 S35,5c8b966,"trial, scratch: R32's stages rerun from a clean clone to the route stage (the same tree lines; route.odb 16 of 172 trunk nets off M6/M7), and its placement given to the tree stage of 2691908: 12 root buffers on axi_clk, mean arrival 2.6 ps before clk's at SS",,,,,0,,s35_s36_trunks_first.rst
 S36,2691908,"trial, scratch, with runs/s36/trunks_first.patch applied to 2691908, on S35's grt_tracks.odb: the clock trunks routed in detail alone first, the other nets' guides set aside (runs/s36/trunks_first.patch): 15 of 172 trunk nets still jog through M5/M4 with no signal wire on M6/M7 (longest 0.448 um); the jogs are the router's own; not taken",,,,,,,s35_s36_trunks_first.rst
 R33,2691908,"closure run from a clean clone (make final at 2691908): axi_clk root buffers balanced from a chained buffer's delay (12 buffers; mean arrivals 5.8 ps apart at SS, R32 60.3 ps); whole sign-off run with --record: SIGNOFF PASS, 28 passed; own checks pass but the clock report layers (16 of 169 trunk nets, 17.3 um, off M6/M7; 1 leaf net with 0.5 um on M6)",+6.9,0.0,+10.8,0,0,15718.5,r33_closure_run.rst
+S37,8b2479f,"trial, scratch, on R33's eco2.odb: the tree-layer stage with bars on M4/M5 for trunks and M6/M7 for leaves, clear of the spacing only (the form that 8b2479f keeps): one round left 0 of 17 tree nets off their layers and 0 routing violations; 43 nets' wires changed; own clock report layers pass on its database",,,,,0,,s37_tree_layers.rst
+S37b,8196731,"trial, scratch, on R33's eco2.odb: bars that also keep the end-of-line keep-out of the next track (M5 for trunks, M6 for leaves): 2 trunk nets jogged through the gaps after one round; stopped in its second round; not taken",,,,,,,s37_tree_layers.rst
+S39,2691908,"reading, no run: where R33's sample-bus wire outside its M6 band lies (runs/s39): about 14,400 um within 1 um of a pin, 4,800 um on M6 above the band, the rest on M2-M5 below it; 372 M6 tracks in the band clear of supply pads for 257 signals",,,,,,,
+R34,8b2479f,"closure run: R33's clean clone updated to 8b2479f, make final reran the tree-layer stage and every stage after it; whole sign-off run with --record: SIGNOFF PASS, 28 passed; every own check passes, the clock report included (0 of 169 trunk nets off M6/M7, 0 of 802 leaf nets off M2-M5)",+9.7,0.0,+10.6,0,0,15718.5,r34_closure_run.rst

@@ -5,11 +5,11 @@ canby_minv,core_area_um2,32286.8
 canby_minv,die_area_um2,33901.1
 canby_minv,excepted_endpoints,8
 canby_minv,exceptions,9
-canby_minv,hold_slack_ns,0.010834
+canby_minv,hold_slack_ns,0.010649
 canby_minv,max_delays_ns,0.943
 canby_minv,period_ns,0.943
 canby_minv,power_mw,143.726
-canby_minv,setup_slack_ns,0.00693
+canby_minv,setup_slack_ns,0.009747
 canby_minv,synth_cells,85262
 canby_minv,timed_endpoints,72924
-canby_minv,wire_length_um,607572
+canby_minv,wire_length_um,607583

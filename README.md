@@ -94,8 +94,9 @@ R34 reran only the stages from the tree-layer stage on, in R33's clone; a
 run of the same flow from an empty `build/` (R35, started at 8196731 and
 updated to 8b2479f and 1a7a61e before the first stage that reads what
 each changed) had not ended when these figures were written. The test
-command, `bash .ci/run`, was last run in a clean clone with an empty HOME
-at commit 1a7a61e (see the end of this section for its result).
+command, `bash .ci/run`, passed in a clean clone with an empty HOME at
+commit 1a7a61e (9 passed, 0 failed); the commits after it change records
+and documents only.
 
 Closed on R34: every sign-off check; setup and hold in both modes at every
 corner; data-net slew; static IR drop; DRC, LVS and routing; the SDC

@@ -42,8 +42,13 @@ The whole ``signoff run`` ended (``runs/r34/signoff_excerpt.txt``)::
     SIGNOFF PASS canby_minv: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
 
-``--record`` wrote ``runs/signoff.csv``, committed with R34's figures; a
-second run that compares them was not made. ``make -k own-checks`` passed
+``--record`` wrote ``runs/signoff.csv``, committed with R34's figures. A
+second whole run on the same database at commit 0121c5c, which holds that
+file, compared them (``runs/r34/signoff_check_excerpt.txt``)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS canby_minv: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults ``make -k own-checks`` passed
 every check (scan shift, reset, clock report, design targets, end-of-life
 timing, ports, views read-back).
 

@@ -87,8 +87,10 @@ layers and 0 routing violations, and changed the wires of 43 nets
 `SIGNOFF PASS canby_minv: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record` (`runs/r34/signoff_excerpt.txt`), and
 `make -k own-checks` passed every own check, the clock report included
-(`runs/r34/clock_report_excerpt.txt`). No second run has compared
-`runs/signoff.csv` with R34's database.
+(`runs/r34/clock_report_excerpt.txt`). A second whole run on the same
+final database, at commit 0121c5c, which holds that file, compared the
+figures and ended `SIGNOFF PASS canby_minv: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults` (`runs/r34/signoff_check_excerpt.txt`).
 
 R34 reran only the stages from the tree-layer stage on, in R33's clone; a
 run of the same flow from an empty `build/` (R35, started at 8196731 and

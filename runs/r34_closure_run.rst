@@ -114,5 +114,10 @@ R35 is ``make final`` in a clean clone started at commit 8196731 with
 placement and to 1a7a61e (the stage's log lines flushed) during the clock
 tree stage, each before the first stage that reads what those commits
 changed.
-Its results are given in the README's status when it ends; if the session
-ends first, it is listed there as not finished.
+It was paused for 30 minutes while CI ran. When this record was written
+(11:40 UTC) it had reached the hand-off views: its stage lines
+(global-route repair, route and ECO violations, ECO slack lines) are the
+same as R33's through the ECO stage's second round, and its tree-layer and
+swap lines are R34's (17 nets barred, 0 left, 0 violations; 34 cells to
+SLVT), in a different order only where 1a7a61e flushes the stage's lines.
+Its sign-off run and own checks were not run.

@@ -95,7 +95,9 @@ frozen, antenna, rebuilt, levels, faults` (`runs/r34/signoff_check_excerpt.txt`)
 R34 reran only the stages from the tree-layer stage on, in R33's clone; a
 run of the same flow from an empty `build/` (R35, started at 8196731 and
 updated to 8b2479f and 1a7a61e before the first stage that reads what
-each changed) had not ended when these figures were written. The test
+each changed) had reached the hand-off views when these figures were written, with
+stage lines the same as R33's through the ECO stage and R34's from the
+tree-layer stage on; its sign-off was not run. The test
 command, `bash .ci/run`, passed in a clean clone with an empty HOME at
 commit 1a7a61e (9 passed, 0 failed); the commits after it change records
 and documents only.

@@ -7,8 +7,8 @@ for g in b.getTrackGrids():
     if g.getTechLayer().getName() == "M6":
         o, n, st = g.getGridPatternY(0)
 ys = [o + i * st for i in range(n) if core.yMin() <= o + i * st <= top]
-w = 16  # half width 0.032/2 in dbu? computed below
-w = tech.getDB().getTech().findLayer("M6").getWidth() // 2 + tech.getDB().getTech().findLayer("M6").getSpacing()
+m6 = tech.getDB().getTech().findLayer("M6")
+w = m6.getWidth() // 2 + m6.getSpacing()
 pads = []
 for net in b.getNets():
     if not net.isSpecial(): continue

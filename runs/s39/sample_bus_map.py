@@ -21,7 +21,7 @@ for net in nets.values():
         if layer == "M6" and box.yMax() <= band_top:
             continue
         near = any(box.xMin() <= p.xMax() + reach and p.xMin() - reach <= box.xMax() and box.yMin() <= p.yMax() + reach and p.yMin() - reach <= box.yMax() for p in pins)
-        key = (layer if not (layer == "M6") else "M6 above")
+        key = "M6 above" if layer == "M6" else layer
         if near:
             access[key] += run
         else:

@@ -54,3 +54,4 @@ S37,8b2479f,"trial, scratch, on R33's eco2.odb: the tree-layer stage with bars o
 S37b,8196731,"trial, scratch, on R33's eco2.odb: bars that also keep the end-of-line keep-out of the next track (M5 for trunks, M6 for leaves): 2 trunk nets jogged through the gaps after one round; stopped in its second round; not taken",,,,,,,s37_tree_layers.rst
 S39,2691908,"reading, no run: where R33's sample-bus wire outside its M6 band lies (runs/s39): about 14,400 um within 1 um of a pin, 4,800 um on M6 above the band, the rest on M2-M5 below it; 372 M6 tracks in the band clear of supply pads for 257 signals",,,,,,,
 R34,8b2479f,"closure run: R33's clean clone updated to 8b2479f, make final reran the tree-layer stage and every stage after it; whole sign-off run with --record: SIGNOFF PASS, 28 passed; every own check passes, the clock report included (0 of 169 trunk nets off M6/M7, 0 of 802 leaf nets off M2-M5)",+9.7,0.0,+10.6,0,0,15718.5,r34_closure_run.rst
+R35,1a7a61e,"make final from an empty build folder, started at 8196731 and updated to 8b2479f and 1a7a61e before the first stage that reads what each changed; stopped at the hand-off views at landing: its stage lines match R33's through the ECO stage and R34's from the tree-layer stage on; no sign-off run",,,,,0,,r34_closure_run.rst

@@ -193,6 +193,23 @@ def coupled_set(rng):
     return 0x10000000, matrices
 
 
+# Powers-of-two pivots, so that the exact inverse is the expected result.
+# Element (14,14) takes a product term at shift 16. S = 2.
+def wideshift_set(rng):
+    entries = diagonal_matrix([16382] * (N - 1) + [8283])
+    entries[(14, 15)] = complex(11648, 0)
+    return 0x00020000, [hermitian(entries)]
+
+
+# Pivot 1 under a loaded diagonal of 16,385 and a later row loaded at 3, so
+# that the R-part update of row 2 at step 1 takes shift 16. S = 0.
+def wideshiftzero_set(rng):
+    entries = diagonal_matrix([16384, 16385, 3] + [16384] * (N - 3))
+    entries[(0, 1)] = complex(16384, 0)
+    entries[(1, 2)] = complex(1, 0)
+    return 0x00000000, [hermitian(entries)]
+
+
 SETS = {
     "workload": workload_set,
     "basic": basic_set,
@@ -204,6 +221,8 @@ SETS = {
     "rbound": rbound_set,
     "rboundzero": rboundzero_set,
     "coupled": coupled_set,
+    "wideshift": wideshift_set,
+    "wideshiftzero": wideshiftzero_set,
 }
 
 

@@ -12,8 +12,6 @@ from reciprocal import reciprocal  # noqa: E402
 N = 16
 GUARD = 8
 TERM_BITS = 36
-SHIFT_MIN = -40
-SHIFT_MAX = 15
 REFERENCE_OFFSET = 32
 EXPONENT_FLOOR = -128
 
@@ -56,8 +54,7 @@ def lead(value):
 
 
 def align(value, shift, flag=None):
-    shift = max(SHIFT_MIN, min(SHIFT_MAX, shift))
-    wide = (value << SHIFT_MAX) >> (SHIFT_MAX - shift)
+    wide = value << shift if shift >= 0 else value >> -shift
     if flag is None:
         return saturate(wide, TERM_BITS)
     return flag.check(wide, TERM_BITS)

@@ -377,32 +377,34 @@ module minv_mac_col #(
   // Combine and align to the reference exponent
   // ==========================================================================
 
+  // Left shifts reach 19 in the product and 16 in the elimination. Right
+  // shifts past 40 leave only the sign of the 35-bit sum.
   function automatic logic [5:0] right_shift(input logic signed [7:0] shift);
     logic signed [7:0] clamped;
-    if (shift > 8'sd15) begin
-      clamped = 8'sd15;
+    if (shift > 8'sd19) begin
+      clamped = 8'sd19;
     end else if (shift < -8'sd40) begin
       clamped = -8'sd40;
     end else begin
       clamped = shift;
     end
-    return 6'(8'sd15 - clamped);
+    return 6'(8'sd19 - clamped);
   endfunction
 
-  function automatic logic signed [49:0] align_move(input logic signed [34:0] value,
+  function automatic logic signed [53:0] align_move(input logic signed [34:0] value,
                                                      input logic [5:0]         right);
-    logic signed [49:0] wide;
-    wide = 50'(value) <<< 15;
+    logic signed [53:0] wide;
+    wide = 54'(value) <<< 19;
     return wide >>> right;
   endfunction
 
-  function automatic logic align_overflow(input logic signed [49:0] moved);
-    return moved[49:35] != {15{moved[49]}};
+  function automatic logic align_overflow(input logic signed [53:0] moved);
+    return moved[53:35] != {19{moved[53]}};
   endfunction
 
-  function automatic logic signed [35:0] align_saturate(input logic signed [49:0] moved);
+  function automatic logic signed [35:0] align_saturate(input logic signed [53:0] moved);
     if (align_overflow(moved)) begin
-      return moved[49] ? -36'sh8_0000_0000 : 36'sh7_FFFF_FFFF;
+      return moved[53] ? -36'sh8_0000_0000 : 36'sh7_FFFF_FFFF;
     end
     return moved[35:0];
   endfunction
@@ -438,8 +440,8 @@ module minv_mac_col #(
     addend_s1  <= addend_m2;
   end
 
-  logic signed [49:0] moved_real;
-  logic signed [49:0] moved_imag;
+  logic signed [53:0] moved_real;
+  logic signed [53:0] moved_imag;
   logic               term_saturated;
 
   assign moved_real = align_move(sum_real, right_c);

@@ -36,7 +36,7 @@ signoff_only() {
 # ----------------------------------------------------------------------------
 step recip_unit      bash tests/recip/run.sh
 step periphery_unit  bash tests/periphery/run.sh
-step error_limit     python3 tests/review/error_limit.py workload basic edges tinysigma nosigma rbound rboundzero coupled
+step error_limit     python3 tests/review/error_limit.py workload basic edges tinysigma nosigma rbound rboundzero coupled wideshift wideshiftzero
 step port_check      bash tests/own/port_check_cases.sh
 step views_read      bash tests/own/views_read_cases.sh
 

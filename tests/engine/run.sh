@@ -21,7 +21,7 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
     || { tail -30 "$build/build.log"; exit 1; }
 
 status=0
-for set in ${SETS:-workload basic edges nosigma tinysigma unitsigma fullsigma}; do
+for set in ${SETS:-workload basic edges nosigma tinysigma unitsigma fullsigma wideshift wideshiftzero}; do
     "$build/Vminv_engine_tb" +set="$set" > "$build/$set.log" 2>&1 || true
     grep -E "FIGURE|^set|mismatch|BENCH|Error|error" "$build/$set.log" | head -12
     grep -q "^BENCH PASS" "$build/$set.log" && ! grep -q "^BENCH FAIL" "$build/$set.log" || status=1

@@ -68,9 +68,10 @@ export SLEW_MARGIN_PCT         = 20
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 # Hold repair keeps this much setup slack on the paths that it delays. The
-# leaf slew target at SS keeps the typical corner under its 40 ps limit.
+# leaf slew target at SS leaves 10% of the 40 ps clock limit for the routed
+# wire, so that every clock pin meets the limit at every corner.
 export HOLD_SETUP_MARGIN_PS = 20
-export LEAF_SLEW_PS         = 50
+export LEAF_SLEW_PS         = 36
 # Trunk nets over this slew at SS on the tree stage's estimate get a twin of
 # their driver (flow/cts.tcl).
 export TRUNK_SLEW_PS        = 50

@@ -106,7 +106,9 @@ proc driver_iterm {net} {
 # that leaf's registers and the leaf keeps its slew. Both clock pins of a
 # 1R1W macro share the buffer: the write clock alone is not a register clock
 # in Liberty, and the router would take a net with only that pin for a trunk.
-set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# A 256x34 clock pin loads 25 fF, which a BUFx12f drives at about 47 ps at
+# SS, over the 40 ps clock limit, so the buffer is a BUFx24.
+set sram_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set macro_pins [dict create]
 foreach entry $sram_clocks {
     lassign $entry iterm net
@@ -543,7 +545,7 @@ legalize fourth
 # ----------------------------------------------------------------------------
 # Repair and legalization move registers after the tree was sized. A leaf
 # whose worst clock-pin slew at SS is over the target gets the next larger
-# buffer. The target keeps the typical corner under its 40 ps limit.
+# buffer.
 set leaf_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 for {set round 0} {$round < 3} {incr round} {
     set worst_by_net [dict create]

@@ -52,8 +52,9 @@ output element           16-bit I, Q          inv_exp - 15, per row
 --------
 
 Off-diagonal elements are the 16-bit inputs sign-extended to 17 bits. The
-diagonal real part is g + S, where S = (SIGMA + 2^15) >> 16 is the integer
-regularization, saturated to 2^16 - 1, and its imaginary part is 0.
+diagonal real part is g + S, saturated to 2^16 - 1, where
+S = (SIGMA + 2^15) >> 16 (0 to 2^16) is the integer regularization, and its
+imaginary part is 0.
 
 Because g is at most 2^15 - 1, no diagonal saturates while S is at most 2^15,
 which holds for SIGMA up to 0x80007FFF. For larger S the engine sees only the
@@ -66,10 +67,21 @@ full scale exactly.
 
 Step k (k = 0 to 14) takes the current row k as its pivot row. The reciprocal
 of its diagonal is formed by the reciprocal core with pivot exponent 0, which
-also applies the clamp: a pivot at or below zero, or below the larger of s and
-one LSB, is replaced by that threshold, the clamp counter and sticky bit are
-set, and ``inv_err`` is raised on every beat of the matrix. The reciprocal of
-d_15 is formed after step 14 for the product.
+also applies the clamp. A pivot at or below zero, or below the larger of s and
+one LSB, is replaced by that threshold and counts as a clamp (section 5). Here
+s is taken with its mantissa truncated to 16 significant bits, for the compare
+and for the value. For example, SIGMA = 0x80008000 (s = 32,768.5) does not
+clamp a pivot of 32,768, and SIGMA = 0x00028000 clamps a pivot of 2 to 2.5.
+The reciprocal of d_15 is formed after step 14 for the product.
+
+The pivot, or the threshold, is normalized to x in [2^15, 2^16), so that its
+value is x * 2^(E - 16). The seed is y0 = floor((2^32 + D) / 2D) with
+D = 2^15 + 128i + 64, where i is x[14:7], and one Newton-Raphson step gives
+
+   y1 = (y0 (2^17 - floor(x y0 / 2^15)) + 2^15) >> 16
+
+The reciprocal r is y1 with rho = -15 - E. When y1 reaches 2^16, r is y1
+halved and rho is raised by one.
 
 The scaled row is W_kj = round(P_kj * r, 16) for every column j other than k,
 where P_k is the pivot row as stored and r the reciprocal mantissa, rounded
@@ -190,10 +202,10 @@ accurate. The rounding of output elements to 16 bits (section 6) can reach
 ==============
 
 Output row i holds P_iy for y <= i and conj(P_yi) for y > i. Its exponent
-inv_exp is the largest of bit_length(max(abs(I), abs(Q))) + e_P over the 16
-elements, so that every element is below 2^inv_exp. A row of zeros has
-inv_exp = -128. Each element is shifted by inv_exp - 15 - e_P, rounded half up
-and saturated to 16 bits. The value of an output element is
+inv_exp is the largest of bit_length(max(abs(I), abs(Q))) + e_P over the
+nonzero elements of the row, so that every element is below 2^inv_exp. A row
+of zeros has inv_exp = -128. Each element is shifted by inv_exp - 15 - e_P,
+rounded half up and saturated to 16 bits. The value of an output element is
 
    inv_mantissa * 2^(inv_exp - 15)
 
@@ -270,7 +282,7 @@ output element                  one LSB at inv_exp - 15 on I and Q
 ==============================  ==============================================
 
 The reciprocal figure is the worst over all 32,768 normalized mantissas,
-which is 2.95e-5, just below 2^-15. The output figure covers the rounding to
+which is 2.954e-5, just below 2^-15. The output figure covers the rounding to
 16 bits and the saturation of a value that rounds to 2^15. The limit does not
 apply to a matrix with ``inv_err`` at 1.
 

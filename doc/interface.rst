@@ -194,13 +194,15 @@ of the row, the same on its four beats, and every element of the row is below
 ``inv_err`` is 1 on all 64 beats of a matrix in which a pivot was clamped, a
 loaded diagonal saturated or a value saturated in the elimination or the
 product, and 0 on all beats of any other matrix. A pivot is clamped when it
-falls below the larger of s and one LSB. No loaded diagonal saturates while
-SIGMA is at most 0x80007FFF. A saturation means that the input is not
-positive definite or that its smallest eigenvalue lies far below the larger
-of s and one LSB. The rounding, the choice of exponent, the clamp and
-saturation rules and the accuracy are defined in the arithmetic
-specification. The testbench compares each beat bit for bit, ``inv_exp`` and
-``inv_err`` included, with the reference model's vectors.
+falls below the larger of s and one LSB, where s is taken with its mantissa
+truncated to 16 significant bits, for the compare and for the value. No
+loaded diagonal saturates while SIGMA is at most 0x80007FFF. A saturation
+means that the input is not positive definite or that its smallest
+eigenvalue lies far below the larger of s and one LSB. The rounding, the
+choice of exponent, the clamp and saturation rules and the accuracy are
+defined in the arithmetic specification. The testbench compares each beat
+bit for bit, ``inv_exp`` and ``inv_err`` included, with the reference
+model's vectors.
 
 3.4 Framing
 -----------
@@ -299,12 +301,14 @@ STATUS      1      FRAME_ERROR  an input frame was dropped (sticky, write 1 to
 STATUS      2      BUSY         the engine holds a matrix (live, read only)
 ==========  =====  ===========  ==============================================
 
-ENABLE and SIGMA are sampled when the engine starts a matrix, and the matrix
-keeps these values to its end. Because ENABLE resets to 0, the engine starts
-no matrix after reset until software writes CTRL. BUSY is 1 from the start of
-a matrix's load until its last result is written into an output slot. A
-matrix waiting in an input slot or leaving from an output slot does not set
-BUSY.
+ENABLE and SIGMA are sampled in one cycle, when the engine starts a matrix,
+and the matrix keeps these values to its end. A matrix that waits complete
+behind another starts when the output pass of the matrix ahead of it starts,
+before that matrix's first output beat. Because ENABLE resets to 0, the
+engine starts no matrix after reset until software writes CTRL. BUSY is 1
+from the start of a matrix's load until its last result is written into an
+output slot. A matrix waiting in an input slot or leaving from an output
+slot does not set BUSY.
 
 4.2 Accesses
 ------------
@@ -459,7 +463,9 @@ accept either outcome.
      - An event on or before the edge that accepts the write is cleared. An
        event after the edge on which the B response is taken leaves the bit
        set. Between the two the order is free. The counter counts the event
-       in all cases.
+       in all cases. A dropped frame whose last beat is taken while both
+       input slots hold complete matrices is counted, and sets FRAME_ERROR,
+       when a slot frees. A W1C write accepted before then does not clear it.
    * - input slots full (ENABLE 0, or the output blocked)
      - At least two complete matrices are taken, and a few beats of the next
        may enter the skid buffer. Then ``gram_ready`` falls. No beat is lost

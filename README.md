@@ -53,7 +53,7 @@ is the run before it, R32 the one before that, R25 the release run.
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | the same |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%); the three survivors each proved harmless (`tests/mutants/run.sh`: PROOFS PASS) | the same |
 | Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.37 of the limit (`tests/review/error_limit.py`, 07ab180) | |
-| Cells | about 85,000 planned (specification, section 6.2), 100,000 ceiling | 85,262 synthesized; 111,084 in the final database besides taps, fill and macros, 15,718.5 um2 of cells | the same |
+| Cells | about 50,000 (specification, section 6.2) | missed: 85,262 synthesized, with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 111,084 in the final database (R34) besides taps, fill and macros, 15,718.5 um2 of cells | the same |
 | Die area | 34,000 um2 | 33,901 um2 (231.66 x 146.34 um) | 33,901 um2 |
 | Routed setup, func | no negative slack | +9.7 ps at SS, +168.5 ps at TT, +233.1 ps at FF | +6.9 ps at SS |
 | Routed setup, shift | no negative slack | +843.4 ps at SS | +843.3 ps |
@@ -64,7 +64,7 @@ is the run before it, R32 the one before that, R25 the release run.
 | Clock-pin slew | 40 ps at TT | 33.4 ps (sign-off), 34.4 ps (own) | 34.4 ps (own) |
 | Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 18.4 ps SS, 20.3 TT, 21.7 FF (own); 18.5, 19.3, 20.2 ps by sign-off; axi_clk 6.5 ps | 18.5 / 20.3 / 21.7 ps |
 | Clock trunks on M6 and M7, leaves on M2 to M5 | every trunk segment, every leaf net | 0 of 169 trunk nets with wire off M6 and M7; 0 of 802 leaf nets off M2 to M5 | 16 of 169 (17.3 um); 1 leaf net |
-| Static IR drop | 3% a rail (2% design share) | VDD 2.23%, VSS 2.10% | the same |
+| Static IR drop | 3% a rail (2% design share) | VDD 2.23%, VSS 2.10% (15.6 and 14.7 mV, R34), within 3%; 2% design share missed, which leaves the chip grid 0.77% on VDD and 0.90% on VSS (integration notes, section 6) | the same |
 | Sample bus in its M6 band | the band | 54.6% of its routed wire (R33's route, which R34 keeps) | 54.6% |
 | Delivered SDCs read back | 1 ps of the project SDC | 6 of 6 mode and corner files agree | 6 of 6 |
 | End-of-life timing (own) | no negative slack | func SS setup +1.7 ps, FF hold +10.6 ps | +1.7 ps, +10.8 ps |
@@ -103,7 +103,7 @@ commit 1a7a61e (9 passed, 0 failed); the commits after it change records
 and documents only.
 
 Closed on R34: every sign-off check; setup and hold in both modes at every
-corner; data-net slew; static IR drop; DRC, LVS and routing; the SDC
+corner; data-net slew; static IR drop within 3%; DRC, LVS and routing; the SDC
 read-back; and every own check: end-of-life timing, scan shift, reset,
 design targets, ports, views read-back and the whole clock report (skew,
 port registers, clock-pin slew, trunk layers and leaf layers). The mutant

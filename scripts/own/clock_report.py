@@ -24,6 +24,7 @@ LEAF_SLEW_MAX_PS = 40.0
 TRUNK_LAYERS = ("M6", "M7")
 LEAF_LAYERS = ("M2", "M3", "M4", "M5")
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
+MODES = ("func", "shift")
 # Cell pins are on M1 and SRAM pins on M4, so every net drops through the
 # lower layers at each of its pins. Wire off the net's layers that stays
 # within this distance of one of its own pins is counted as pin access.
@@ -303,7 +304,7 @@ def layer_text(lengths, digits=1):
     return " ".join(f"{layer} {length:.{digits}f}" for layer, length in sorted(lengths.items())) or "-"
 
 
-def write_report(path, odb_path, parasitics, results, routing):
+def write_report(path, odb_path, parasitics, results, slews, routing):
     lines = ["Clock tree report", "=================", "",
              f"Database     {odb_path}", f"Parasitics   {parasitics}", "",
              CLASSES.format(access=ACCESS_UM), "",
@@ -342,10 +343,19 @@ def write_report(path, odb_path, parasitics, results, routing):
                                                             for value in values))
         lines.append("")
 
-    lines += ["4 Clock-pin slew at TT", "----------------------", "",
-              f"Worst slew at the sinks of each leaf and mixed net (limit {LEAF_SLEW_MAX_PS:g} ps).", "",
+    lines += ["4 Clock-pin slew", "----------------", "",
+              f"Worst slew at the sinks of the leaf and mixed nets in each mode and corner (limit "
+              f"{LEAF_SLEW_MAX_PS:g} ps).", "",
+              f"{'mode':6s} {'corner':6s} {'nets':>5s} {'over':>5s} {'worst (ps)':>10s}  worst pin"]
+    for mode in MODES:
+        for corner, name in CORNERS.items():
+            rows = slews[mode][corner]
+            worst = max(rows, key=lambda row: row[4])
+            over = sum(1 for row in rows if row[4] > LEAF_SLEW_MAX_PS)
+            lines.append(f"{mode:6s} {name:6s} {len(rows):5d} {over:5d} {worst[4]:10.1f}  {worst[5]}")
+    lines += ["", "Worst slew of each net at SS in func.", "",
               f"{'clock':8s} {'net':70s} {'kind':6s} {'sinks':>6s} {'slew (ps)':>9s}  worst pin"]
-    for port, net, kind, count, slew, pin in sorted(results["typical"]["slews"] or [], key=lambda row: -row[4]):
+    for port, net, kind, count, slew, pin in sorted(slews["func"]["slow"], key=lambda row: -row[4]):
         lines.append(f"{port:8s} {net:70s} {kind:6s} {count:6d} {slew:9.1f}  {pin}")
 
     lines += ["", "5 Trunk routing", "---------------", ""]
@@ -400,6 +410,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="database with a built clock tree, routed for the layer report")
     parser.add_argument("--sdc", default=str(ROOT / "constraints" / "canby_minv_func.sdc"))
+    parser.add_argument("--shift-sdc", default=str(ROOT / "constraints" / "canby_minv_shift.sdc"),
+                        help="second mode's SDC, read for the clock-pin slew only")
     parser.add_argument("--spef", help="parasitics; estimated from placement when absent")
     parser.add_argument("--work", default=str(BUILD / "clock_report"))
     parser.add_argument("--report", help="report file; clock_report.txt in the work folder when absent")
@@ -418,6 +430,7 @@ def main():
     verdict = Verdict("clock_report")
     odb_path = need_file(verdict, args.odb, "database").resolve()
     sdc = need_file(verdict, args.sdc, "SDC").resolve()
+    shift_sdc = need_file(verdict, args.shift_sdc, "shift SDC").resolve()
     spef = need_file(verdict, args.spef, "SPEF").resolve() if args.spef else None
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -429,24 +442,28 @@ def main():
     skip = [entry["port"] for entry in [design.get("reset", {})] + design.get("more_resets", []) if "port" in entry]
     skip += re.findall(r"^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?(\w+)\}?\]", sdc.read_text(), re.M)
 
-    # One session a corner, all at once
+    # One session a mode and corner, all at once
     sessions = {}
-    for corner in CORNERS:
-        arguments = ["--odb", odb_path, "--sdc", sdc, "--corner", corner, "--clocks", ",".join(clock_ports),
-                     "--skip", ",".join(skip)] + (["--spef", spef] if spef else [])
-        if corner == "typical":
-            arguments += ["--routing", "--slews"]
-        result_path = work / f"{corner}.json"
+    for mode, mode_sdc in (("func", sdc), ("shift", shift_sdc)):
+        for corner in CORNERS:
+            arguments = ["--odb", odb_path, "--sdc", mode_sdc, "--corner", corner, "--clocks", ",".join(clock_ports),
+                         "--skip", ",".join(skip), "--slews"] + (["--spef", spef] if spef else [])
+            if mode == "func" and corner == "typical":
+                arguments += ["--routing"]
+            sessions[(mode, corner)] = arguments
+    for (mode, corner), arguments in list(sessions.items()):
+        result_path = work / f"{mode}_{corner}.json"
         if result_path.exists():
             result_path.unlink()
         env = dict(os.environ, **{INSIDE: "1", "OWN_CHECK_RESULT": str(result_path), "SIGNOFF_ROLE": corner})
         env.pop("COLUMNS", None)
-        log = (work / f"{corner}.log").open("w")
+        log = (work / f"{mode}_{corner}.log").open("w")
         command = ["openroad", "-python", "-no_splash", "-threads", "1", str(Path(__file__).resolve())]
-        sessions[corner] = (subprocess.Popen(command + [str(item) for item in arguments], stdout=log,
-                                             stderr=subprocess.STDOUT, env=env, cwd=ROOT), result_path, log)
+        sessions[(mode, corner)] = (subprocess.Popen(command + [str(item) for item in arguments], stdout=log,
+                                                     stderr=subprocess.STDOUT, env=env, cwd=ROOT), result_path, log)
     results = {}
-    for corner, (process, result_path, log) in sessions.items():
+    shift_results = {}
+    for (mode, corner), (process, result_path, log) in sessions.items():
         try:
             code = process.wait(timeout=args.timeout)
         except subprocess.TimeoutExpired:
@@ -456,26 +473,35 @@ def main():
             for other, _, _ in sessions.values():
                 other.kill()
             if code is None:
-                verdict.stop(f"the {corner} session timed out after {args.timeout} s")
+                verdict.stop(f"the {mode} {corner} session timed out after {args.timeout} s")
             for line in Path(log.name).read_text(errors="replace").splitlines()[-10:]:
                 verdict.say(f"  | {line}")
-            verdict.stop(f"the {corner} session failed with {code} (log {log.name})")
-        results[corner] = json.loads(result_path.read_text())
+            verdict.stop(f"the {mode} {corner} session failed with {code} (log {log.name})")
+        (results if mode == "func" else shift_results)[corner] = json.loads(result_path.read_text())
 
     verdict.say(f"database {odb_path}")
     for port in results["typical"]["design_clocks"]:
         verdict.judge(port in clock_ports, f"clock port {port} has a clock in {sdc.name}")
-    for corner, result in results.items():
-        if result["sdc_error"]:
-            verdict.stop(f"{sdc.name} not read at {CORNERS[corner]}: {result['sdc_error']}")
+    for mode, mode_sdc, mode_results in (("func", sdc, results), ("shift", shift_sdc, shift_results)):
+        for corner, result in mode_results.items():
+            if result["sdc_error"]:
+                verdict.stop(f"{mode_sdc.name} not read at {CORNERS[corner]}: {result['sdc_error']}")
+    slews = {"func": {corner: results[corner]["slews"] for corner in CORNERS},
+             "shift": {corner: shift_results[corner]["slews"] for corner in CORNERS}}
+    for mode in MODES:
+        for corner in CORNERS:
+            if not slews[mode][corner]:
+                verdict.stop(f"no clock-pin slew read in {mode} at {CORNERS[corner]}")
 
     routing = results["typical"]["routing"]
     routed = routing if routing["routed_nets"] else None
     parasitics = f"SPEF {spef}" if spef else "estimated from placement"
     report.parent.mkdir(parents=True, exist_ok=True)
-    write_report(report, odb_path, parasitics, results, routed)
+    write_report(report, odb_path, parasitics, results, slews, routed)
     (report.with_suffix(".json")).write_text(json.dumps({"database": str(odb_path), "sdc": str(sdc),
-                                                        "parasitics": parasitics, "corners": results}, indent=1))
+                                                        "shift_sdc": str(shift_sdc), "parasitics": parasitics,
+                                                        "corners": results, "shift_corners": shift_results},
+                                                       indent=1))
 
     counts = ", ".join(f"{port} " + ", ".join(f"{kinds.get(kind, [0])[0]} {kind}" for kind in ("trunk", "mixed", "leaf"))
                        for port, kinds in results["typical"]["nets"].items())
@@ -511,15 +537,17 @@ def main():
             verdict.say(f"info  {corner} mean arrivals " + ", ".join(f"{clock} {mean:.1f} ps" for clock, mean in means.items())
                         + f", apart by {max(means.values()) - min(means.values()):.1f} ps")
 
-    # Clock-pin slew at TT
-    slews = results["typical"]["slews"] or []
-    if tree:
-        slow_nets = [row for row in slews if row[4] > LEAF_SLEW_MAX_PS]
-        for port, net, kind, count, slew, pin in sorted(slow_nets, key=lambda row: -row[4])[:10]:
-            verdict.say(f"FAIL  {kind} net {net}: clock-pin slew {slew:.1f} ps at TT on {pin}")
-        verdict.judge(bool(slews) and not slow_nets,
-                      f"clock-pin slew at TT at most {LEAF_SLEW_MAX_PS:g} ps ({len(slow_nets)} of {len(slews)} "
-                      f"leaf and mixed nets above, worst {max((row[4] for row in slews), default=0.0):.1f} ps)")
+    # Clock-pin slew in each mode and corner
+    for mode in MODES if tree else ():
+        for corner, name in CORNERS.items():
+            rows = slews[mode][corner]
+            slow_nets = sorted((row for row in rows if row[4] > LEAF_SLEW_MAX_PS), key=lambda row: -row[4])
+            for port, net, kind, count, slew, pin in slow_nets[:10]:
+                verdict.say(f"FAIL  {kind} net {net}: clock-pin slew {slew:.1f} ps in {mode} at {name} on {pin}")
+            worst = max(rows, key=lambda row: row[4])
+            verdict.judge(not slow_nets, f"clock-pin slew in {mode} at {name} at most {LEAF_SLEW_MAX_PS:g} ps "
+                          f"({len(slow_nets)} of {len(rows)} leaf and mixed nets above, worst {worst[4]:.1f} ps "
+                          f"on {worst[5]})")
 
     # Trunk layers
     if routed is None:

@@ -106,14 +106,17 @@ run_case reset_netlist_drop bad "FAIL  s_axil_bvalid +unknown" \
 # clock_report
 # ----------------------------------------------------------------------------
 case_sdc=tests/own/clock_case/clock_case.sdc
+case_shift_sdc=tests/own/clock_case/clock_case_shift.sdc
 run_case clock_good good "" python3 scripts/own/clock_report.py --odb "$case_dir/routed_good.odb" \
-    --sdc "$case_sdc" --work "$out/clock_good"
+    --sdc "$case_sdc" --shift-sdc "$case_shift_sdc" --work "$out/clock_good"
 run_case clock_low_trunks bad "FAIL  trunk wire on M6 and M7 only" python3 scripts/own/clock_report.py \
-    --odb "$case_dir/routed_low.odb" --sdc "$case_sdc" --work "$out/clock_low"
+    --odb "$case_dir/routed_low.odb" --sdc "$case_sdc" --shift-sdc "$case_shift_sdc" --work "$out/clock_low"
 run_case clock_slow_leaf bad "FAIL  clk slow: skew" python3 scripts/own/clock_report.py \
-    --odb "$out/clock_slow_leaf.odb" --sdc "$case_sdc" --work "$out/clock_slow"
+    --odb "$out/clock_slow_leaf.odb" --sdc "$case_sdc" --shift-sdc "$case_shift_sdc" --work "$out/clock_slow"
+run_case clock_slow_leaf_slew bad "FAIL  clock-pin slew in shift at SS" python3 scripts/own/clock_report.py \
+    --odb "$out/clock_slow_leaf.odb" --sdc "$case_sdc" --shift-sdc "$case_shift_sdc" --work "$out/clock_slow_slew"
 run_case clock_unrouted bad "no routed database" python3 scripts/own/clock_report.py \
-    --odb "$case_dir/cts.odb" --sdc "$case_sdc" --work "$out/clock_unrouted"
+    --odb "$case_dir/cts.odb" --sdc "$case_sdc" --shift-sdc "$case_shift_sdc" --work "$out/clock_unrouted"
 
 # ----------------------------------------------------------------------------
 # eol_timing_report

@@ -69,7 +69,8 @@
       "+test=framing",
       "+test=status_phase",
       "+test=rbound",
-      "+test=coupled"
+      "+test=coupled",
+      "+test=wideshift"
     ]
   },
   "spec": "doc/specification.rst",

@@ -155,6 +155,11 @@ exponent is -t - 32 for every element of the matrix. The terms are aligned and
 saturated to 36 bits as in the elimination, summed by each column over its
 own rows, and summed over the columns by the adder tree without loss.
 
+The clamp keeps every pivot above 2^(t-1), so rho <= -15 - t, and with e_R
+between -14 and -7 the left shifts are at most 2 e_R(m) + rho_m + 48 + t <= 19 in the
+product and e_R(k) + rho_k + 24 - e_R(i) <= 16 in the elimination. The
+column's aligner covers left shifts up to 19 and right shifts of any length.
+
 4.3 Row exponent
 ----------------
 

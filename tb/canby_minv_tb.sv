@@ -23,17 +23,19 @@ module canby_minv_tb;
     localparam int INVERSION_CYCLES [3] = '{1391, 1037, 1079};
     localparam int INVERSION_LIMIT  [3] = '{1300, 1100, 950};
 
-    localparam int SET_WORKLOAD   = 0;
-    localparam int SET_BASIC      = 1;
-    localparam int SET_EDGES      = 2;
-    localparam int SET_NOSIGMA    = 3;
-    localparam int SET_TINYSIGMA  = 4;
-    localparam int SET_UNITSIGMA  = 5;
-    localparam int SET_FULLSIGMA  = 6;
-    localparam int SET_RBOUND     = 7;
-    localparam int SET_RBOUNDZERO = 8;
-    localparam int SET_COUPLED    = 9;
-    localparam int SETS           = 10;
+    localparam int SET_WORKLOAD      = 0;
+    localparam int SET_BASIC         = 1;
+    localparam int SET_EDGES         = 2;
+    localparam int SET_NOSIGMA       = 3;
+    localparam int SET_TINYSIGMA     = 4;
+    localparam int SET_UNITSIGMA     = 5;
+    localparam int SET_FULLSIGMA     = 6;
+    localparam int SET_RBOUND        = 7;
+    localparam int SET_RBOUNDZERO    = 8;
+    localparam int SET_COUPLED       = 9;
+    localparam int SET_WIDESHIFT     = 10;
+    localparam int SET_WIDESHIFTZERO = 11;
+    localparam int SETS              = 12;
 
     localparam logic [11:0] ADDR_ID           = 12'h000;
     localparam logic [11:0] ADDR_CTRL         = 12'h004;
@@ -236,6 +238,7 @@ module canby_minv_tb;
     int           outputs_done          = 0;
     int           outputs_since_reset   = 0;
     int           error_matrices        = 0;
+    int           exact_checks          = 0;
     int           matrix_outputs [SETS*MAX_MATRICES] = '{default: 0};
     longint       last_beat_cycle [$];
     int           inv_ready_percent     = 100;
@@ -340,16 +343,18 @@ module canby_minv_tb;
 
     function automatic string set_name(input int set);
         case (set)
-            SET_WORKLOAD:   return "workload";
-            SET_BASIC:      return "basic";
-            SET_EDGES:      return "edges";
-            SET_NOSIGMA:    return "nosigma";
-            SET_TINYSIGMA:  return "tinysigma";
-            SET_UNITSIGMA:  return "unitsigma";
-            SET_FULLSIGMA:  return "fullsigma";
-            SET_RBOUND:     return "rbound";
-            SET_RBOUNDZERO: return "rboundzero";
-            default:        return "coupled";
+            SET_WORKLOAD:      return "workload";
+            SET_BASIC:         return "basic";
+            SET_EDGES:         return "edges";
+            SET_NOSIGMA:       return "nosigma";
+            SET_TINYSIGMA:     return "tinysigma";
+            SET_UNITSIGMA:     return "unitsigma";
+            SET_FULLSIGMA:     return "fullsigma";
+            SET_RBOUND:        return "rbound";
+            SET_RBOUNDZERO:    return "rboundzero";
+            SET_WIDESHIFT:     return "wideshift";
+            SET_WIDESHIFTZERO: return "wideshiftzero";
+            default:           return "coupled";
         endcase
     endfunction
 
@@ -491,6 +496,8 @@ module canby_minv_tb;
         int           matrix_id;
         logic [139:0] expected;
         logic [139:0] received;
+        int           exact_scale;
+        longint       exact_value;
 
         // Preset to a value that no generated line holds, for a beat with
         // no matrix outstanding.
@@ -521,6 +528,17 @@ module canby_minv_tb;
         end
         if (inv_last != (output_beat == BEATS - 1))
             fail($sformatf("inv_last %b on beat %0d of an inverse", inv_last, output_beat));
+
+        // The wideshift matrix has the exact inverse 8285 / 65536 at (14,14),
+        // which is mantissa * 2^(inv_exp - 15).
+        if (matrix_id == SET_WIDESHIFT * MAX_MATRICES && output_beat == 59) begin
+            exact_checks++;
+            exact_scale = int'($signed(inv_exp)) + 1;
+            exact_value = longint'($signed(inv_data[95:80]));
+            if (exact_scale >= 0 ? (exact_value <<< exact_scale) != 8285 : exact_value != (longint'(8285) <<< -exact_scale))
+                fail($sformatf("wideshift element (14,14): mantissa %0d at inv_exp %0d, exact value 8285 / 65536",
+                               $signed(inv_data[95:80]), $signed(inv_exp)));
+        end
 
         output_beat++;
         if (inv_last || output_beat == BEATS) begin
@@ -1667,6 +1685,12 @@ module canby_minv_tb;
                 run_range(SET_RBOUNDZERO, 1'b0);
             end
             "coupled":      run_range(SET_COUPLED, 1'b0);
+            "wideshift": begin
+                run_range(SET_WIDESHIFT, 1'b0);
+                run_range(SET_WIDESHIFTZERO, 1'b0);
+                if (exact_checks != 1)
+                    fail($sformatf("element (14,14) of the wideshift matrix checked %0d times", exact_checks));
+            end
             "framing":      run_framing();
             "status_phase": run_status_phase();
             default:        fail($sformatf("unknown test %s", test_name));

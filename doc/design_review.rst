@@ -127,10 +127,10 @@ in ``design.json``, and case sets are those of ``tests/cases/``. A cover marked
      - A 128x64 macro's 5.7 mA on four 0.12 um M5 straps, with M8 crossings
        every 33.6 um, drops 23 mV (3.3%) before the chip grid adds its share.
      - Minor
-     - The grid is designed for 2% at the block's pins with an M8 pitch of
-       15 um or less over the macro rows, and the integration notes give the
-       1% left to the chip grid.
-     - sign-off ir check at the workload's power (not yet run)
+     - The grid is built with an M8 pitch of 10.8 um for each net. The block
+       misses its 2% design share, and the integration notes give the chip
+       grid what the block leaves on each rail.
+     - sign-off ir check at the workload's power: VDD 2.23%, VSS 2.10% (R34)
    * - D13
      - The cell ceiling of 100,000 with the size ratio of 1.5 passes a
        netlist of 150,000 cells, three times the plan.

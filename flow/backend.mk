@@ -19,7 +19,7 @@ RUN_BACKEND_PY = env -u COLUMNS $(OPENROAD) -python -no_splash -threads 1
 RUN_TREE_LAYERS = env -u COLUMNS THREADS=$(ECO_ROUTE_THREADS) $(OPENROAD) -python -no_splash -threads $(ECO_ROUTE_THREADS)
 BACKEND_COMMON = flow/backend_common.tcl flow/kit_views.tcl $(GRADE_OUT)/grade.inputs
 
-.PHONY: cts grt route vt eco tree_layers finish gds views backend
+.PHONY: cts grt route vt eco clock_ports tree_layers finish gds views backend
 
 backend: views
 
@@ -143,14 +143,32 @@ $(eval $(call eco_round,route,eco,0))
 $(eval $(call eco_round,eco,eco2,1))
 
 # ----------------------------------------------------------------------------
+# Clock ports
+# ----------------------------------------------------------------------------
+# A clock port whose net is over the placement repair's target gets a
+# buffer at its pin, and the changed nets are routed again with the other
+# wires kept (see flow/clock_ports.tcl). It reads the last routed database:
+# the ECO stage's when ECO_STAGE is 1, else the route stage's.
+PORTS_SOURCE := $(if $(filter 1,$(ECO_STAGE)),$(ECO_LAST),route)
+
+clock_ports: $(FLOW_OUT)/clock_ports.odb
+
+$(FLOW_OUT)/clock_ports.inputs: $(FLOW_OUT)/$(PORTS_SOURCE).odb FORCE
+	@$(STAMP) $@ --value "$(PORTS_SOURCE) $(SLEW_MARGIN_PCT)" $(FLOW_OUT)/$(PORTS_SOURCE).odb flow/clock_ports.tcl $(BACKEND_COMMON) $(SDC_FILES)
+
+$(FLOW_OUT)/clock_ports.odb: $(FLOW_OUT)/clock_ports.inputs | $(LOG_DIR)
+	PORTS_IN=$(FLOW_OUT)/$(PORTS_SOURCE).odb PORTS_OUT=$@ $(RUN_ECO_ROUTE) -log $(LOG_DIR)/clock_ports.log flow/clock_ports.tcl > /dev/null \
+	    || (tail -20 $(LOG_DIR)/clock_ports.log; exit 1)
+	grep -h "^clock_ports:\|Number of violations" $(LOG_DIR)/clock_ports.log | tail -4
+
+# ----------------------------------------------------------------------------
 # Clock tree nets onto their layers
 # ----------------------------------------------------------------------------
 # The tree nets that the detailed router took off their layers (trunks off
 # M6 and M7, leaves onto M6 or M7) are routed again with the other wires
 # kept and the layers they must not use barred along their paths (see
-# flow/tree_layers.py). It reads the last routed database: the ECO stage's
-# when ECO_STAGE is 1, else the route stage's.
-TREE_SOURCE := $(if $(filter 1,$(ECO_STAGE)),$(ECO_LAST),route)
+# flow/tree_layers.py). It reads the clock-port stage's database.
+TREE_SOURCE := clock_ports
 
 tree_layers: $(FLOW_OUT)/tree_layers.odb
 

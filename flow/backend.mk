@@ -94,6 +94,24 @@ $(FLOW_OUT)/route_report_%.txt: $(FLOW_OUT)/route.odb flow/backend_report.tcl co
 	$(call backend_report,route,$*)
 
 # ----------------------------------------------------------------------------
+# Clock ports
+# ----------------------------------------------------------------------------
+# A clock port whose net is over the placement repair's target gets a
+# buffer at its pin, and the changed nets are routed again with the other
+# wires kept (see flow/clock_ports.tcl). It reads the routed database and
+# comes before the ECO stage, so that the ECO's repairs time the clocks with
+# the new buffers: one on clk alone moves clk's arrival against axi_clk's.
+clock_ports: $(FLOW_OUT)/clock_ports.odb
+
+$(FLOW_OUT)/clock_ports.inputs: $(FLOW_OUT)/route.odb FORCE
+	@$(STAMP) $@ --value "$(SLEW_MARGIN_PCT)" $(FLOW_OUT)/route.odb flow/clock_ports.tcl $(BACKEND_COMMON) $(SDC_FILES)
+
+$(FLOW_OUT)/clock_ports.odb: $(FLOW_OUT)/clock_ports.inputs | $(LOG_DIR)
+	PORTS_IN=$(FLOW_OUT)/route.odb PORTS_OUT=$@ $(RUN_ECO_ROUTE) -log $(LOG_DIR)/clock_ports.log flow/clock_ports.tcl > /dev/null \
+	    || (tail -20 $(LOG_DIR)/clock_ports.log; exit 1)
+	grep -h "^clock_ports:\|Number of violations" $(LOG_DIR)/clock_ports.log | tail -4
+
+# ----------------------------------------------------------------------------
 # Slew, setup and hold repair on the routed database (ECO)
 # ----------------------------------------------------------------------------
 # A round is three sessions (see flow/eco.tcl): the routed database is
@@ -139,27 +157,8 @@ $$(FLOW_OUT)/$(2).odb: $$(FLOW_OUT)/$(2)_grt.odb
 	grep -h "^eco:\|Number of violations" $$(LOG_DIR)/$(2)_route*.log | tail -4
 endef
 
-$(eval $(call eco_round,route,eco,0))
+$(eval $(call eco_round,clock_ports,eco,0))
 $(eval $(call eco_round,eco,eco2,1))
-
-# ----------------------------------------------------------------------------
-# Clock ports
-# ----------------------------------------------------------------------------
-# A clock port whose net is over the placement repair's target gets a
-# buffer at its pin, and the changed nets are routed again with the other
-# wires kept (see flow/clock_ports.tcl). It reads the last routed database:
-# the ECO stage's when ECO_STAGE is 1, else the route stage's.
-PORTS_SOURCE := $(if $(filter 1,$(ECO_STAGE)),$(ECO_LAST),route)
-
-clock_ports: $(FLOW_OUT)/clock_ports.odb
-
-$(FLOW_OUT)/clock_ports.inputs: $(FLOW_OUT)/$(PORTS_SOURCE).odb FORCE
-	@$(STAMP) $@ --value "$(PORTS_SOURCE) $(SLEW_MARGIN_PCT)" $(FLOW_OUT)/$(PORTS_SOURCE).odb flow/clock_ports.tcl $(BACKEND_COMMON) $(SDC_FILES)
-
-$(FLOW_OUT)/clock_ports.odb: $(FLOW_OUT)/clock_ports.inputs | $(LOG_DIR)
-	PORTS_IN=$(FLOW_OUT)/$(PORTS_SOURCE).odb PORTS_OUT=$@ $(RUN_ECO_ROUTE) -log $(LOG_DIR)/clock_ports.log flow/clock_ports.tcl > /dev/null \
-	    || (tail -20 $(LOG_DIR)/clock_ports.log; exit 1)
-	grep -h "^clock_ports:\|Number of violations" $(LOG_DIR)/clock_ports.log | tail -4
 
 # ----------------------------------------------------------------------------
 # Clock tree nets onto their layers
@@ -167,8 +166,9 @@ $(FLOW_OUT)/clock_ports.odb: $(FLOW_OUT)/clock_ports.inputs | $(LOG_DIR)
 # The tree nets that the detailed router took off their layers (trunks off
 # M6 and M7, leaves onto M6 or M7) are routed again with the other wires
 # kept and the layers they must not use barred along their paths (see
-# flow/tree_layers.py). It reads the clock-port stage's database.
-TREE_SOURCE := clock_ports
+# flow/tree_layers.py). It reads the last routed database: the ECO stage's
+# when ECO_STAGE is 1, else the clock-port stage's.
+TREE_SOURCE := $(if $(filter 1,$(ECO_STAGE)),$(ECO_LAST),clock_ports)
 
 tree_layers: $(FLOW_OUT)/tree_layers.odb
 

@@ -22,7 +22,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # limit less SLEW_MARGIN_PCT) on the placement estimate gets a BUFx24 at its
 # pin, which then drives the net. The estimate reads the routed net slower
 # than its wire (clk: 101.6 against 76.9 ps), so the test errs towards the
-# buffer.
+# buffer. The buffer moves clk's arrival about 7.5 ps later against
+# axi_clk's (axi_clk to clk hold at FF from +0.6 to -6.9 ps on the
+# estimate, trial S40), so the stage runs before the ECO stage, whose
+# repairs then time it.
 estimate_parasitics -placement
 set target [expr {$::grade_data_slew_ps * (1.0 - $::env(SLEW_MARGIN_PCT) / 100.0)}]
 set core_box   [$block getCoreArea]

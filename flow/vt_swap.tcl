@@ -12,8 +12,16 @@
 # Candidates:
 #   - every combinational cell on a func path at SS whose slack is under
 #     VT_SETUP_TARGET_PS, worst paths first, in rounds;
-#   - the driver of every net with a pin over the 75 ps slew limit at SS.
-# Flops, clock gates, tie cells and clock-tree cells are never swapped.
+#   - the driver of every net with a pin over its slew limit at SS: 75 ps
+#     on data nets, 40 ps at the clock pins of a leaf.
+# Flops, clock gates and tie cells are never swapped, and clock-tree cells
+# only as drivers of slew misses. A leaf whose clock pins are over 40 ps has
+# a buffer at its root whose SLVT twin sharpens the edge by about a tenth
+# (BUFx16f at SS into 46 fF: 44.6 against 39.8 ps), and moves the leaf's
+# arrival by a few picoseconds, which the hold guard below does not see but
+# sign-off times. On R36 one leaf of 27 sample registers read 40.1 to
+# 40.8 ps at SS after the ECO stage, against 36 ps on the tree stage's
+# estimate.
 # A swap makes the cell faster and so takes hold slack: a cell is swapped
 # only if the hold slack at its outputs is at least VT_HOLD_FLOOR_PS plus a
 # reserve for what the swap takes, and after each batch
@@ -62,7 +70,8 @@ proc vt_line {tag} {
 }
 
 # The SLVT twin of an instance's master, or "" where the instance must stay.
-proc faster_master {inst} {
+# A buffer on a clock net is allowed only where clock_buffers is 1.
+proc faster_master {inst {clock_buffers 0}} {
     set name [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base flavour]} {
         return ""
@@ -72,7 +81,7 @@ proc faster_master {inst} {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && !($clock_buffers && [regexp {^BUF} $base])} {
             return ""
         }
     }
@@ -83,10 +92,19 @@ proc faster_master {inst} {
     return $twin
 }
 
-# Worst hold slack at an instance's outputs.
+# Worst hold slack at an instance's outputs. A clock buffer's own pins
+# carry the slack of the registers that it clocks, so for a buffer on a
+# clock net the outputs of those registers are read instead: a faster leaf
+# launches their paths earlier.
 proc hold_slack_at {cell} {
+    set cells [list $cell]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    set net [get_nets -quiet -of_objects $outputs]
+    if {[llength $net] == 1 && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+        set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    }
     set worst 1e9
-    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    foreach pin [get_pins -quiet -of_objects $cells -filter "direction == output"] {
         set slack [get_property $pin slack_min]
         if {[string is double -strict $slack] && $slack < $worst} {
             set worst $slack
@@ -100,21 +118,32 @@ set refused [dict create]
 
 # Swap the instances given (STA instances), each once, where the hold guard
 # allows; then swap back any whose output hold slack fell under the floor.
-proc swap_batch {cells reason} {
+proc swap_batch {cells reason {clock_buffers 0}} {
     global swapped refused hold_floor
     set batch {}
     foreach cell $cells {
         set inst [sta::sta_to_db_inst $cell]
         set name [$inst getName]
-        if {[dict exists $swapped $name] || [dict exists $refused $name]} {
+        # A clock buffer that a setup round met on a clock path is refused
+        # there, and tried again as a slew driver.
+        if {[dict exists $swapped $name] || ([dict exists $refused $name]
+                && !($clock_buffers && [dict get $refused $name] eq "kind"))} {
             continue
         }
-        set twin [faster_master $inst]
+        set twin [faster_master $inst $clock_buffers]
         if {$twin eq ""} {
             dict set refused $name "kind"
             continue
         }
-        if {[hold_slack_at $cell] < $hold_floor + $::hold_reserve} {
+        # A clock buffer's swap moves its registers' launch by a few
+        # picoseconds, which the check after the batch measures.
+        set reserve $::hold_reserve
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set reserve 0
+            }
+        }
+        if {[hold_slack_at $cell] < $hold_floor + $reserve} {
             dict set refused $name "hold"
             continue
         }
@@ -225,7 +254,7 @@ if {$step eq "func"} {
 
     for {set round 1} {$round <= 3} {incr round} {
         set before [dict size $swapped]
-        swap_batch [slew_drivers] "slew round $round"
+        swap_batch [slew_drivers] "slew round $round" 1
         vt_line "slew $round"
         if {[dict size $swapped] == $before} {
             break
@@ -242,7 +271,7 @@ if {$step eq "func"} {
         if {$inst eq "NULL" || [llength $cell] != 1 || [[$inst getMaster] getName] ne $old} {
             error "vt: listed cell $name is not a $old in $::env(VT_SOURCE).odb"
         }
-        set twin [faster_master $inst]
+        set twin [faster_master $inst 1]
         if {$twin eq "" || ![replace_cell $cell [lindex [get_lib_cells */$twin] 0]]} {
             error "vt: listed cell $name has no SLVT twin"
         }

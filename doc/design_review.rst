@@ -598,4 +598,41 @@ Each is listed with its fix and the run that shows it.
        group passed on it, with setup +6.7 ps and hold +11.3 ps.
      - R28, S30, R30 (sign-off: every slew item passes, worst 74.0 ps at
        SS; SIGNOFF PASS)
-
+   * - F19
+     - The column aligner clamped left shifts at 15 and kept 15 bits of
+       left headroom, while the exponent rules allow 19 in the product and
+       16 in the elimination. Element (14,14) of a matrix with pivots
+       16,384 and 4 under SIGMA 0x00020000 takes a product term at shift
+       16 and came out at half its value (0.063240 against 0.126419) with
+       ``inv_err`` 0. The reference model clamped the same way, so the
+       bit-exact vectors agreed with the RTL.
+     - Critical
+     - The aligner covers left shifts up to 19 (a 54-bit move and a 19-bit
+       overflow test), and the model shifts by any amount, as the
+       arithmetic specification states (section 4.2 gives the bound). The
+       pivot loop and the inversion keep their cycle counts (1,037).
+     - Bench test ``wideshift`` (case sets ``wideshift`` and
+       ``wideshiftzero``, element (14,14) against the exact 8,285 / 65,536),
+       failing on the RTL before the fix; engine bench; error-limit review;
+       R36
+   * - F20
+     - The eight 256x34 clock pins read 47.2 to 48.0 ps at SS against the
+       40 ps clock limit (R30 to R32), because each 25 fF pin hung on a
+       BUFx12f, and the clock report judged clock-pin slew at TT alone.
+     - Serious
+     - Each SRAM clock buffer is a BUFx24, the tree stage's leaf target is
+       36 ps at SS, the threshold swap gives the driver of a leaf with a
+       clock pin over 40 ps its SLVT twin, and the clock report judges every
+       clock pin at SS, TT and FF in both modes.
+     - Clock report (its fault case ``clock_slow_leaf_slew``); R36
+   * - F21
+     - clk's port net ran 88 um from its pin to the tree's root buffer and
+       the builder's delay buffer, driven by the SDC's BUFx4, and read
+       76.9 ps at SS after the ECO rounds (R36, first pass), over the 75 ps
+       limit; repair_design leaves a net that a port drives.
+     - Serious
+     - A clock-port stage after the detailed route gives such a port a
+       BUFx24 at its pin. It runs ahead of the ECO stage, because the buffer
+       moves clk's arrival about 7.5 ps against axi_clk's (axi_clk to clk
+       hold at FF from +0.6 to -6.9 ps on the estimate, trial S40).
+     - S40, R36

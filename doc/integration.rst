@@ -270,20 +270,25 @@ memories' own layout.
 10 Open items
 =============
 
-The items below are open on the final layout (R34), each with its figure and
-the run that measured it. The whole sign-off run passes every one of its
-checks on R34.
+The last layout signed off is R34, built from the RTL before the column
+aligner's left range was raised to 19. The first layout of the current RTL
+is R36, which has not been signed off, so the block has no signed-off
+layout of its current RTL. The items below are open, each with its figure
+and the run that measured it. The whole sign-off run passes every one of
+its checks on R34.
 
-====================  ================================================  =====
-Item                  Figure                                            Run
-====================  ================================================  =====
-sample bus band       54.6% of the bus wire on M6 in its band           R34
-clock-pin slew at SS  47.2 to 48.0 ps at the eight SRAM clock pins,     R31
-                      against 40 ps (33.4 ps at TT on R34)
-cell count            85,262 cells synthesized and 111,084 in the       R34
-                      final database, against about 50,000
-                      (specification, section 6.1)
-====================  ================================================  =====
+=======================  =============================================  =====
+Item                     Figure                                         Run
+=======================  =============================================  =====
+layout of current RTL    not signed off                                 R36
+sample bus band          54.6% of the bus wire on M6 in its band        R34
+                         (49.6% on R36's route)
+clock-pin slew at SS     47.2 to 48.0 ps at the eight SRAM clock pins,  R31
+                         against 40 ps (33.4 ps at TT on R34)
+cell count               85,747 cells synthesized and 111,084 in R34's  R36,
+                         final database, against about 50,000           R34
+                         (specification, section 6.1)
+=======================  =============================================  =====
 
 Setup is met in both modes at every corner (+9.7 ps at SS end of life in
 func), and hold in both modes at SS, TT and FF (+10.6 ps at FF). No pin is

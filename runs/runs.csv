@@ -55,3 +55,5 @@ S37b,8196731,"trial, scratch, on R33's eco2.odb: bars that also keep the end-of-
 S39,2691908,"reading, no run: where R33's sample-bus wire outside its M6 band lies (runs/s39): about 14,400 um within 1 um of a pin, 4,800 um on M6 above the band, the rest on M2-M5 below it; 372 M6 tracks in the band clear of supply pads for 257 signals",,,,,,,
 R34,8b2479f,"closure run: R33's clean clone updated to 8b2479f, make final reran the tree-layer stage and every stage after it; whole sign-off run with --record: SIGNOFF PASS, 28 passed; every own check passes, the clock report included (0 of 169 trunk nets off M6/M7, 0 of 802 leaf nets off M2-M5)",+9.7,0.0,+10.6,0,0,15718.5,r34_closure_run.rst
 R35,1a7a61e,"make final from an empty build folder, started at 8196731 and updated to 8b2479f and 1a7a61e before the first stage that reads what each changed; stopped at the hand-off views at landing: its stage lines match R33's through the ECO stage and R34's from the tree-layer stage on; no sign-off run",,,,,0,,r34_closure_run.rst
+S40,49bfcb0,"trial, scratch, on R36's route.odb: the clock-port stage gave clk's port (101.6 ps at SS on the placement estimate, 76.9 ps routed after the ECO rounds of R36's first pass) a BUFx24 at its pin, 43.8 ps after it; axi_clk (57.6 ps) left; 2 nets rerouted, 0 routing violations; axi_clk to clk hold at FF from +0.6 to -6.9 ps on the estimate, so the stage was moved ahead of the ECO stage (fcb2dd7)",,,,,0,,r36_closure_run.rst
+S41,109f9da,"trial, scratch, func session of the threshold swap on R36's first ECO database: the driver of the leaf whose 10 clock pins read 40.1 to 40.8 ps at SS (BUFx16f) swapped to SLVT, the 10 pins leave the violator list, setup +10.4 ps and hold +0.8 ps (flow's figures) as before the slew rounds",,,,,,,r36_closure_run.rst

@@ -57,3 +57,4 @@ R34,8b2479f,"closure run: R33's clean clone updated to 8b2479f, make final reran
 R35,1a7a61e,"make final from an empty build folder, started at 8196731 and updated to 8b2479f and 1a7a61e before the first stage that reads what each changed; stopped at the hand-off views at landing: its stage lines match R33's through the ECO stage and R34's from the tree-layer stage on; no sign-off run",,,,,0,,r34_closure_run.rst
 S40,49bfcb0,"trial, scratch, on R36's route.odb: the clock-port stage gave clk's port (101.6 ps at SS on the placement estimate, 76.9 ps routed after the ECO rounds of R36's first pass) a BUFx24 at its pin, 43.8 ps after it; axi_clk (57.6 ps) left; 2 nets rerouted, 0 routing violations; axi_clk to clk hold at FF from +0.6 to -6.9 ps on the estimate, so the stage was moved ahead of the ECO stage (fcb2dd7)",,,,,0,,r36_closure_run.rst
 S41,109f9da,"trial, scratch, func session of the threshold swap on R36's first ECO database: the driver of the leaf whose 10 clock pins read 40.1 to 40.8 ps at SS (BUFx16f) swapped to SLVT, the 10 pins leave the violator list, setup +10.4 ps and hold +0.8 ps (flow's figures) as before the slew rounds",,,,,,,r36_closure_run.rst
+R36,109f9da,"make final from an empty build folder at 8d73b27 (aligner left range 19, SRAM BUFx24, leaf target 36 ps), updated to fcb2dd7 (clock-port stage ahead of the ECO stage; the first pass stopped in its second ECO round) and 109f9da (swap of slow leaf drivers) before the stages that read them; at landing in the tree-layer stage's first round with 2 to 11 routing violations (an M6 short over a north register file, an M6 spacing to VDD); no swap, finish or sign-off",,,,0,2,,r36_closure_run.rst

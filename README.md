@@ -37,23 +37,30 @@ R25's swapped database byte for byte.
 Each figure names the run that made it: the run records are in `runs/` and
 their table in `runs/runs.csv`. Timing is at SS (0.63 V, 100 C) with the
 1.1235 end-of-life late derate, 5% OCV and the specification's uncertainty,
-and at FF for hold. The newest run is R34 (`runs/r34_closure_run.rst`): R33's
-clean clone (commit 2691908, `build/` empty and an empty HOME at its start)
-updated to commit 8b2479f, where `make final` reran the new tree-layer
-stage and every stage after it, since the stage stamps found every earlier
-stage's inputs unchanged. It was judged by the whole `signoff run` (with
-`--record`) and by `make -k own-checks`. R33 (`runs/r33_closure_run.rst`)
-is the run before it, R32 the one before that, R25 the release run.
+and at FF for hold.
 
-| Target | Limit | Measured (R34) | Before (R33) |
+**The current RTL has no signed-off layout.** The table's layout figures
+are those of R34 (`runs/r34_closure_run.rst`), the last run signed off: R33's
+clean clone (commit 2691908, `build/` empty and an empty HOME at its start)
+updated to commit 8b2479f, where `make final` reran the tree-layer stage and
+every stage after it, judged by the whole `signoff run` (with `--record`)
+and by `make -k own-checks`. R34 was built from the RTL before the column
+aligner's fix (commit e677271), which changes the arithmetic of
+`rtl/minv_mac_col.sv`, and from the flow before the clock-pin slew changes.
+R36 (`runs/r36_closure_run.rst`) is the first layout of the current RTL and
+flow; it had not reached sign-off at the time of writing (see Status).
+Rows marked "current RTL" come from runs of the current commit. R33
+(`runs/r33_closure_run.rst`) is the run before R34, R25 the release run.
+
+| Target | Limit | Measured (R34, unless marked) | Before (R33) |
 | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | `SIGNOFF PASS canby_minv: 28 passed` (with `--record`) | PASS, 28 passed |
-| Throughput, C = 4 | 1,100 cycles an inversion | 1,037 | 1,037 |
-| Bench runs, bit-exact with the model | all | 15 of 15 bench items, 22 of 22 gate-level items pass | the same |
+| Throughput, C = 4 | 1,100 cycles an inversion | 1,037 (current RTL, CI at fcb2dd7) | 1,037 |
+| Bench runs, bit-exact with the model | all | current RTL: 16 of 16 bench items pass, the `wideshift` test included (CI at fcb2dd7); R34: 22 of 22 gate-level items pass | 15 of 15 bench items |
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | the same |
-| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%); the three survivors each proved harmless (`tests/mutants/run.sh`: PROOFS PASS) | the same |
-| Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.37 of the limit (`tests/review/error_limit.py`, 07ab180) | |
-| Cells | about 50,000 (specification, section 6.2) | missed: 85,262 synthesized, with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 111,084 in the final database (R34) besides taps, fill and macros, 15,718.5 um2 of cells | the same |
+| Mutants caught | 26 of 30, 14 of 20 control | current RTL: the same three survivors (CI at fcb2dd7), each proved harmless (`tests/mutants/run.sh`, every task as expected on the current RTL); R34: 29 of 30 (96.7%), 18 of 20 control (90%) | the same |
+| Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.374 of the limit over every case set, `wideshift` and `wideshiftzero` included (`tests/review/error_limit.py`, current RTL and model, CI at fcb2dd7) | 0.37 (07ab180) |
+| Cells | about 50,000 (specification, section 6.2) | missed: 85,747 synthesized from the current RTL (R36; 85,262 before the aligner fix), with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 111,084 in R34's final database besides taps, fill and macros, 15,718.5 um2 of cells | 85,262; 111,084 |
 | Die area | 34,000 um2 | 33,901 um2 (231.66 x 146.34 um) | 33,901 um2 |
 | Routed setup, func | no negative slack | +9.7 ps at SS, +168.5 ps at TT, +233.1 ps at FF | +6.9 ps at SS |
 | Routed setup, shift | no negative slack | +843.4 ps at SS | +843.3 ps |
@@ -61,7 +68,7 @@ is the run before it, R32 the one before that, R25 the release run.
 | Data-net slew | 75 ps | 0 pins over at SS, TT and FF; worst 74.9 ps at SS, 61.9 at TT, 63.6 at FF | 0 / 0 / 0 pins |
 | SLVT share | 32% of cells | 5.30% (34 cells swapped after the ECO) | 5.3% (35 cells) |
 | Clock skew | 80 ps (aim 50 ps) | clk 46.5 ps SS, 35.9 TT, 35.5 FF with the SRAM clock pins (own); axi_clk 15.4 ps SS | 46.5 / 36.1 / 35.7 ps |
-| Clock-pin slew | 40 ps at TT | 33.4 ps (sign-off), 34.4 ps (own) | 34.4 ps (own) |
+| Clock-pin slew | 40 ps at SS, TT and FF in both modes | missed at SS on R34: the eight 256x34 clock pins read 47.2 to 48.0 ps at SS (R30 to R32, whose SRAM clock buffers R34 keeps); at TT 33.4 ps (sign-off), 34.4 ps (own report, which judged TT alone then) | 34.4 ps at TT (own) |
 | Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 18.4 ps SS, 20.3 TT, 21.7 FF (own); 18.5, 19.3, 20.2 ps by sign-off; axi_clk 6.5 ps | 18.5 / 20.3 / 21.7 ps |
 | Clock trunks on M6 and M7, leaves on M2 to M5 | every trunk segment, every leaf net | 0 of 169 trunk nets with wire off M6 and M7; 0 of 802 leaf nets off M2 to M5 | 16 of 169 (17.3 um); 1 leaf net |
 | Static IR drop | 3% a rail (2% design share) | VDD 2.23%, VSS 2.10% (15.6 and 14.7 mV, R34), within 3%; 2% design share missed, which leaves the chip grid 0.77% on VDD and 0.90% on VSS (integration notes, section 6) | the same |
@@ -74,60 +81,79 @@ is the run before it, R32 the one before that, R25 the release run.
 
 ## Status
 
-R34 (commit 8b2479f) closes the clock report. A tree-layer stage after
-the ECO stage (`flow/tree_layers.py`) takes the wires off the 17 tree nets
-that the detailed router had taken off their layers on R33 (16 trunks with
-jogs and short runs on M5 and M4, one leaf with 0.5 um on M6) and routes
-them again with every other wire kept, while the layers each must not use
-are barred along its path by track-wide obstructions that are removed
-before the database is written. One round left 0 tree nets off their
-layers and 0 routing violations, and changed the wires of 43 nets
-(`runs/r34/tree_layers_report.txt`; trials S37 and S37b in
-`runs/s37_tree_layers.rst`). Its whole `signoff run` ended
-`SIGNOFF PASS canby_minv: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record` (`runs/r34/signoff_excerpt.txt`), and
-`make -k own-checks` passed every own check, the clock report included
-(`runs/r34/clock_report_excerpt.txt`). A second whole run on the same
-final database, at commit 0121c5c, which holds that file, compared the
-figures and ended `SIGNOFF PASS canby_minv: 29 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults` (`runs/r34/signoff_check_excerpt.txt`).
+The current commit changes the RTL and the flow after R34:
 
-R34 reran only the stages from the tree-layer stage on, in R33's clone; a
-run of the same flow from an empty `build/` (R35, started at 8196731 and
-updated to 8b2479f and 1a7a61e before the first stage that reads what
-each changed) had reached the hand-off views when these figures were written, with
-stage lines the same as R33's through the ECO stage and R34's from the
-tree-layer stage on; its sign-off was not run. The test
-command, `bash .ci/run`, passed in a clean clone with an empty HOME at
-commit 1a7a61e (9 passed, 0 failed); the commits after it change records
-and documents only.
+- The column aligner covers left shifts up to 19, as the exponent rules
+  allow (commit e677271). It clamped them at 15, so a product term at
+  shift 16 to 19, or an R-part elimination term at 16, arrived at half its
+  value or less with `inv_err` 0, and the reference model clamped the same
+  way. The model now shifts by any amount, the case sets `wideshift` and
+  `wideshiftzero` cover both cases, and the bench test `wideshift` checks
+  element (14,14) against the exact inverse; it fails on the RTL before the
+  fix and passes after it. The cycle counts are unchanged (1,037).
+- Every clock pin is held to the 40 ps clock limit at SS, TT and FF: each
+  SRAM clock pin gets a BUFx24, the tree stage's leaf target is 36 ps at
+  SS, the threshold swap gives the driver of a leaf over the limit its
+  SLVT twin, and the own clock report judges clock-pin slew at every
+  corner in both modes.
+- A clock-port stage (`flow/clock_ports.tcl`) after the detailed route
+  gives a clock port whose net is slow a BUFx24 at its pin. On R36's first
+  pass clk's port net read 76.9 ps at SS after the ECO rounds, over the
+  75 ps limit.
 
-Closed on R34: every sign-off check; setup and hold in both modes at every
-corner; data-net slew; static IR drop within 3%; DRC, LVS and routing; the SDC
-read-back; and every own check: end-of-life timing, scan shift, reset,
-design targets, ports, views read-back and the whole clock report (skew,
-port registers, clock-pin slew, trunk layers and leaf layers). The mutant
-survivors are each proved by `tests/mutants/run.sh`; sign-off still
-counts them as survivors.
+The test command, `bash .ci/run`, passed in a clean clone with an empty
+HOME at commit fcb2dd7 (9 passed, 0 failed); the commits after it change
+the threshold swap, which CI does not run, and documents and records.
 
-The worst data-net slew, 74.9 ps at SS on the SE pin of a clock gate, is
-0.1 ps inside the limit; its net was not among those that the tree-layer
-stage rerouted, and R33's figure for that pin was not kept.
+R36 is the first layout of the current RTL and flow, made by `make final`
+in a clean clone from commit 8d73b27 and updated to fcb2dd7 and 109f9da
+before the first stage that reads what each changed
+(`runs/r36_closure_run.rst`). At the time of writing it was in the
+tree-layer stage's first round, whose detailed route had fallen from 366
+violations to 2 to 11 and kept oscillating there after 45 iterations: an
+M6 short over a north register file between an axi_clk leaf net, which the
+stage bars from M6, and a signal net, and an M6 spacing to VDD in the sample
+band left by the second ECO round's route. It had not reached the swap, the
+finish or sign-off, so no sign-off, IR-drop, DRC or LVS figure exists for
+the current RTL, and those violations would fail sign-off's routing and LVS
+checks if they remain.
 
-Open (in `signoff/pending`; a project's own check, not a sign-off item):
+Closed on R34, the previous RTL and flow: every sign-off check; setup and
+hold in both modes at every corner; data-net slew; static IR drop within
+3%; DRC, LVS and routing; the SDC read-back; and every own check then in
+force: end-of-life timing, scan shift, reset, design targets, ports, views
+read-back and the clock report as it was (skew, port registers, clock-pin
+slew at TT, trunk layers and leaf layers). The mutant survivors are each
+proved by `tests/mutants/run.sh`; sign-off still counts them as
+survivors.
 
-- the sample bus keeps 54.6% of its wire in its M6 band, after three
-  attempts (R27c was the third). A reading of R33's final database (S39,
-  `runs/s39/`) maps what lies outside: about 14,400 um within 1 um of a
-  pin, 4,800 um on M6 above the band (3,400 um of it at x = 80 to 160 um),
-  and the rest on M2 to M5 below y = 29 um. The band has 372 M6 tracks
-  clear of supply pads across the whole die for 257 bus signals, so track
-  count alone does not limit it; what does was not found.
+Open (in `signoff/pending`):
+
+- a signed-off layout of the current RTL (R36 above);
+- clock-pin slew at SS: the eight 256x34 clock pins read 47.2 to 48.0 ps
+  at SS on R30 to R32, whose SRAM buffers R34 keeps; the flow's fixes above
+  have not yet been measured on a finished layout;
+- the cell count, about 50,000 in the requirements: 85,747 synthesized
+  (C = 4 kept for the cycle limit, specification, section 6.1);
+- the sample bus keeps 54.6% of its wire in its M6 band on R34 (49.6% on
+  R36's route), after three attempts (R27c was the third). A reading of
+  R33's final database (S39, `runs/s39/`) maps what lies outside: about
+  14,400 um within 1 um of a pin, 4,800 um on M6 above the band (3,400 um
+  of it at x = 80 to 160 um), and the rest on M2 to M5 below y = 29 um. The
+  band has 372 M6 tracks clear of supply pads across the whole die for 257
+  bus signals, so track count alone does not limit it; what does was not
+  found.
+
+Scripts and patches kept for earlier layouts, outside the build and CI:
+`runs/s36/trunks_first.patch` applies to commit 2691908 (trial S36), and
+`runs/s39/*.py` read R33's final database of commit 2691908 (S39).
 
 Weaknesses written down and not changed: the stage stamps hash absolute
 paths, so a build copied to another checkout reruns from synthesis; the
-tree-layer stage's helpers are not unit-tested apart from the runs that
-judged it (S37, S37b, R34).
+tree-layer and clock-port stages are not unit-tested apart from the runs
+that judged them (S37, S37b, R34; S40, R36); the threshold swap's hold
+guard for a clock buffer reads the outputs of the registers that it clocks
+and not the paths into them.
 
 The `signoff` command served every check; no item stands as a fault of the
 command.

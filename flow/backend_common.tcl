@@ -228,3 +228,21 @@ proc twin_slow_trunks {limit_ps tag inst_stem net_stem} {
     }
     return $count
 }
+
+# Cells outside the movable set are locked while detailed placement runs,
+# so that only the movable ones find new sites.
+proc legalize_only {movable} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {2000 400}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    return [llength $locked]
+}

@@ -43,7 +43,6 @@ set locations [dict create]
 foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
 }
-set changed {}
 set buffered {}
 foreach clock [all_clocks] {
     foreach port [get_property $clock sources] {
@@ -82,17 +81,7 @@ if {[llength $buffered]} {
     foreach entry $buffered {
         dict set movable [[lindex $entry 2] getName] 1
     }
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement -max_displacement {2000 400}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    legalize_only $movable
 
     set nets [dict create]
     foreach inst [$block getInsts] {

@@ -88,24 +88,6 @@ proc slew_violators {tag} {
     }
 }
 
-# Cells outside the movable set are locked while detailed placement runs,
-# so that only the movable ones find new sites.
-proc legalize_only {movable} {
-    set block [ord::get_db_block]
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement -max_displacement {2000 400}
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    return [llength $locked]
-}
-
 # Detoured nets
 # The repair sizes and buffers a net on its Steiner estimate, which does not
 # see a route that detours around congestion (R26a: the sample bus's

@@ -18,8 +18,8 @@
 # only as drivers of slew misses. A leaf whose clock pins are over 40 ps has
 # a buffer at its root whose SLVT twin sharpens the edge by about a tenth
 # (BUFx16f at SS into 46 fF: 44.6 against 39.8 ps), and moves the leaf's
-# arrival by a few picoseconds, which the hold guard below does not see but
-# sign-off times. On R36 one leaf of 27 sample registers read 40.1 to
+# arrival by a few picoseconds. The hold guard below reads that on the paths
+# that the leaf's registers launch, and sign-off times the rest. On R36 one leaf of 27 sample registers read 40.1 to
 # 40.8 ps at SS after the ECO stage, against 36 ps on the tree stage's
 # estimate.
 # A swap makes the cell faster and so takes hold slack: a cell is swapped

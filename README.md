@@ -60,7 +60,7 @@ Rows marked "current RTL" come from runs of the current commit. R33
 | Coverage | 90% lines and branches | 99.5% lines, 98.5% branches | the same |
 | Mutants caught | 26 of 30, 14 of 20 control | current RTL: the same three survivors (CI at fcb2dd7), each proved harmless (`tests/mutants/run.sh`, every task as expected on the current RTL); R34: 29 of 30 (96.7%), 18 of 20 control (90%) | the same |
 | Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.374 of the limit over every case set, `wideshift` and `wideshiftzero` included (`tests/review/error_limit.py`, current RTL and model, CI at fcb2dd7) | 0.37 (07ab180) |
-| Cells | about 50,000 (specification, section 6.2) | missed: 85,747 synthesized from the current RTL (R36; 85,262 before the aligner fix), with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 111,084 in R34's final database besides taps, fill and macros, 15,718.5 um2 of cells | 85,262; 111,084 |
+| Cells | about 50,000 (specification, section 6.2) | missed: 85,747 synthesized from the current RTL (R36, commit 8d73b27; 85,262 before the aligner fix), with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 111,084 in R34's final database besides taps, fill and macros, 15,718.5 um2 of cells | 85,262; 111,084 |
 | Die area | 34,000 um2 | 33,901 um2 (231.66 x 146.34 um) | 33,901 um2 |
 | Routed setup, func | no negative slack | +9.7 ps at SS, +168.5 ps at TT, +233.1 ps at FF | +6.9 ps at SS |
 | Routed setup, shift | no negative slack | +843.4 ps at SS | +843.3 ps |
@@ -127,14 +127,15 @@ slew at TT, trunk layers and leaf layers). The mutant survivors are each
 proved by `tests/mutants/run.sh`; sign-off still counts them as
 survivors.
 
-Open (in `signoff/pending`):
+Open (the last two stand in `signoff/pending`, where a check fails on
+them; the cell count is a target that no check judges):
 
 - a signed-off layout of the current RTL (R36 above);
+- the cell count, about 50,000 in the requirements: 85,747 synthesized
+  (C = 4 kept for the cycle limit, specification, section 6.1);
 - clock-pin slew at SS: the eight 256x34 clock pins read 47.2 to 48.0 ps
   at SS on R30 to R32, whose SRAM buffers R34 keeps; the flow's fixes above
   have not yet been measured on a finished layout;
-- the cell count, about 50,000 in the requirements: 85,747 synthesized
-  (C = 4 kept for the cycle limit, specification, section 6.1);
 - the sample bus keeps 54.6% of its wire in its M6 band on R34 (49.6% on
   R36's route), after three attempts (R27c was the third). A reading of
   R33's final database (S39, `runs/s39/`) maps what lies outside: about

@@ -133,7 +133,7 @@ route did not mend.
 3. What was not run
 ===================
 
-At landing R36 was still in the tree-layer stage. The threshold swap, the
+R36 was stopped at landing in the tree-layer stage's first round. The threshold swap, the
 finish, GDS, the hand-off views, the whole ``signoff run`` and
 ``make -k own-checks`` were not run on it, so the clock-pin slew at SS of
 the current flow, setup and hold after the swap, IR drop, DRC and LVS are

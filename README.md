@@ -108,7 +108,7 @@ the threshold swap, which CI does not run, and documents and records.
 R36 is the first layout of the current RTL and flow, made by `make final`
 in a clean clone from commit 8d73b27 and updated to fcb2dd7 and 109f9da
 before the first stage that reads what each changed
-(`runs/r36_closure_run.rst`). At the time of writing it was in the
+(`runs/r36_closure_run.rst`). It was stopped at landing in the
 tree-layer stage's first round, whose detailed route had fallen from 366
 violations to 2 to 11 and kept oscillating there after 45 iterations: an
 M6 short over a north register file between an axi_clk leaf net, which the

@@ -102,8 +102,8 @@ The current commit changes the RTL and the flow after R34:
   75 ps limit.
 
 The test command, `bash .ci/run`, passed in a clean clone with an empty
-HOME at commit fcb2dd7 (9 passed, 0 failed); the commits after it change
-the threshold swap, which CI does not run, and documents and records.
+HOME at commit 4b103e6 (9 passed, 0 failed); the commits after it change
+documents and records only.
 
 R36 is the first layout of the current RTL and flow, made by `make final`
 in a clean clone from commit 8d73b27 and updated to fcb2dd7 and 109f9da

@@ -32,6 +32,20 @@
 # Should a net still leave its layers, a second round bars the new pieces'
 # surroundings as well. The report lists each round's nets and pieces.
 #
+# A leaf's global route may cross a macro on M6, where the macro's
+# obstructions take M1 to M4 and no horizontal leaf layer is left. The
+# detailed router keeps to the guides, so with M6 barred such a leaf has no
+# path and shorts with a signal net on M6 (R36: clknet_4_1__leaf_axi_clk,
+# from a buffer east of a 256x34 bank to two registers west of it, 2.2 um
+# below the die's north edge). A barred leaf's guides are therefore replaced
+# by one box on M1 to M5 over its pins grown by LEAF_GUIDE_UM, within which
+# the router can go round the macro's end on the leaf layers.
+# Violations left by a round's route, the round's own or those that an
+# earlier stage's route left (R36: an M6 spacing to VDD after the second ECO
+# round), are mended as the flow's ECO notes do: the wires of the signal
+# nets that a violation names are taken off and the router runs again, up
+# to MEND_ROUTES times, with the bars still in place.
+#
 # Tree nets and pin access are read here as the own clock report reads them
 # (scripts/own/clock_report.py), but written again rather than imported, so
 # that the check does not share code with the stage that it judges.
@@ -61,6 +75,9 @@ ACCESS_UM = 1.0
 LEAF_GROW_UM = 1.0
 END_CLEAR_UM = 0.08
 ROUNDS = 2
+LEAF_GUIDE_UM = 4.0
+GUIDE_LAYERS = ("M1",) + LEAF_LAYERS
+MEND_ROUTES = 2
 # Tree cells: buffers, inverters and clock gates. Anything else on a clock
 # net is a register or macro clock pin.
 TREE_CELL = re.compile(r"^(BUF|INV|ICG)")
@@ -320,6 +337,63 @@ def regions_of(net, kind, pieces):
     return LEAF_BARRED, regions, []
 
 
+def leaf_guides(net):
+    """Replace a leaf's guides by one box on M1 to M5 over its pins grown by
+    LEAF_GUIDE_UM, on the global-route cell grid and within the die."""
+    pins = pin_boxes(net)
+    grow = int(LEAF_GUIDE_UM * dbu)
+    die = block.getDieArea()
+    grid = block.getGCellGrid()
+    x_origin, _, x_step = grid.getGridPatternX(0)
+    y_origin, _, y_step = grid.getGridPatternY(0)
+    x_low = max(die.xMin(), min(p.xMin() for p in pins) - grow)
+    y_low = max(die.yMin(), min(p.yMin() for p in pins) - grow)
+    x_high = min(die.xMax(), max(p.xMax() for p in pins) + grow)
+    y_high = min(die.yMax(), max(p.yMax() for p in pins) + grow)
+    x_low = max(die.xMin(), x_origin + (x_low - x_origin) // x_step * x_step)
+    y_low = max(die.yMin(), y_origin + (y_low - y_origin) // y_step * y_step)
+    x_high = min(die.xMax(), x_origin - (-(x_high - x_origin) // x_step) * x_step)
+    y_high = min(die.yMax(), y_origin - (-(y_high - y_origin) // y_step) * y_step)
+    box = odb.Rect(x_low, y_low, x_high, y_high)
+    for guide in list(net.getGuides()):
+        odb.dbGuide.destroy(guide)
+    for index, layer in enumerate(GUIDE_LAYERS):
+        odb.dbGuide.create(net, layers[layer], layers[layer], box, False)
+        if index + 1 < len(GUIDE_LAYERS):
+            odb.dbGuide.create(net, layers[layer], layers[GUIDE_LAYERS[index + 1]], box, False)
+    return box
+
+
+def violations_in(report):
+    """Count of violations in a router report and the signal nets they name."""
+    count = 0
+    names = set()
+    for line in report.read_text().splitlines():
+        if line.startswith("violation type"):
+            count += 1
+        elif line.strip().startswith("srcs:"):
+            for token in line.split()[1:]:
+                if token.startswith("net:"):
+                    names.add(token[4:])
+    nets = []
+    for name in sorted(names):
+        net = block.findNet(name) or block.findNet(name.replace("\\", ""))
+        if net is None:
+            raise RuntimeError(f"violation report names net {name}, which the database lacks")
+        if not net.isSpecial():
+            nets.append(net)
+    return count, nets
+
+
+def route(report):
+    tcl(f"detailed_route -output_drc {report} -drc_report_iter_step 5 -verbose 1")
+    if tcl("design_is_routed") != "1":
+        raise RuntimeError("the design has unrouted nets")
+    if not report.is_file():
+        raise RuntimeError(f"the router wrote no violation report {report}")
+    return violations_in(report)
+
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
@@ -350,21 +424,30 @@ for round_index in range(1, ROUNDS + 1):
             for rect in bars(layer, regions, clear, shapes[layer]):
                 created.append(odb.dbObstruction_create(block, layers[layer], *rect))
                 per_layer[layer] += 1
-    for name in barred:
+    for name, (kind, _, _) in barred.items():
         net = block.findNet(name)
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
+        if kind == "leaf":
+            box = leaf_guides(net)
+            say(f"round {round_index}: leaf {name} guided over ({box.xMin() / dbu:.2f}, {box.yMin() / dbu:.2f}) "
+                f"to ({box.xMax() / dbu:.2f}, {box.yMax() / dbu:.2f}) on {', '.join(GUIDE_LAYERS)}")
     say(f"round {round_index}: {len(barred)} nets routed again, bars "
         + ", ".join(f"{layer} {count}" for layer, count in sorted(per_layer.items())))
-    drc_report = Path(f"{drc_stem}_drc_{round_index}.rpt")
-    tcl(f"detailed_route -output_drc {drc_report} -drc_report_iter_step 5 -verbose 1")
+    violations, violating = route(Path(f"{drc_stem}_drc_{round_index}.rpt"))
+    for mend in range(1, MEND_ROUTES + 1):
+        if not violations:
+            break
+        if not violating:
+            raise RuntimeError(f"round {round_index}: {violations} routing violations name no signal net")
+        say(f"round {round_index}: {violations} routing violations; mend {mend} routes again "
+            + ", ".join(net.getName() for net in violating))
+        for net in violating:
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+        violations, violating = route(Path(f"{drc_stem}_drc_{round_index}_mend_{mend}.rpt"))
     for obstruction in created:
         odb.dbObstruction_destroy(obstruction)
-    if tcl("design_is_routed") != "1":
-        raise RuntimeError("the design has unrouted nets")
-    if not drc_report.is_file():
-        raise RuntimeError(f"the router wrote no violation report {drc_report}")
-    violations = sum(1 for line in drc_report.read_text().splitlines() if line.startswith("violation type"))
     found = survey()
     say(f"round {round_index}: {violations} routing violations left, {len(found)} tree nets off their layers, "
         f"{sum(len(item[2]) for item in found.values())} pieces")

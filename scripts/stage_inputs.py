@@ -9,6 +9,18 @@ import sys
 from pathlib import Path
 
 
+def label(name):
+    """A file's name as hashed: relative to the working folder (the clone)
+    when it lies inside it, so that a clone elsewhere hashes the same."""
+    path = Path(name)
+    if path.is_absolute():
+        try:
+            return path.relative_to(Path.cwd()).as_posix()
+        except ValueError:
+            return name
+    return name
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stamp")
@@ -23,7 +35,7 @@ def main():
         path = Path(name)
         if not path.is_file():
             sys.exit(f"stage_inputs: missing input {name}")
-        digest.update(f"file {name}\n".encode())
+        digest.update(f"file {label(name)}\n".encode())
         with path.open("rb") as handle:
             for block in iter(lambda: handle.read(1 << 20), b""):
                 digest.update(block)

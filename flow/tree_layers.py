@@ -41,10 +41,15 @@
 # by one box on M1 to M5 over its pins grown by LEAF_GUIDE_UM, within which
 # the router can go round the macro's end on the leaf layers.
 # Violations left by a round's route, the round's own or those that an
-# earlier stage's route left (R36: an M6 spacing to VDD after the second ECO
-# round), are mended as the flow's ECO notes do: the wires of the signal
-# nets that a violation names are taken off and the router runs again, up
-# to MEND_ROUTES times, with the bars still in place.
+# earlier stage's route left, are mended: the wires of the signal nets that
+# a violation names are taken off, the violation's box is barred on its
+# layer, and the router runs again, up to MEND_ROUTES times, with the
+# round's bars still in place. The box bar is needed where the router's
+# search does not see the rule that its check reports (R36: the second ECO
+# round's route left an M6 wire 29 nm under the end of a VDD via pad, and 60
+# iterations kept it there). A round's route and each mend stop after
+# ROUTE_ITERATIONS passes, since a violation that the passes keep is left
+# to the mend.
 #
 # Tree nets and pin access are read here as the own clock report reads them
 # (scripts/own/clock_report.py), but written again rather than imported, so
@@ -78,6 +83,7 @@ ROUNDS = 2
 LEAF_GUIDE_UM = 4.0
 GUIDE_LAYERS = ("M1",) + LEAF_LAYERS
 MEND_ROUTES = 2
+ROUTE_ITERATIONS = 20
 # Tree cells: buffers, inverters and clock gates. Anything else on a clock
 # net is a register or macro clock pin.
 TREE_CELL = re.compile(r"^(BUF|INV|ICG)")
@@ -365,28 +371,39 @@ def leaf_guides(net):
 
 
 def violations_in(report):
-    """Count of violations in a router report and the signal nets they name."""
-    count = 0
-    names = set()
+    """The violations of a router report, each as (layer, Rect, signal nets
+    named)."""
+    found = []
+    names = None
     for line in report.read_text().splitlines():
-        if line.startswith("violation type"):
-            count += 1
-        elif line.strip().startswith("srcs:"):
-            for token in line.split()[1:]:
-                if token.startswith("net:"):
-                    names.add(token[4:])
-    nets = []
-    for name in sorted(names):
-        net = block.findNet(name) or block.findNet(name.replace("\\", ""))
-        if net is None:
-            raise RuntimeError(f"violation report names net {name}, which the database lacks")
-        if not net.isSpecial():
-            nets.append(net)
-    return count, nets
+        text = line.strip()
+        if text.startswith("violation type"):
+            names = []
+        elif text.startswith("srcs:"):
+            names = [token[4:] for token in text.split()[1:] if token.startswith("net:")]
+        elif text.startswith("bbox ="):
+            match = re.fullmatch(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", text)
+            if match is None or names is None:
+                raise RuntimeError(f"{report}: unparsed line: {text}")
+            x_low, y_low, x_high, y_high = (int(round(float(value) * dbu)) for value in match.groups()[:4])
+            nets = []
+            for name in names:
+                net = block.findNet(name) or block.findNet(name.replace("\\", ""))
+                if net is None:
+                    raise RuntimeError(f"{report}: names net {name}, which the database lacks")
+                if not net.isSpecial():
+                    nets.append(net)
+            found.append((match.group(5), odb.Rect(x_low, y_low, x_high, y_high), nets))
+            names = None
+        elif text:
+            raise RuntimeError(f"{report}: unparsed line: {text}")
+    if names is not None:
+        raise RuntimeError(f"{report}: a violation without its box")
+    return found
 
 
 def route(report):
-    tcl(f"detailed_route -output_drc {report} -drc_report_iter_step 5 -verbose 1")
+    tcl(f"detailed_route -output_drc {report} -drc_report_iter_step 5 -droute_end_iter {ROUTE_ITERATIONS} -verbose 1")
     if tcl("design_is_routed") != "1":
         raise RuntimeError("the design has unrouted nets")
     if not report.is_file():
@@ -434,22 +451,27 @@ for round_index in range(1, ROUNDS + 1):
                 f"to ({box.xMax() / dbu:.2f}, {box.yMax() / dbu:.2f}) on {', '.join(GUIDE_LAYERS)}")
     say(f"round {round_index}: {len(barred)} nets routed again, bars "
         + ", ".join(f"{layer} {count}" for layer, count in sorted(per_layer.items())))
-    violations, violating = route(Path(f"{drc_stem}_drc_{round_index}.rpt"))
+    violations = route(Path(f"{drc_stem}_drc_{round_index}.rpt"))
     for mend in range(1, MEND_ROUTES + 1):
         if not violations:
             break
+        violating = {net.getName(): net for _, _, nets in violations for net in nets}
         if not violating:
-            raise RuntimeError(f"round {round_index}: {violations} routing violations name no signal net")
-        say(f"round {round_index}: {violations} routing violations; mend {mend} routes again "
-            + ", ".join(net.getName() for net in violating))
-        for net in violating:
+            raise RuntimeError(f"round {round_index}: {len(violations)} routing violations name no signal net")
+        say(f"round {round_index}: {len(violations)} routing violations; mend {mend} bars their boxes and routes "
+            f"again " + ", ".join(sorted(violating)))
+        for layer, box, nets in violations:
+            if nets:
+                created.append(odb.dbObstruction_create(block, layers[layer], box.xMin(), box.yMin(),
+                                                        box.xMax(), box.yMax()))
+        for net in violating.values():
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
-        violations, violating = route(Path(f"{drc_stem}_drc_{round_index}_mend_{mend}.rpt"))
+        violations = route(Path(f"{drc_stem}_drc_{round_index}_mend_{mend}.rpt"))
     for obstruction in created:
         odb.dbObstruction_destroy(obstruction)
     found = survey()
-    say(f"round {round_index}: {violations} routing violations left, {len(found)} tree nets off their layers, "
+    say(f"round {round_index}: {len(violations)} routing violations left, {len(found)} tree nets off their layers, "
         f"{sum(len(item[2]) for item in found.values())} pieces")
     for name, (net, kind, pieces) in sorted(found.items()):
         say(f"  {kind} {name}: " + ", ".join(

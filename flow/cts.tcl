@@ -188,7 +188,10 @@ dict for {macro_name entries} $macro_pins {
 # a macro that their rows share gets a twin of its buffer for the side away
 # from the driver, fed from the same net and placed at those pins' centre.
 # The net above then crosses the macro, on the trunk layers, and no stage is
-# added. Returns the number of twins.
+# added. A leaf buffer in a macro's rows whose clock pins all lie beyond the
+# macro on the other side moves to those pins' centre instead (R36: an
+# axi_clk leaf from east of a 256x34 bank to two registers west of it).
+# Returns the number of leaves split or moved.
 proc split_macro_leaves {inst_stem net_stem} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -205,78 +208,111 @@ proc split_macro_leaves {inst_stem net_stem} {
         if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [llength [$net getBTerms]]} {
             continue
         }
-        set driver ""
-        set sinks {}
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } elseif {[is_tree_cell [[$iterm getInst] getMaster]]} {
-                set leaf 0
-            } else {
-                lappend sinks $iterm
+        # A leaf can cross more than one macro: look again after each split or move.
+        for {set pass 0} {$pass < 4} {incr pass} {
+            set driver ""
+            set sinks {}
+            set leaf 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } elseif {[is_tree_cell [[$iterm getInst] getMaster]]} {
+                    set leaf 0
+                } else {
+                    lappend sinks $iterm
+                }
             }
-        }
-        if {!$leaf || $driver eq "" || [llength $sinks] < 2
-            || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-            continue
-        }
-        set source [driver_source $driver]
-        if {$source eq ""} {
-            continue
-        }
-        lassign [pin_centre $driver] x0 y0
-        set centres [dict create]
-        foreach sink $sinks {
-            dict set centres $sink [pin_centre $sink]
-        }
-        foreach macro $macros {
-            lassign $macro name mx0 my0 mx1 my1
-            set left {}
-            set right {}
+            if {!$leaf || $driver eq "" || ![llength $sinks]
+                || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set source [driver_source $driver]
+            if {$source eq ""} {
+                break
+            }
+            lassign [pin_centre $driver] x0 y0
+            set centres [dict create]
             foreach sink $sinks {
-                lassign [dict get $centres $sink] x y
-                if {$y < $my0 || $y > $my1} {
+                dict set centres $sink [pin_centre $sink]
+            }
+            set acted 0
+            foreach macro $macros {
+                lassign $macro name mx0 my0 mx1 my1
+                set left {}
+                set right {}
+                foreach sink $sinks {
+                    lassign [dict get $centres $sink] x y
+                    if {$y < $my0 || $y > $my1} {
+                        continue
+                    }
+                    if {$x < $mx0} {
+                        lappend left $sink
+                    } elseif {$x > $mx1} {
+                        lappend right $sink
+                    }
+                }
+                if {![llength $left] && ![llength $right]} {
                     continue
                 }
-                if {$x < $mx0} {
-                    lappend left $sink
-                } elseif {$x > $mx1} {
-                    lappend right $sink
+                if {![llength $left] || ![llength $right]} {
+                    set beyond 0
+                    set sum_x 0
+                    set sum_y 0
+                    foreach sink $sinks {
+                        lassign [dict get $centres $sink] x y
+                        if {($x0 > $mx1 && $x < $mx0) || ($x0 < $mx0 && $x > $mx1)} {
+                            incr beyond
+                            set sum_x [expr {$sum_x + $x}]
+                            set sum_y [expr {$sum_y + $y}]
+                        }
+                    }
+                    if {$y0 < $my0 || $y0 > $my1 || $beyond < [llength $sinks]} {
+                        continue
+                    }
+                    set buffer [$driver getInst]
+                    set master [$buffer getMaster]
+                    $buffer setLocation [expr {round($sum_x / $beyond * $dbu - [$master getWidth] / 2.0)}] \
+                        [expr {round($sum_y / $beyond * $dbu - [$master getHeight] / 2.0)}]
+                    puts [format "cts: leaf %s crosses %s, its buffer %s moves to its %d clock pins" [$net getName] \
+                        $name [$buffer getName] $beyond]
+                    incr count
+                    set acted 1
+                    break
                 }
-            }
-            if {![llength $left] || ![llength $right]} {
-                continue
-            }
-            # The side away from the driver moves; every sink beyond the
-            # macro on that side goes with it, in its rows or not.
-            set far {}
-            set sum_x 0
-            set sum_y 0
-            set east [expr {$x0 < ($mx0 + $mx1) / 2.0}]
-            foreach sink $sinks {
-                lassign [dict get $centres $sink] x y
-                if {($east && $x > $mx1) || (!$east && $x < $mx0)} {
-                    lappend far $sink
-                    set sum_x [expr {$sum_x + $x}]
-                    set sum_y [expr {$sum_y + $y}]
+                # The side away from the driver moves; every sink beyond the
+                # macro on that side goes with it, in its rows or not.
+                set far {}
+                set sum_x 0
+                set sum_y 0
+                set east [expr {$x0 < ($mx0 + $mx1) / 2.0}]
+                foreach sink $sinks {
+                    lassign [dict get $centres $sink] x y
+                    if {($east && $x > $mx1) || (!$east && $x < $mx0)} {
+                        lappend far $sink
+                        set sum_x [expr {$sum_x + $x}]
+                        set sum_y [expr {$sum_y + $y}]
+                    }
                 }
+                if {[llength $far] == [llength $sinks]} {
+                    continue
+                }
+                set twin [make_twin $driver $source $far [expr {$sum_x / [llength $far]}] \
+                    [expr {$sum_y / [llength $far]}] "$inst_stem$count" "$net_stem$count"]
+                puts [format "cts: leaf %s crosses %s, %d of %d clock pins to %s" [$net getName] $name \
+                    [llength $far] [llength $sinks] [$twin getName]]
+                incr count
+                set acted 1
+                break
             }
-            if {[llength $far] == [llength $sinks]} {
-                continue
+            if {!$acted} {
+                break
             }
-            set twin [make_twin $driver $source $far [expr {$sum_x / [llength $far]}] \
-                [expr {$sum_y / [llength $far]}] "$inst_stem$count" "$net_stem$count"]
-            puts [format "cts: leaf %s crosses %s, %d of %d clock pins to %s" [$net getName] $name \
-                [llength $far] [llength $sinks] [$twin getName]]
-            incr count
-            break
         }
     }
     return $count
 }
 set leaf_twins [split_macro_leaves clock_leaf_twin_ clock_leaf_twin_net_]
-puts "cts: $leaf_twins leaves split at a macro"
+puts "cts: $leaf_twins leaves split or moved at a macro"
 repair_clock_nets
 
 # The tree is timed with propagated clocks from here on.

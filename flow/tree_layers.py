@@ -44,12 +44,14 @@
 # earlier stage's route left, are mended: the wires of the signal nets that
 # a violation names are taken off, the violation's box is barred on its
 # layer, and the router runs again, up to MEND_ROUTES times, with the
-# round's bars still in place. The box bar is needed where the router's
-# search does not see the rule that its check reports (R36: the second ECO
-# round's route left an M6 wire 29 nm under the end of a VDD via pad, and 60
-# iterations kept it there). A round's route and each mend stop after
-# ROUTE_ITERATIONS passes, since a violation that the passes keep is left
-# to the mend.
+# round's bars still in place. The bar is needed where the router's search
+# does not see the rule that its check reports (R36: the second ECO round's
+# route left an M6 wire 29 nm under the end of a VDD via pad, and 60 passes
+# kept it there). On M5 to M7, where no cell pin lies, the bar also takes
+# the next track on each side, since a bar over the gap alone left the wire
+# on its track (R36, third pass), and every signal net with wire under it is
+# routed again too. A round's route and each mend stop after
+# ROUTE_ITERATIONS passes, and what the passes keep is left to the mend.
 #
 # Tree nets and pin access are read here as the own clock report reads them
 # (scripts/own/clock_report.py), but written again rather than imported, so
@@ -83,7 +85,8 @@ ROUNDS = 2
 LEAF_GUIDE_UM = 4.0
 GUIDE_LAYERS = ("M1",) + LEAF_LAYERS
 MEND_ROUTES = 2
-ROUTE_ITERATIONS = 20
+ROUTE_ITERATIONS = 10
+MEND_WIDE_LAYERS = ("M5", "M6", "M7")
 # Tree cells: buffers, inverters and clock gates. Anything else on a clock
 # net is a register or macro clock pin.
 TREE_CELL = re.compile(r"^(BUF|INV|ICG)")
@@ -402,6 +405,33 @@ def violations_in(report):
     return found
 
 
+def mend_bar(layer, box):
+    """A violation's box as barred: on MEND_WIDE_LAYERS grown by one track
+    step across the tracks and by the layer's spacing along them."""
+    if layer not in MEND_WIDE_LAYERS:
+        return box
+    vertical, _, _, step = track_pattern(layer)
+    along = layers[layer].getSpacing()
+    if vertical:
+        return odb.Rect(box.xMin() - step, box.yMin() - along, box.xMax() + step, box.yMax() + along)
+    return odb.Rect(box.xMin() - along, box.yMin() - step, box.xMax() + along, box.yMax() + step)
+
+
+def nets_under(bars_by_layer):
+    """Signal nets with a wire shape under any of the bars."""
+    found = {}
+    for net in block.getNets():
+        if net.isSpecial():
+            continue
+        for layer, box, _ in wire_shapes(net):
+            if any(box.xMin() < bar.xMax() and bar.xMin() < box.xMax()
+                   and box.yMin() < bar.yMax() and bar.yMin() < box.yMax()
+                   for bar in bars_by_layer.get(layer, ())):
+                found[net.getName()] = net
+                break
+    return found
+
+
 def route(report):
     tcl(f"detailed_route -output_drc {report} -drc_report_iter_step 5 -droute_end_iter {ROUTE_ITERATIONS} -verbose 1")
     if tcl("design_is_routed") != "1":
@@ -458,12 +488,17 @@ for round_index in range(1, ROUNDS + 1):
         violating = {net.getName(): net for _, _, nets in violations for net in nets}
         if not violating:
             raise RuntimeError(f"round {round_index}: {len(violations)} routing violations name no signal net")
-        say(f"round {round_index}: {len(violations)} routing violations; mend {mend} bars their boxes and routes "
-            f"again " + ", ".join(sorted(violating)))
+        say(f"round {round_index}: {len(violations)} routing violations, naming " + ", ".join(sorted(violating)))
+        mend_bars = defaultdict(list)
         for layer, box, nets in violations:
             if nets:
-                created.append(odb.dbObstruction_create(block, layers[layer], box.xMin(), box.yMin(),
-                                                        box.xMax(), box.yMax()))
+                mend_bars[layer].append(mend_bar(layer, box))
+        violating.update(nets_under(mend_bars))
+        say(f"round {round_index}: mend {mend} routes {len(violating)} nets: " + ", ".join(sorted(violating)))
+        for layer, rects in mend_bars.items():
+            for rect in rects:
+                created.append(odb.dbObstruction_create(block, layers[layer], rect.xMin(), rect.yMin(),
+                                                        rect.xMax(), rect.yMax()))
         for net in violating.values():
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())

@@ -50,8 +50,13 @@
 # kept it there). On M5 to M7, where no cell pin lies, the bar also takes
 # the next track on each side, since a bar over the gap alone left the wire
 # on its track (R36, third pass), and every signal net with wire under it is
-# routed again too. A round's route and each mend stop after
-# ROUTE_ITERATIONS passes, and what the passes keep is left to the mend.
+# routed again too. The named nets also get guides on M1 to M7 over the
+# violation's box grown by MEND_GUIDE_UM, since their own guides may leave
+# no clean track: in R36 the ECO net's guide crossed the M5 strap in one
+# global-route cell whose M6 tracks all pass within spacing of the pad, and
+# with the bars alone the router kept the violation. A round's route and
+# each mend stop after ROUTE_ITERATIONS passes, and what the passes keep is
+# left to the mend.
 #
 # Tree nets and pin access are read here as the own clock report reads them
 # (scripts/own/clock_report.py), but written again rather than imported, so
@@ -87,6 +92,8 @@ GUIDE_LAYERS = ("M1",) + LEAF_LAYERS
 MEND_ROUTES = 2
 ROUTE_ITERATIONS = 10
 MEND_WIDE_LAYERS = ("M5", "M6", "M7")
+MEND_GUIDE_UM = 1.5
+MEND_GUIDE_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 # Tree cells: buffers, inverters and clock gates. Anything else on a clock
 # net is a register or macro clock pin.
 TREE_CELL = re.compile(r"^(BUF|INV|ICG)")
@@ -346,6 +353,14 @@ def regions_of(net, kind, pieces):
     return LEAF_BARRED, regions, []
 
 
+def add_guides(net, box, layer_names):
+    """Guides on each layer over a box, with the vias between them."""
+    for index, layer in enumerate(layer_names):
+        odb.dbGuide.create(net, layers[layer], layers[layer], box, False)
+        if index + 1 < len(layer_names):
+            odb.dbGuide.create(net, layers[layer], layers[layer_names[index + 1]], box, False)
+
+
 def leaf_guides(net):
     """Replace a leaf's guides by one box on M1 to M5 over its pins grown by
     LEAF_GUIDE_UM, on the global-route cell grid and within the die."""
@@ -366,10 +381,7 @@ def leaf_guides(net):
     box = odb.Rect(x_low, y_low, x_high, y_high)
     for guide in list(net.getGuides()):
         odb.dbGuide.destroy(guide)
-    for index, layer in enumerate(GUIDE_LAYERS):
-        odb.dbGuide.create(net, layers[layer], layers[layer], box, False)
-        if index + 1 < len(GUIDE_LAYERS):
-            odb.dbGuide.create(net, layers[layer], layers[GUIDE_LAYERS[index + 1]], box, False)
+    add_guides(net, box, GUIDE_LAYERS)
     return box
 
 
@@ -493,6 +505,12 @@ for round_index in range(1, ROUNDS + 1):
         for layer, box, nets in violations:
             if nets:
                 mend_bars[layer].append(mend_bar(layer, box))
+            die = block.getDieArea()
+            wide = grown(box, int(MEND_GUIDE_UM * dbu))
+            wide = odb.Rect(max(wide.xMin(), die.xMin()), max(wide.yMin(), die.yMin()),
+                            min(wide.xMax(), die.xMax()), min(wide.yMax(), die.yMax()))
+            for net in nets:
+                add_guides(net, wide, MEND_GUIDE_LAYERS)
         violating.update(nets_under(mend_bars))
         say(f"round {round_index}: mend {mend} routes {len(violating)} nets: " + ", ".join(sorted(violating)))
         for layer, rects in mend_bars.items():

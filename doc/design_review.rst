@@ -636,3 +636,21 @@ Each is listed with its fix and the run that shows it.
        moves clk's arrival about 7.5 ps against axi_clk's (axi_clk to clk
        hold at FF from +0.6 to -6.9 ps on the estimate, trial S40).
      - S40, R36
+   * - F22
+     - The tree stage split a leaf that straddles a macro only where its
+       clock pins lay on both sides, and only at the first such macro. On
+       R36 the axi_clk leaf ``clknet_4_1__leaf_axi_clk`` kept a buffer east
+       of a 256x34 bank for two registers west of it, so it crossed the
+       bank on M6. The tree-layer stage barred M6 along it, the router kept
+       to the leaf's guides, and a short with a signal net on M6 stayed
+       through 45 passes. The second ECO round's route also left an M6 wire
+       29 nm under the end of a VDD via pad, which the router's passes do
+       not move.
+     - Serious
+     - The tree stage moves a leaf buffer whose clock pins all lie beyond a
+       macro on the other side, and looks at a leaf again after each split
+       or move. The tree-layer stage gives a barred leaf one guide box over
+       its pins, and mends the violations left after its route by routing
+       the named nets again with the violation's box barred and wider
+       guides around it.
+     - R36 (tree-layer stage), R37 (tree stage)

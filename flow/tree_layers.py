@@ -40,27 +40,12 @@
 # below the die's north edge). A barred leaf's guides are therefore replaced
 # by one box on M1 to M5 over its pins grown by LEAF_GUIDE_UM, within which
 # the router can go round the macro's end on the leaf layers.
-# Violations left by a round's route, the round's own or those that an
-# earlier stage's route left, are mended: the wires of the signal nets that
-# a violation names are taken off, the violation's box is barred on its
-# layer, and the router runs again, up to MEND_ROUTES times, with the
-# round's bars still in place. The bar is needed where the router's search
-# does not see the rule that its check reports (R36: the second ECO round's
-# route left an M6 wire 29 nm under the end of a VDD via pad, and 60 passes
-# kept it there). On M5 to M7, where no cell pin lies, the bar also takes
-# the next track on each side, since a bar over the gap alone left the wire
-# on its track (R36, third pass), and every signal net with wire under it is
-# routed again too. The named nets also get guides on M1 to M7 over the
-# violation's box grown by MEND_GUIDE_UM, since their own guides may leave
-# no clean track: in R36 the ECO net's guide crossed the M5 strap in one
-# global-route cell whose M6 tracks all pass within spacing of the pad, and
-# with the bars alone the router kept the violation. A round's route and
-# each mend stop after ROUTE_ITERATIONS passes, and what the passes keep is
-# left to the mend.
-#
-# Tree nets and pin access are read here as the own clock report reads them
-# (scripts/own/clock_report.py), but written again rather than imported, so
-# that the check does not share code with the stage that it judges.
+# A round's route stops after ROUTE_ITERATIONS passes. Violations that it
+# leaves are listed in the report and left to sign-off's routing check.
+# Rerouting their nets with the violation's box barred, two tracks wide, or
+# with wider guides did not move them (R36: a wire beside the end of a VDD
+# via pad over a register file's east edge, where the router's search does
+# not see the spacing that its check reports).
 
 import re
 import sys
@@ -89,11 +74,7 @@ END_CLEAR_UM = 0.08
 ROUNDS = 2
 LEAF_GUIDE_UM = 4.0
 GUIDE_LAYERS = ("M1",) + LEAF_LAYERS
-MEND_ROUTES = 2
 ROUTE_ITERATIONS = 10
-MEND_WIDE_LAYERS = ("M5", "M6", "M7")
-MEND_GUIDE_UM = 1.5
-MEND_GUIDE_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 # Tree cells: buffers, inverters and clock gates. Anything else on a clock
 # net is a register or macro clock pin.
 TREE_CELL = re.compile(r"^(BUF|INV|ICG)")
@@ -386,61 +367,16 @@ def leaf_guides(net):
 
 
 def violations_in(report):
-    """The violations of a router report, each as (layer, Rect, signal nets
-    named)."""
+    """Each violation of a router report as one line: type, sources, box."""
     found = []
-    names = None
     for line in report.read_text().splitlines():
         text = line.strip()
         if text.startswith("violation type"):
-            names = []
-        elif text.startswith("srcs:"):
-            names = [token[4:] for token in text.split()[1:] if token.startswith("net:")]
-        elif text.startswith("bbox ="):
-            match = re.fullmatch(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", text)
-            if match is None or names is None:
-                raise RuntimeError(f"{report}: unparsed line: {text}")
-            x_low, y_low, x_high, y_high = (int(round(float(value) * dbu)) for value in match.groups()[:4])
-            nets = []
-            for name in names:
-                net = block.findNet(name) or block.findNet(name.replace("\\", ""))
-                if net is None:
-                    raise RuntimeError(f"{report}: names net {name}, which the database lacks")
-                if not net.isSpecial():
-                    nets.append(net)
-            found.append((match.group(5), odb.Rect(x_low, y_low, x_high, y_high), nets))
-            names = None
+            found.append(text.partition(":")[2].strip())
+        elif found and (text.startswith("srcs:") or text.startswith("bbox =")):
+            found[-1] += f"; {text}"
         elif text:
             raise RuntimeError(f"{report}: unparsed line: {text}")
-    if names is not None:
-        raise RuntimeError(f"{report}: a violation without its box")
-    return found
-
-
-def mend_bar(layer, box):
-    """A violation's box as barred: on MEND_WIDE_LAYERS grown by one track
-    step across the tracks and by the layer's spacing along them."""
-    if layer not in MEND_WIDE_LAYERS:
-        return box
-    vertical, _, _, step = track_pattern(layer)
-    along = layers[layer].getSpacing()
-    if vertical:
-        return odb.Rect(box.xMin() - step, box.yMin() - along, box.xMax() + step, box.yMax() + along)
-    return odb.Rect(box.xMin() - along, box.yMin() - step, box.xMax() + along, box.yMax() + step)
-
-
-def nets_under(bars_by_layer):
-    """Signal nets with a wire shape under any of the bars."""
-    found = {}
-    for net in block.getNets():
-        if net.isSpecial():
-            continue
-        for layer, box, _ in wire_shapes(net):
-            if any(box.xMin() < bar.xMax() and bar.xMin() < box.xMax()
-                   and box.yMin() < bar.yMax() and bar.yMin() < box.yMax()
-                   for bar in bars_by_layer.get(layer, ())):
-                found[net.getName()] = net
-                break
     return found
 
 
@@ -494,38 +430,13 @@ for round_index in range(1, ROUNDS + 1):
     say(f"round {round_index}: {len(barred)} nets routed again, bars "
         + ", ".join(f"{layer} {count}" for layer, count in sorted(per_layer.items())))
     violations = route(Path(f"{drc_stem}_drc_{round_index}.rpt"))
-    for mend in range(1, MEND_ROUTES + 1):
-        if not violations:
-            break
-        violating = {net.getName(): net for _, _, nets in violations for net in nets}
-        if not violating:
-            raise RuntimeError(f"round {round_index}: {len(violations)} routing violations name no signal net")
-        say(f"round {round_index}: {len(violations)} routing violations, naming " + ", ".join(sorted(violating)))
-        mend_bars = defaultdict(list)
-        for layer, box, nets in violations:
-            if nets:
-                mend_bars[layer].append(mend_bar(layer, box))
-            die = block.getDieArea()
-            wide = grown(box, int(MEND_GUIDE_UM * dbu))
-            wide = odb.Rect(max(wide.xMin(), die.xMin()), max(wide.yMin(), die.yMin()),
-                            min(wide.xMax(), die.xMax()), min(wide.yMax(), die.yMax()))
-            for net in nets:
-                add_guides(net, wide, MEND_GUIDE_LAYERS)
-        violating.update(nets_under(mend_bars))
-        say(f"round {round_index}: mend {mend} routes {len(violating)} nets: " + ", ".join(sorted(violating)))
-        for layer, rects in mend_bars.items():
-            for rect in rects:
-                created.append(odb.dbObstruction_create(block, layers[layer], rect.xMin(), rect.yMin(),
-                                                        rect.xMax(), rect.yMax()))
-        for net in violating.values():
-            if net.getWire() is not None:
-                odb.dbWire_destroy(net.getWire())
-        violations = route(Path(f"{drc_stem}_drc_{round_index}_mend_{mend}.rpt"))
     for obstruction in created:
         odb.dbObstruction_destroy(obstruction)
     found = survey()
     say(f"round {round_index}: {len(violations)} routing violations left, {len(found)} tree nets off their layers, "
         f"{sum(len(item[2]) for item in found.values())} pieces")
+    for violation in violations:
+        say(f"  violation {violation}")
     for name, (net, kind, pieces) in sorted(found.items()):
         say(f"  {kind} {name}: " + ", ".join(
             f"{layer} {(max(b.dx(), b.dy()) - min(b.dx(), b.dy())) / dbu:.3f} at ({b.xMin() / dbu:.2f}, {b.yMin() / dbu:.2f})"

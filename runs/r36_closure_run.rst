@@ -130,14 +130,53 @@ the stage, which leaves the signal nets and the leaf fewer tracks than on
 R33's block. The spacing is the second ECO round's, which the stage's
 route did not mend.
 
-3. What was not run
+3. Tree-layer stage, later passes
+=================================
+
+The clone was stopped at landing in the tree-layer stage. In the next
+session it ran that stage again from ``eco2.odb`` five times, each with
+the stage as a later commit wrote it (taken into the clone on a branch, with
+every other flow file as at 109f9da):
+
+=========  ==========================================  =====================
+Commit     Stage change                                Result
+=========  ==========================================  =====================
+9ee18fe    a barred leaf routes in one guide box over  the axi_clk leaf's
+           its pins on M1 to M5; violations mended by  short gone; 1
+           routing the named nets again                violation by pass 5
+                                                       (stopped for the next)
+9f42834    the mend bars the violation's box; routes   1 violation; after
+           stop after 20 passes                        the first mend 2, at
+                                                       both ends of one pad
+e9e9936    the mend's bar two tracks wide, nets under  2 after the first
+           it rerouted too; 10 passes                  mend (stopped)
+08c2ba0    the mend widens the named nets' guides by   2, then 3 after two
+           1.5 um on M1 to M7                          mends; 6 trunk nets
+                                                       off their layers
+3c7d67c    mend dropped                                stopped after 15 min
+                                                       for R37
+=========  ==========================================  =====================
+
+Every violation that remained was an M6 spacing beside one VDD via pad::
+
+    violation type: Metal Spacing
+        srcs: net:VDD net:eco2_split_net_136283
+        bbox = (107.6010, 21.6640) - (107.6550, 21.6930) on Layer M6
+
+The pad is the M6 part of the grid's M5-to-M8 via stack at x = 107.6 um,
+0.054 um wide and 0.534 um tall, over the east edge of the south input
+register file (x = 99.5 to 107.8 um), where a net that crosses the macro in
+the sample band has no horizontal layer but M6. The router put a wire on the
+track beside the pad's end in every pass, whatever was barred or however
+wide its guides, and its check then reported the spacing. R37's first ECO
+route kept a violation at the same box from its 10th pass to its 40th and
+ended with none after its last. The cause inside the router was not found, and the mend
+that was tried is not kept.
+
+4. What was not run
 ===================
 
-R36 was stopped at landing in the tree-layer stage's first round. The threshold swap, the
+R36 went no further than the tree-layer stage, and was given up for R37,
+which reached the stage with the current flow. The threshold swap, the
 finish, GDS, the hand-off views, the whole ``signoff run`` and
-``make -k own-checks`` were not run on it, so the clock-pin slew at SS of
-the current flow, setup and hold after the swap, IR drop, DRC and LVS are
-not measured for the current RTL. The swap's change was judged only on the
-first ECO database (S41). Next work: route the violations' nets again
-without the bars where they cross a macro, or keep the stage's second round
-from reading a short as a fix, then the swap, finish and sign-off.
+``make -k own-checks`` were not run on it.

@@ -17,13 +17,13 @@ R15,fcc5dc5,"bench, mutants and proofs of two survivors",,,,,,,r15_mutants.rst
 R16,b0a12b3,"detailed route, fill, GDS and views (func and shift at SS and FF, extracted)",-89.6,-7.38,-4.6,0,0,,r16_first_routed_block.rst
 R17,b0a12b3,"whole sign-off run, both modes, SS/TT/FF (R16 database)",-89.6,-6.51,+0.9,0,248 M6.W.2,"14,781 cells",r17_first_signoff.rst
 R18,92cfcc3,"closure pass: placement to detailed route and finish without the ECO stage, whole sign-off run",-204.8,-24.20,-23.3,0,0 (router),"85,262 synthesized",r18_closure_pass.rst
-R19,d56ee24,"proofs for the column-3 first-valid-stage survivor (SymbiYosys)",,,,,,,r19_mutant_column3.rst
-R20,17fe3df,"static drop of the R17 and current grids on one placement (own PSM analysis)",,,,,,,r20_ir_drop.rst
-R21,17b7b54,"trial: ECO detailed route in a fresh session on the R18 ECO database (segmentation fault while loading guides)",,,,,,,r21_r23_closure_trials.rst
-R22,17b7b54,"trial: lifting late port-register leaves in the tree stage on the R18 placement (not used)",,,,,,,r21_r23_closure_trials.rst
-R23,c0c918e,"trial: repair at global route on the R18 tree (GR estimate -157.8 to -9.8 ps setup)",-9.8,,-27.0,0,,,r21_r23_closure_trials.rst
-R24a,df90084,"release run with M8 pitch 7.2 um: global placement diverged in the west sample fence (GPL-0307)",,,,,,,r24_second_closure_run.rst
-R24b,4846a68,"as R24a with placer step factor 1.03: diverged again",,,,,,,r24_second_closure_run.rst
+R19,d56ee24,proofs for the column-3 first-valid-stage survivor (SymbiYosys),,,,,,,r19_mutant_column3.rst
+R20,17fe3df,static drop of the R17 and current grids on one placement (own PSM analysis),,,,,,,r20_ir_drop.rst
+R21,17b7b54,trial: ECO detailed route in a fresh session on the R18 ECO database (segmentation fault while loading guides),,,,,,,r21_r23_closure_trials.rst
+R22,17b7b54,trial: lifting late port-register leaves in the tree stage on the R18 placement (not used),,,,,,,r21_r23_closure_trials.rst
+R23,c0c918e,trial: repair at global route on the R18 tree (GR estimate -157.8 to -9.8 ps setup),-9.8,,-27.0,0,,,r21_r23_closure_trials.rst
+R24a,df90084,release run with M8 pitch 7.2 um: global placement diverged in the west sample fence (GPL-0307),,,,,,,r24_second_closure_run.rst
+R24b,4846a68,as R24a with placer step factor 1.03: diverged again,,,,,,,r24_second_closure_run.rst
 R24c,bdae72b,"second closure run from a clean clone: global route overflowed (5,680) in the east sample fence, where fence joining had drawn the sample bus repeaters",,,,5680,,,r24_second_closure_run.rst
 R24d,828e2f1,"second closure run: placement to detailed route and finish with repair at global route, whole sign-off run",-13.5,-0.01,+8.6,0,0,"15,643",r24_second_closure_run.rst
 R25,543cacb,"release run from a clean clone (flow 8e96f01): R24d routed block with the threshold swap on the routed database, whole sign-off run and own checks",+14.7,0,+8.6,0,0,"15,643",r25_release.rst
@@ -57,4 +57,5 @@ R34,8b2479f,"closure run: R33's clean clone updated to 8b2479f, make final reran
 R35,1a7a61e,"make final from an empty build folder, started at 8196731 and updated to 8b2479f and 1a7a61e before the first stage that reads what each changed; stopped at the hand-off views at landing: its stage lines match R33's through the ECO stage and R34's from the tree-layer stage on; no sign-off run",,,,,0,,r34_closure_run.rst
 S40,49bfcb0,"trial, scratch, on R36's route.odb: the clock-port stage gave clk's port (101.6 ps at SS on the placement estimate, 76.9 ps routed after the ECO rounds of R36's first pass) a BUFx24 at its pin, 43.8 ps after it; axi_clk (57.6 ps) left; 2 nets rerouted, 0 routing violations; axi_clk to clk hold at FF from +0.6 to -6.9 ps on the estimate, so the stage was moved ahead of the ECO stage (fcb2dd7)",,,,,0,,r36_closure_run.rst
 S41,109f9da,"trial, scratch, func session of the threshold swap on R36's first ECO database: the driver of the leaf whose 10 clock pins read 40.1 to 40.8 ps at SS (BUFx16f) swapped to SLVT, the 10 pins leave the violator list, setup +10.4 ps and hold +0.8 ps (flow's figures) as before the slew rounds",,,,,,,r36_closure_run.rst
-R36,109f9da,"make final from an empty build folder at 8d73b27 (aligner left range 19, SRAM BUFx24, leaf target 36 ps), updated to fcb2dd7 (clock-port stage ahead of the ECO stage; the first pass stopped in its second ECO round) and 109f9da (swap of slow leaf drivers) before the stages that read them; at landing in the tree-layer stage's first round with 2 to 11 routing violations (an M6 short over a north register file, an M6 spacing to VDD); no swap, finish or sign-off",,,,0,2,,r36_closure_run.rst
+R36,109f9da,"make final from an empty build folder at 8d73b27 (aligner left range 19, SRAM BUFx24, leaf target 36 ps), updated to fcb2dd7 (clock-port stage ahead of the ECO stage) and 109f9da (swap of slow leaf drivers) before the stages that read them; the tree-layer stage then ran five more times with its later forms (9ee18fe to 3c7d67c): the leaf guide box cleared the M6 short over a 256x34 bank, and no mend moved a wire off the M6 spacing beside one VDD via pad left by the second ECO route (1 to 3 violations); given up for R37, no swap, finish or sign-off",,,,0,1,,r36_closure_run.rst
+R37,3c7d67c,"make final of the current RTL and flow from an empty build folder, started at f57ddf8 and updated to df1b780 (tree stage moves a leaf buffer across a macro) and 08c2ba0 (tree-layer stage; flow otherwise as 3c7d67c, whose stage acts the same with no violation left); whole signoff run SIGNOFF FAIL, 27 passed, electrical failed: 118 data pins over 75 ps at SS on the west sample stage; clock pins within 40 ps at SS, TT and FF (38.4 ps worst, the 256x34 pins 20.2 to 21.0 ps at SS); own clock report fails on 8 trunk nets off M6/M7 and clk port registers at FF (25.4 ps)",+10.1,0.0,+9.6,0,0,"15,784.1",r37_closure_run.rst

@@ -17,13 +17,13 @@ R15,fcc5dc5,"bench, mutants and proofs of two survivors",,,,,,,r15_mutants.rst
 R16,b0a12b3,"detailed route, fill, GDS and views (func and shift at SS and FF, extracted)",-89.6,-7.38,-4.6,0,0,,r16_first_routed_block.rst
 R17,b0a12b3,"whole sign-off run, both modes, SS/TT/FF (R16 database)",-89.6,-6.51,+0.9,0,248 M6.W.2,"14,781 cells",r17_first_signoff.rst
 R18,92cfcc3,"closure pass: placement to detailed route and finish without the ECO stage, whole sign-off run",-204.8,-24.20,-23.3,0,0 (router),"85,262 synthesized",r18_closure_pass.rst
-R19,d56ee24,proofs for the column-3 first-valid-stage survivor (SymbiYosys),,,,,,,r19_mutant_column3.rst
-R20,17fe3df,static drop of the R17 and current grids on one placement (own PSM analysis),,,,,,,r20_ir_drop.rst
-R21,17b7b54,trial: ECO detailed route in a fresh session on the R18 ECO database (segmentation fault while loading guides),,,,,,,r21_r23_closure_trials.rst
-R22,17b7b54,trial: lifting late port-register leaves in the tree stage on the R18 placement (not used),,,,,,,r21_r23_closure_trials.rst
-R23,c0c918e,trial: repair at global route on the R18 tree (GR estimate -157.8 to -9.8 ps setup),-9.8,,-27.0,0,,,r21_r23_closure_trials.rst
-R24a,df90084,release run with M8 pitch 7.2 um: global placement diverged in the west sample fence (GPL-0307),,,,,,,r24_second_closure_run.rst
-R24b,4846a68,as R24a with placer step factor 1.03: diverged again,,,,,,,r24_second_closure_run.rst
+R19,d56ee24,"proofs for the column-3 first-valid-stage survivor (SymbiYosys)",,,,,,,r19_mutant_column3.rst
+R20,17fe3df,"static drop of the R17 and current grids on one placement (own PSM analysis)",,,,,,,r20_ir_drop.rst
+R21,17b7b54,"trial: ECO detailed route in a fresh session on the R18 ECO database (segmentation fault while loading guides)",,,,,,,r21_r23_closure_trials.rst
+R22,17b7b54,"trial: lifting late port-register leaves in the tree stage on the R18 placement (not used)",,,,,,,r21_r23_closure_trials.rst
+R23,c0c918e,"trial: repair at global route on the R18 tree (GR estimate -157.8 to -9.8 ps setup)",-9.8,,-27.0,0,,,r21_r23_closure_trials.rst
+R24a,df90084,"release run with M8 pitch 7.2 um: global placement diverged in the west sample fence (GPL-0307)",,,,,,,r24_second_closure_run.rst
+R24b,4846a68,"as R24a with placer step factor 1.03: diverged again",,,,,,,r24_second_closure_run.rst
 R24c,bdae72b,"second closure run from a clean clone: global route overflowed (5,680) in the east sample fence, where fence joining had drawn the sample bus repeaters",,,,5680,,,r24_second_closure_run.rst
 R24d,828e2f1,"second closure run: placement to detailed route and finish with repair at global route, whole sign-off run",-13.5,-0.01,+8.6,0,0,"15,643",r24_second_closure_run.rst
 R25,543cacb,"release run from a clean clone (flow 8e96f01): R24d routed block with the threshold swap on the routed database, whole sign-off run and own checks",+14.7,0,+8.6,0,0,"15,643",r25_release.rst

@@ -614,7 +614,7 @@ Each is listed with its fix and the run that shows it.
      - Bench test ``wideshift`` (case sets ``wideshift`` and
        ``wideshiftzero``, element (14,14) against the exact 8,285 / 65,536),
        failing on the RTL before the fix; engine bench; error-limit review;
-       R36
+       R37 (sign-off bench and gate-level runs)
    * - F20
      - The eight 256x34 clock pins read 47.2 to 48.0 ps at SS against the
        40 ps clock limit (R30 to R32), because each 25 fF pin hung on a
@@ -624,7 +624,8 @@ Each is listed with its fix and the run that shows it.
        36 ps at SS, the threshold swap gives the driver of a leaf with a
        clock pin over 40 ps its SLVT twin, and the clock report judges every
        clock pin at SS, TT and FF in both modes.
-     - Clock report (its fault case ``clock_slow_leaf_slew``); R36
+     - Clock report (its fault case ``clock_slow_leaf_slew``); R37 (worst
+       clock pin 38.4 ps at SS, the 256x34 pins 20.2 to 21.0 ps)
    * - F21
      - clk's port net ran 88 um from its pin to the tree's root buffer and
        the builder's delay buffer, driven by the SDC's BUFx4, and read
@@ -635,7 +636,7 @@ Each is listed with its fix and the run that shows it.
        BUFx24 at its pin. It runs ahead of the ECO stage, because the buffer
        moves clk's arrival about 7.5 ps against axi_clk's (axi_clk to clk
        hold at FF from +0.6 to -6.9 ps on the estimate, trial S40).
-     - S40, R36
+     - S40, R36, R37
    * - F22
      - The tree stage split a leaf that straddles a macro only where its
        clock pins lay on both sides, and only at the first such macro. On

@@ -46,6 +46,10 @@
 # with wider guides did not move them (R36: a wire beside the end of a VDD
 # via pad over a register file's east edge, where the router's search does
 # not see the spacing that its check reports).
+#
+# Tree nets and pin access are read here as the own clock report reads them
+# (scripts/own/clock_report.py), but written again rather than imported, so
+# that the check does not share code with the stage that it judges.
 
 import re
 import sys
@@ -334,14 +338,6 @@ def regions_of(net, kind, pieces):
     return LEAF_BARRED, regions, []
 
 
-def add_guides(net, box, layer_names):
-    """Guides on each layer over a box, with the vias between them."""
-    for index, layer in enumerate(layer_names):
-        odb.dbGuide.create(net, layers[layer], layers[layer], box, False)
-        if index + 1 < len(layer_names):
-            odb.dbGuide.create(net, layers[layer], layers[layer_names[index + 1]], box, False)
-
-
 def leaf_guides(net):
     """Replace a leaf's guides by one box on M1 to M5 over its pins grown by
     LEAF_GUIDE_UM, on the global-route cell grid and within the die."""
@@ -362,7 +358,10 @@ def leaf_guides(net):
     box = odb.Rect(x_low, y_low, x_high, y_high)
     for guide in list(net.getGuides()):
         odb.dbGuide.destroy(guide)
-    add_guides(net, box, GUIDE_LAYERS)
+    for index, layer in enumerate(GUIDE_LAYERS):
+        odb.dbGuide.create(net, layers[layer], layers[layer], box, False)
+        if index + 1 < len(GUIDE_LAYERS):
+            odb.dbGuide.create(net, layers[layer], layers[GUIDE_LAYERS[index + 1]], box, False)
     return box
 
 

@@ -47,7 +47,8 @@ and an empty HOME, started at commit f57ddf8 and updated to df1b780 and
 whole `signoff run` (with `--record`) and by `make -k own-checks`. Its
 flow is that of commit 3c7d67c except the tree-layer stage, whose
 violation mend 3c7d67c drops; R37's routes left no violation, so the mend
-never ran. Its verdict is `SIGNOFF FAIL canby_minv (not signed off): 27
+never ran. Later commits change that stage's comments and write one helper
+in place (e4fee13), and change documents and records. Its verdict is `SIGNOFF FAIL canby_minv (not signed off): 27
 passed; failed: electrical`. R34 (`runs/r34_closure_run.rst`), made from
 the RTL before the column aligner's fix (commit e677271) and the flow
 before the clock-pin slew changes, is the last layout signed off, and its

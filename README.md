@@ -109,7 +109,8 @@ The current commit changes the RTL and the flow after R34:
   a build in another clone keeps the stages whose inputs are unchanged.
 
 The test command, `bash .ci/run`, passed in a clean clone with an empty
-HOME at commit 9eab1b5 (9 passed, 0 failed). The commits after it change the tree stage, the tree-layer stage, the stage stamps, documents and records.
+HOME at commit d1e5d51 (9 passed, 0 failed). The commits after it change
+the tree-layer stage's comments and one helper (e4fee13) and documents.
 
 Open (each stands in `signoff/pending`, except the cell count, which no
 check judges):

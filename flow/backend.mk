@@ -124,9 +124,13 @@ $(FLOW_OUT)/clock_ports.odb: $(FLOW_OUT)/clock_ports.inputs | $(LOG_DIR)
 # and keeps the unchanged nets' wires, so that what it timed stays routed as
 # it was (R28: the first round alone left 19 pins over the slew limit by
 # sign-off, on wires that its route had laid anew; trial R29a, a second
-# round with every wire taken off, left 9 by the flow). ECO_ROUNDS = 1
-# stops after the first.
-ECO_LAST := $(if $(filter 2,$(ECO_ROUNDS)),eco2,eco)
+# round with every wire taken off, left 9 by the flow). A third round, as
+# the second, repairs what the second's route left (R37: 126 pins over the
+# slew limit after the second round's route). ECO_ROUNDS = 1, 2 or 3.
+ECO_LAST := $(word $(ECO_ROUNDS),eco eco2 eco3)
+ifeq ($(ECO_LAST),)
+$(error ECO_ROUNDS must be 1, 2 or 3, not "$(ECO_ROUNDS)")
+endif
 
 eco: $(FLOW_OUT)/$(ECO_LAST).odb
 
@@ -159,6 +163,7 @@ endef
 
 $(eval $(call eco_round,clock_ports,eco,0))
 $(eval $(call eco_round,eco,eco2,1))
+$(eval $(call eco_round,eco2,eco3,1))
 
 # ----------------------------------------------------------------------------
 # Clock tree nets onto their layers

@@ -96,9 +96,10 @@ export ECO_SLEW_MARGIN_PCT = 10
 # now routes every net again along the kept guides, and converged on R26's
 # repair database (trial R27a), so the chain runs it.
 export ECO_STAGE = 1
-# Rounds of the ECO stage: the second repairs what the first's route left
-# over its limits, and keeps the wires that it times (flow/backend.mk).
-export ECO_ROUNDS = 2
+# Rounds of the ECO stage: the second and third repair what the round
+# before left over its limits, and keep the wires that they time
+# (flow/backend.mk).
+export ECO_ROUNDS = 3
 # Clock trunks over the slew limit on the extracted wires get a twin of
 # their driver for their far loads when this is 1 (flow/eco.tcl).
 export ECO_TRUNK_TWINS = 0

@@ -10,8 +10,8 @@
 # routes it in detail (ECO_OUT.odb): with ECO_KEEP_WIRES at 0 it first takes
 # every signal wire off and keeps every net's guides; at 1 it keeps the
 # unchanged nets' wires and routes only the changed ones. The first round
-# (route to eco) takes every wire off; the second (eco to eco2) keeps them
-# (see flow/backend.mk).
+# (route to eco) takes every wire off; the second and third (eco to eco2,
+# eco2 to eco3) keep them (see flow/backend.mk).
 
 source $::env(FLOW_DIR)/backend_common.tcl
 set step $::env(ECO_STEP)
@@ -182,6 +182,78 @@ proc split_detoured_nets {signatures} {
 # the clock layers. The twins are made by twin_slow_trunks
 # (flow/backend_common.tcl), as in the tree stage.
 
+# New cells inside a fence
+# A fence's region holds only its group's cells, so legalization moves a
+# cell of no group that the repair placed inside a fence to the nearest free
+# site outside it. The repair times the cell where it placed it, and the
+# route then finds it up to 29 um away (R37's second round: 132 of the 140
+# new cells placed in the sample fences moved 5 um or more, among them the
+# first buffer after 43 west sample flops, which went from beside the flop
+# to beyond the fence's north edge or the 256x34 bank east of it; those
+# flops' QN outputs, SDFHx1, read up to 102 ps at SS on the routed wire).
+# A new cell whose origin lies inside a fence joins that fence's group, so
+# that it is legalized where the repair timed it. Clock cells are left out,
+# as in join_fences.
+proc join_fences_where_placed {masters} {
+    set block [ord::get_db_block]
+    set fences {}
+    foreach region [$block getRegions] {
+        foreach group [$region getGroups] {
+            foreach box [$region getBoundaries] {
+                lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set joined {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $masters [$inst getName]] || [$inst getGroup] ne "NULL"} {
+            continue
+        }
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {$clock} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach fence $fences {
+            lassign $fence group x_low y_low x_high y_high
+            if {$x >= $x_low && $x < $x_high && $y >= $y_low && $y < $y_high} {
+                $group addInst $inst
+                lappend joined [$inst getName]
+                break
+            }
+        }
+    }
+    return $joined
+}
+
+# The new cells that legalization moved more than 5 um from where the
+# repair placed them, for the log: {count farthest_um name}.
+proc legalization_moves {placed} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    set farthest 0.0
+    set name -
+    dict for {inst_name location} $placed {
+        lassign $location x0 y0
+        lassign [[$block findInst $inst_name] getLocation] x1 y1
+        set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        if {$distance > 5.0} {
+            incr count
+        }
+        if {$distance > $farthest} {
+            set farthest $distance
+            set name $inst_name
+        }
+    }
+    return [list $count [format %.1f $farthest] $name]
+}
+
 # ----------------------------------------------------------------------------
 # Repair session
 # ----------------------------------------------------------------------------
@@ -274,7 +346,9 @@ if {$step eq "repair"} {
     slack_line setup
     repair_hold
     set movable [dict create]
-    foreach name [join_fences] {
+    set placed_in [join_fences_where_placed $masters]
+    puts "eco: [llength $placed_in] new cells placed inside a fence join its group"
+    foreach name [concat $placed_in [join_fences]] {
         dict set movable $name 1
     }
 
@@ -286,8 +360,16 @@ if {$step eq "repair"} {
             dict set movable $name 1
         }
     }
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $masters [$inst getName]]} {
+            dict set placed [$inst getName] [$inst getLocation]
+        }
+    }
     set held [legalize_only $movable]
     puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [dict size $movable] movable, $held held in place"
+    lassign [legalization_moves $placed] moved farthest farthest_name
+    puts "eco: $moved new cells moved more than 5 um by legalization, the farthest $farthest um ($farthest_name)"
     slack_line repaired
     slew_line repaired
     slew_violators repaired

@@ -17,9 +17,8 @@
 # This stage takes the wires off the tree nets that leave their layers and
 # routes them again in detail, with every other wire kept, while the layers
 # that the net must not use are barred along its path:
-#   - a trunk: M2 to M5 over its M6 and M7 guides, except within
-#     PIN_CLEAR_UM of its pins, where it drops to the cells (with M4 and
-#     M5 alone barred, 8 trunk nets of R37 jogged through M2 and M3);
+#   - a trunk: M4 and M5 over its M6 and M7 guides, except within
+#     PIN_CLEAR_UM of its pins, where it drops to the cells;
 #   - a leaf: M6 and M7 over its pins' bounding box grown by LEAF_GROW_UM.
 # A bar is an obstruction on a free track, as wide as a wire, where no other
 # net's shape, supply shape or macro obstruction lies within the layer's
@@ -68,7 +67,7 @@ drc_stem = str(Path(output).with_suffix(""))
 
 TRUNK_LAYERS = ("M6", "M7")
 LEAF_LAYERS = ("M2", "M3", "M4", "M5")
-TRUNK_BARRED = ("M2", "M3", "M4", "M5")
+TRUNK_BARRED = ("M4", "M5")
 LEAF_BARRED = ("M6", "M7")
 # The clock report allows 1 um of wire off the net's layers at each pin; the
 # bars stop short of that, so that the net's drop to a cell pin stays free.
@@ -203,21 +202,17 @@ def survey():
 # ----------------------------------------------------------------------------
 # Free tracks
 # ----------------------------------------------------------------------------
-def track_patterns(layer):
-    """(vertical, origin, count, step) of each of a layer's preferred-direction
-    track patterns (M2 has seven, one for each track of a cell row)."""
-    patterns = []
-    vertical = layers[layer].getDirection() == "VERTICAL"
+def track_pattern(layer):
+    """(vertical, origin, count, step) of a layer's preferred-direction tracks."""
     for grid in block.getTrackGrids():
         if grid.getTechLayer().getName() != layer:
             continue
-        if vertical:
-            patterns += [(True,) + tuple(grid.getGridPatternX(i)) for i in range(grid.getNumGridPatternsX())]
-        else:
-            patterns += [(False,) + tuple(grid.getGridPatternY(i)) for i in range(grid.getNumGridPatternsY())]
-    if not patterns:
-        raise RuntimeError(f"no track pattern on {layer}")
-    return patterns
+        vertical = layers[layer].getDirection() == "VERTICAL"
+        if vertical and grid.getNumGridPatternsX() == 1:
+            return (True,) + tuple(grid.getGridPatternX(0))
+        if not vertical and grid.getNumGridPatternsY() == 1:
+            return (False,) + tuple(grid.getGridPatternY(0))
+    raise RuntimeError(f"no single track pattern on {layer}")
 
 
 def blockages(layer_names, skip_nets):
@@ -278,11 +273,12 @@ def bars(layer, regions, clear_boxes, shapes):
     shapes and of the clear boxes. A shape takes its own track and the
     tracks within the layer's spacing of it, with END_CLEAR_UM beyond its
     ends."""
+    vertical, origin, count, step = track_pattern(layer)
     width = layers[layer].getWidth()
     spacing = layers[layer].getSpacing()
     across = width // 2 + spacing
     along = int(END_CLEAR_UM * dbu)
-    vertical = layers[layer].getDirection() == "VERTICAL"
+    occupied = defaultdict(list)
 
     def span_across(box):
         return (box.xMin(), box.xMax()) if vertical else (box.yMin(), box.yMax())
@@ -290,38 +286,36 @@ def bars(layer, regions, clear_boxes, shapes):
     def span_along(box):
         return (box.yMin(), box.yMax()) if vertical else (box.xMin(), box.xMax())
 
-    result = []
-    for _, origin, count, step in track_patterns(layer):
-        def tracks_of(low, high):
-            first = max(0, -(-(low - origin) // step))
-            last = min(count - 1, (high - origin) // step)
-            return range(first, last + 1)
+    def tracks_of(low, high):
+        first = max(0, -(-(low - origin) // step))
+        last = min(count - 1, (high - origin) // step)
+        return range(first, last + 1)
 
-        occupied = defaultdict(list)
-        for box in shapes:
-            low, high = span_across(box)
-            start, end = span_along(box)
-            for index in tracks_of(low - across + 1, high + across - 1):
-                occupied[index].append((start - along, end + along))
-        for region in regions:
-            low, high = span_across(region)
-            start, end = span_along(region)
-            for index in tracks_of(low, high):
-                position = origin + index * step
-                free = [(start, end)]
-                for cut in occupied[index]:
-                    free = subtract(free, cut)
-                for clear in clear_boxes:
-                    c_low, c_high = span_across(clear)
-                    if c_low - across < position < c_high + across:
-                        free = subtract(free, span_along(clear))
-                for piece_start, piece_end in free:
-                    if piece_end - piece_start < 2 * width:
-                        continue
-                    if vertical:
-                        result.append((position - width // 2, piece_start, position + width // 2, piece_end))
-                    else:
-                        result.append((piece_start, position - width // 2, piece_end, position + width // 2))
+    for box in shapes:
+        low, high = span_across(box)
+        start, end = span_along(box)
+        for index in tracks_of(low - across + 1, high + across - 1):
+            occupied[index].append((start - along, end + along))
+    result = []
+    for region in regions:
+        low, high = span_across(region)
+        start, end = span_along(region)
+        for index in tracks_of(low, high):
+            position = origin + index * step
+            free = [(start, end)]
+            for cut in occupied[index]:
+                free = subtract(free, cut)
+            for clear in clear_boxes:
+                c_low, c_high = span_across(clear)
+                if c_low - across < position < c_high + across:
+                    free = subtract(free, span_along(clear))
+            for piece_start, piece_end in free:
+                if piece_end - piece_start < 2 * width:
+                    continue
+                if vertical:
+                    result.append((position - width // 2, piece_start, position + width // 2, piece_end))
+                else:
+                    result.append((piece_start, position - width // 2, piece_end, position + width // 2))
     return sorted(set(result))
 
 

@@ -103,6 +103,18 @@ proc slew_violators {tag} {
 # a BUFx6f read 53 ps at its output and 82 ps at the far end of its 33
 # loads in a 9 x 5 um box; on the routed wire before the ECO, 60 and
 # 74 ps, over the target of 67.5 ps, and the repair left it).
+# The worst slew, in ps, on the net that a split buffer drives.
+proc split_net_slew {buffer} {
+    set worst 0.0
+    if {[get_pins -quiet $buffer/Y] eq ""} {
+        error "eco: no split buffer $buffer"
+    }
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
 proc split_detoured_nets {signatures} {
     set block [ord::get_db_block]
     set target [expr {$::grade_data_slew_ps * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
@@ -162,6 +174,24 @@ proc split_detoured_nets {signatures} {
                         : [llength $loads] > 3 ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
         insert_buffer -load_pins $far -buffer_cell $cell -location [list $x $y] \
             -buffer_name $::env(ECO_OUT)_split_$count -net_name $::env(ECO_OUT)_split_net_$count
+        # insert_buffer appends a number to the names that it is given, so
+        # the new buffer is found as the far loads' new driver.
+        set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects \
+            [get_nets -of_objects [lindex $far 0]] -filter "direction==output"]]]
+        # Far loads spread wide take a larger buffer: the smallest of the
+        # sizes from the count's upwards whose net reads within the target
+        # on its estimate (R37: a BUFx4f for three clock-gate SE pins in
+        # three columns read 93 ps at the far one on the estimate and 80 ps
+        # routed by sign-off).
+        set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+        foreach size [lrange $sizes [lsearch $sizes $cell] end] {
+            if {$size ne $cell} {
+                replace_cell [get_cells $buffer] [lindex [get_lib_cells */$size] 0]
+            }
+            if {[split_net_slew $buffer] <= $target} {
+                break
+            }
+        }
         incr count
     }
     return $count

@@ -59,3 +59,7 @@ S40,49bfcb0,"trial, scratch, on R36's route.odb: the clock-port stage gave clk's
 S41,109f9da,"trial, scratch, func session of the threshold swap on R36's first ECO database: the driver of the leaf whose 10 clock pins read 40.1 to 40.8 ps at SS (BUFx16f) swapped to SLVT, the 10 pins leave the violator list, setup +10.4 ps and hold +0.8 ps (flow's figures) as before the slew rounds",,,,,,,r36_closure_run.rst
 R36,109f9da,"make final from an empty build folder at 8d73b27 (aligner left range 19, SRAM BUFx24, leaf target 36 ps), updated to fcb2dd7 (clock-port stage ahead of the ECO stage) and 109f9da (swap of slow leaf drivers) before the stages that read them; the tree-layer stage then ran five more times with its later forms (9ee18fe to 3c7d67c): the leaf guide box cleared the M6 short over a 256x34 bank, and no mend moved a wire off the M6 spacing beside one VDD via pad left by the second ECO route (1 to 3 violations); given up for R37, no swap, finish or sign-off",,,,0,1,,r36_closure_run.rst
 R37,3c7d67c,"make final of the current RTL and flow from an empty build folder, started at f57ddf8 and updated to df1b780 (tree stage moves a leaf buffer across a macro) and 08c2ba0 (tree-layer stage; flow otherwise as 3c7d67c, whose stage acts the same with no violation left); whole signoff run SIGNOFF FAIL, 27 passed, electrical failed: 118 data pins over 75 ps at SS on the west sample stage; clock pins within 40 ps at SS, TT and FF (38.4 ps worst, the 256x34 pins 20.2 to 21.0 ps at SS); own clock report fails on 8 trunk nets off M6/M7 and clk port registers at FF (25.4 ps)",+10.1,0.0,+9.6,0,0,"15,784.1",r37_closure_run.rst
+S42,08c2ba0,"trial, scratch, R37's second ECO round's repair session run again with each new cell's position logged around legalization: of 261 new cells, 140 placed inside the sample fences and 132 of them moved 5 um or more (load_slew36311 28.2 um, from beside its west sample flop to beyond the fence's north edge); decided the fence join of cb4b8bf",,,,,,,s42_s44_eco_and_trunk_trials.rst
+S42b,5fa4441,"trial, scratch, the same session with the split buffer sized up while its net reads over the target: the out_pass clock gates' SE net took a BUFx12f (55.2 ps on the estimate, 93.2 ps with R37's BUFx4f), setup after the split -20.7 ps as before",,,,,,,s42_s44_eco_and_trunk_trials.rst
+S43,cb4b8bf,"trial, scratch, tree-layer stage on R37's eco2.odb with M2 to M5 barred along the trunks: 80 violations into the seventh stubborn-tile pass, past 33 GB, stopped by the kernel (out of memory); not taken (2264549)",,,,,,,s42_s44_eco_and_trunk_trials.rst
+S44,2264549,"trial, scratch, tree-layer stage on R37's eco2.odb with M2 and M3 barred only around the trunks' pieces on them, grown by 1 um: 0 violations and 8 tree nets off their layers after each of two rounds, as R37; not taken",,,,,,,s42_s44_eco_and_trunk_trials.rst

@@ -63,3 +63,5 @@ S42,08c2ba0,"trial, scratch, R37's second ECO round's repair session run again w
 S42b,5fa4441,"trial, scratch, the same session with the split buffer sized up while its net reads over the target: the out_pass clock gates' SE net took a BUFx12f (55.2 ps on the estimate, 93.2 ps with R37's BUFx4f), setup after the split -20.7 ps as before",,,,,,,s42_s44_eco_and_trunk_trials.rst
 S43,cb4b8bf,"trial, scratch, tree-layer stage on R37's eco2.odb with M2 to M5 barred along the trunks: 80 violations into the seventh stubborn-tile pass, past 33 GB, stopped by the kernel (out of memory); not taken (2264549)",,,,,,,s42_s44_eco_and_trunk_trials.rst
 S44,2264549,"trial, scratch, tree-layer stage on R37's eco2.odb with M2 and M3 barred only around the trunks' pieces on them, grown by 1 um: 0 violations and 8 tree nets off their layers after each of two rounds, as R37; not taken",,,,,,,s42_s44_eco_and_trunk_trials.rst
+R38,5fa4441,"closure run: R37's build folder through the clock-port stage, ECO stage's three rounds again (rounds 1-2 at cb4b8bf, round 3 at 5fa4441), tree-layer stage left out after DRT-1231 (VT_SOURCE=eco3), swap, finish, views; whole sign-off run with --record: SIGNOFF PASS, 28 passed; own clock report fails on tree layers (25 trunks, 2 leaves) and clk port registers at FF (25.9 ps)",+10.3,,+11.2,0,0,"15,772",r38_closure_run.rst
+S45,2264549,"trial, scratch, tree-layer stage on R38's eco3.odb with a DRT-1231 retry (the named pin's net loses its wires): passed the stop, 102 routing violations left after each round; not taken (runs/s45)",,,,,,,r38_closure_run.rst

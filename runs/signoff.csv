@@ -1,15 +1,15 @@
 name,figure,value
 canby_minv,bench_inversion_cycles,1037
-canby_minv,cell_area_um2,15784.1
+canby_minv,cell_area_um2,15772.3
 canby_minv,core_area_um2,32286.8
 canby_minv,die_area_um2,33901.1
 canby_minv,excepted_endpoints,8
 canby_minv,exceptions,9
-canby_minv,hold_slack_ns,0.009606
+canby_minv,hold_slack_ns,0.011206
 canby_minv,max_delays_ns,0.943
 canby_minv,period_ns,0.943
-canby_minv,power_mw,144.201
-canby_minv,setup_slack_ns,0.010129
+canby_minv,power_mw,144.072
+canby_minv,setup_slack_ns,0.010339
 canby_minv,synth_cells,85747
 canby_minv,timed_endpoints,72924
-canby_minv,wire_length_um,636128
+canby_minv,wire_length_um,634172

@@ -11,7 +11,7 @@ passes through in exactly two cycles. The block is one flat level on ASAP7 at
 1.06 GHz with four multiply-accumulate columns and 12 SRAM macros, graded for
 end of life.
 
-![Routed layout of R37, M2 to M7](runs/layout.png)
+![Routed layout of R38, M2 to M7](runs/layout.png)
 
 ## Release 1.0
 
@@ -39,47 +39,45 @@ their table in `runs/runs.csv`. Timing is at SS (0.63 V, 100 C) with the
 1.1235 end-of-life late derate, 5% OCV and the specification's uncertainty,
 and at FF for hold.
 
-**The current RTL has no signed-off layout.** The table's layout figures
-are those of R37 (`runs/r37_closure_run.rst`), the first finished layout of
-the current RTL and flow: `make final` in a clean clone with `build/` empty
-and an empty HOME, started at commit f57ddf8 and updated to df1b780 and
-08c2ba0 before the first stage that reads what each changed, judged by the
-whole `signoff run` (with `--record`) and by `make -k own-checks`. Its
-flow is that of commit 3c7d67c except the tree-layer stage, whose
-violation mend 3c7d67c drops; R37's routes left no violation, so the mend
-never ran. Later commits change that stage's comments and write one helper
-in place (e4fee13), and change documents and records. Its verdict is `SIGNOFF FAIL canby_minv (not signed off): 27
-passed; failed: electrical`. R34 (`runs/r34_closure_run.rst`), made from
-the RTL before the column aligner's fix (commit e677271) and the flow
-before the clock-pin slew changes, is the last layout signed off, and its
-figures stand in the last column.
+**R38 is signed off** (`runs/r38_closure_run.rst`): its whole `signoff run`
+(with `--record`) ended `SIGNOFF PASS canby_minv: 28 passed`. R38 took
+R37's build folder through the clock-port stage (those stages' stamps are
+those of the current flow) and ran the ECO stage's three rounds, the
+threshold swap, finish and views again in R37's clean clone with an empty
+HOME: rounds 1 and 2 at commit cb4b8bf, round 3 at 5fa4441 (the split's
+size, the only difference). The make ran with `VT_SOURCE=eco3`: the
+tree-layer stage stopped with DRT-1231 on round 3's database, so R38 has no
+tree-layer stage, and the own clock report fails on clock layers. A
+`make final` of the current commit from an empty build would run every
+round at 5fa4441 and the tree-layer stage; that run was not made. R37
+(`runs/r37_closure_run.rst`, SIGNOFF FAIL on data-net slew) stands in the
+last column.
 
-| Target | Limit | Measured (R37, unless marked) | R34 (old RTL) |
+| Target | Limit | Measured (R38, unless marked) | R37 |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | missed: `SIGNOFF FAIL`, 27 passed, electrical failed (data-net slew at SS) | PASS, 28 passed |
+| Sign-off verdict | SIGNOFF PASS | met: `SIGNOFF PASS`, 28 passed | FAIL, 27 passed, electrical failed |
 | Throughput, C = 4 | 1,100 cycles an inversion | 1,037 (sign-off bench) | 1,037 |
 | Bench runs, bit-exact with the model | all | 16 of 16 bench items and 24 of 24 gate-level items pass, the `wideshift` test included | 15 of 15; 22 of 22 |
 | Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | 99.5%, 98.5% |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%); the survivors are each proved harmless (`tests/mutants/run.sh`) | the same |
 | Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.374 of the limit over every case set, `wideshift` and `wideshiftzero` included (`tests/review/error_limit.py`, CI at fcb2dd7) | 0.37 |
-| Cells | about 50,000 (specification, section 6.2) | missed: 85,747 synthesized, with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 112,106 placed in the final database, 15,784.1 um2 of cells | 85,262; 111,084 |
+| Cells | about 50,000 (specification, section 6.2) | missed: 85,747 synthesized, with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 111,950 in the final database, 15,772 um2 of cells (sign-off) | 85,747; 112,106 |
 | Die area | 34,000 um2 | 33,901 um2 (231.66 x 146.34 um) | the same |
-| Routed setup, func | no negative slack | +10.1 ps at SS, +175.9 ps at TT, +241.0 ps at FF | +9.7 ps at SS |
-| Routed setup, shift | no negative slack | +897.9 ps at SS | +843.4 ps |
-| Routed hold, both modes | no negative slack | +9.6 ps at FF, +18.8 ps at TT, +28.2 ps at SS | +10.6 ps at FF |
-| Data-net slew | 75 ps | missed at SS: 118 pins over, worst 102.1 ps, all on the west sample stage (signoff/pending); 0 over at TT (worst 68.3 ps) and FF (64.6 ps) | 0 pins over; 74.9 ps at SS |
-| SLVT share | 32% of cells | 6.0% (362 cells swapped after the ECO) | 5.3% |
-| Clock skew | 80 ps (aim 50 ps) | clk 62.6 ps SS, 50.7 TT, 48.8 FF with the SRAM clock pins (own), 54.1 ps by sign-off; axi_clk 12.6 ps SS | 46.5 ps SS |
-| Clock-pin slew | 40 ps at SS, TT and FF in both modes | met: worst 38.4 ps at SS, 36.4 at TT, 37.1 at FF in both modes (own); the eight 256x34 clock pins 20.2 to 21.0 ps at SS | the 256x34 pins 47.2 to 48.0 ps at SS (R30 to R32) |
-| Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 22.3 ps SS, 23.8 TT, missed at FF: 25.4 ps, 10 of 1,201 beyond (own); 31.9 ps by sign-off's measure, which passes; axi_clk 7.5 ps | 18.4 / 20.3 / 21.7 ps |
-| Clock trunks on M6 and M7, leaves on M2 to M5 | every trunk segment, every leaf net | missed: 8 of 168 trunk nets with wire off M6 and M7; leaves pass | 0 of 169; 0 of 802 |
-| Static IR drop | 3% a rail (2% design share) | VDD 2.23% (15.6 mV), within 3%; 2% design share missed, which leaves the chip grid 0.77% (integration notes, section 6) | 2.23% |
-| Sample bus in its M6 band | the band | 49.6% of its routed wire | 54.6% |
+| Routed setup, both modes | no negative slack | +10.3 ps worst (sign-off, func SS) | +10.1 ps |
+| Routed hold, both modes | no negative slack | +11.2 ps worst (sign-off) | +9.6 ps at FF |
+| Data-net slew | 75 ps | met: worst 67.7 ps at SS, 60.8 ps at TT, 62.4 ps at FF | missed: 118 pins over at SS, 102.1 ps |
+| SLVT share | 32% of cells | 5.8% (165 cells swapped after the ECO) | 6.0% |
+| Clock skew | 80 ps (aim 50 ps) | clk 61.4 ps SS, 50.1 TT, 48.3 FF with the SRAM clock pins (own) | 62.6 ps SS |
+| Clock-pin slew | 40 ps at SS, TT and FF in both modes | met: worst 39.8 ps at SS, 37.8 at TT, 38.7 at FF in both modes (own) | 38.4 ps SS |
+| Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 23.2 ps SS, 24.5 TT, missed at FF: 25.9 ps, 23 of 1,201 beyond (own); sign-off passes | 25.4 ps FF |
+| Clock trunks on M6 and M7, leaves on M2 to M5 | every trunk segment, every leaf net | missed: 25 of 168 trunk nets and 2 of 819 leaf nets off their layers (R38 has no tree-layer stage) | 8 of 168; 0 |
+| Static IR drop | 3% a rail (2% design share) | VDD 2.23% (15.6 mV), within 3%; 2% design share missed (integration notes, section 6) | 2.23% |
+| Sample bus in its M6 band | the band | 49.6% of its wire at the route stage (R37's route, kept) | 49.6% |
 | Delivered SDCs read back | 1 ps of the project SDC | 6 of 6 mode and corner files agree | 6 of 6 |
-| End-of-life timing (own) | no negative slack | func SS setup +10.1 ps, FF hold +9.6 ps | +1.7 ps, +10.6 ps |
-| DRC, LVS | clean | both pass (DRC on the 72 of the die's 360 windows that the command draws) | both pass |
-| Detailed-route violations | none | 0 (636,128 um) | 0 |
-| Power | | 144.20 mW (workload, func, TT) | 143.73 mW |
+| End-of-life timing (own) | no negative slack | func SS setup +8.0 ps, FF hold +7.3 ps | +10.1 ps, +9.6 ps |
+| DRC, LVS | clean | both pass (sign-off) | both pass |
+| Detailed-route violations | none | 0 (sign-off routing check passes; 6.3417e5 um) | 0 |
+| Power | | 144.07 mW (workload, func, TT) | 144.20 mW |
 
 ## Status
 
@@ -97,7 +95,7 @@ The current commit changes the RTL and the flow after R34:
   SRAM clock pin gets a BUFx24, the tree stage's leaf target is 36 ps at
   SS, the threshold swap gives the driver of a leaf over the limit its
   SLVT twin, and the own clock report judges clock-pin slew at every
-  corner in both modes. R37 meets it (38.4 ps worst).
+  corner in both modes. R38 meets it (39.8 ps worst).
 - A clock-port stage (`flow/clock_ports.tcl`) after the detailed route
   gives a clock port whose net is slow a BUFx24 at its pin (clk: 101.6 ps
   on the placement estimate, 43.8 ps after it, R36 and R37).
@@ -108,34 +106,37 @@ The current commit changes the RTL and the flow after R34:
 - The stage stamps hash files inside the clone by their relative names, so
   a build in another clone keeps the stages whose inputs are unchanged.
 
+Changed for R38: the ECO stage runs three rounds; a new cell that the
+repair places inside a sample fence joins its group, since legalization
+otherwise moved 132 of 140 such cells in R37's second round 5 to 29 um out
+of the fences, which left 118 pins over the slew limit at sign-off (trial
+S42); a split buffer takes the next size up while its net reads over the
+target (S42b).
+
 The test command, `bash .ci/run`, passed in a clean clone with an empty
-HOME at commit d1e5d51 (9 passed, 0 failed). The commits after it change
-the tree-layer stage's comments and one helper (e4fee13) and documents.
+HOME at commit 63d5d8e (9 passed, 0 failed), which holds every flow change
+of R38; the commits after it change `signoff/pending`, run records and this
+file.
 
 Open (each stands in `signoff/pending`, except the cell count, which no
 check judges):
 
-- sign-off: data-net slew at SS, 118 pins over 75 ps on the west sample
-  stage (the QN outputs of 43 scan flops, the scan inputs of 23, and the
-  buffers on those nets), left by the second ECO round's route; a third
-  ECO round was not run before landing;
-- the own clock report: 8 of 168 trunk nets with wire off M6 and M7, on M2
-  and M3, which the tree-layer stage does not bar for a trunk; clk's port
-  registers at FF, 25.4 ps from the mean against 25 ps;
+- the own clock report: 25 of 168 trunk nets and 2 of 819 leaf nets off
+  their layers, since R38 has no tree-layer stage (it stopped with
+  DRT-1231, and a retry left 102 routing violations, trial S45); clk's
+  port registers at FF, 25.9 ps from the mean against 25 ps;
 - the cell count, about 50,000 in the requirements: 85,747 synthesized
   (C = 4 kept for the cycle limit, specification, section 6.1);
-- the sample bus keeps 49.6% of its wire in its M6 band on R37 (54.6% on
-  R34), after three attempts (R27c was the third). A reading of R33's final
-  database (S39, `runs/s39/`) maps what lies outside: about 14,400 um
-  within 1 um of a pin, 4,800 um on M6 above the band, and the rest on M2
-  to M5 below y = 29 um. The band has 372 M6 tracks clear of supply pads
-  across the whole die for 257 bus signals, so track count alone does not
-  limit it; what does was not found.
+- the sample bus keeps 49.6% of its wire in its M6 band (R37's route, which
+  R38 keeps); what limits it was not found (S39, `runs/s39/`);
+- two make sessions of R38's second ECO round returned a failing status
+  after a finished route, with nothing in their log; the same command by
+  hand succeeded. Cause not found.
 
-Closed on R37: setup and hold in both modes at every corner, clock-pin
-slew at every corner, static IR drop within 3%, DRC, LVS and routing, the
-SDC read-back, scan shift, reset, design targets, end-of-life timing, ports
-and views read-back, and every sign-off check but the electrical one.
+Closed on R38: the sign-off verdict (SIGNOFF PASS), setup and hold in both
+modes at every corner, data-net slew and clock-pin slew at every corner,
+static IR drop within 3%, DRC, LVS and routing, scan shift, reset, design
+targets, end-of-life timing, ports and views read-back.
 
 R36 (`runs/r36_closure_run.rst`), the first attempt at the current RTL,
 stopped in the tree-layer stage: on its second ECO round's database no
@@ -147,11 +148,13 @@ not found, so the same marker can come back in another run.
 
 Scripts and patches kept for earlier layouts, outside the build and CI:
 `runs/s36/trunks_first.patch` applies to commit 2691908 (trial S36), and
-`runs/s39/*.py` read R33's final database of commit 2691908 (S39).
+`runs/s39/*.py` read R33's final database of commit 2691908 (S39), and
+`runs/s45/tree_layers_access_retry.patch` applies to commit 2264549
+(trial S45).
 
 Weaknesses written down and not changed: the tree-layer and clock-port
 stages are judged only by the runs that used them (S37, S37b, R34; S40,
-R36, R37); the threshold swap's hold guard for a clock buffer reads the
+R36, R37, R38); the ECO's fence join is judged by R38 alone; the threshold swap's hold guard for a clock buffer reads the
 outputs of the registers that it clocks and not the paths into them.
 
 The `signoff` command served every check; no item stands as a fault of the

@@ -88,6 +88,18 @@ proc slew_violators {tag} {
     }
 }
 
+# The worst slew, in ps, on the net that a split buffer drives.
+proc split_net_slew {buffer} {
+    set worst 0.0
+    if {[get_pins -quiet $buffer/Y] eq ""} {
+        error "eco: no split buffer $buffer"
+    }
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
 # Detoured nets
 # The repair sizes and buffers a net on its Steiner estimate, which does not
 # see a route that detours around congestion (R26a: the sample bus's
@@ -103,19 +115,9 @@ proc slew_violators {tag} {
 # a BUFx6f read 53 ps at its output and 82 ps at the far end of its 33
 # loads in a 9 x 5 um box; on the routed wire before the ECO, 60 and
 # 74 ps, over the target of 67.5 ps, and the repair left it).
-# The worst slew, in ps, on the net that a split buffer drives.
-proc split_net_slew {buffer} {
-    set worst 0.0
-    if {[get_pins -quiet $buffer/Y] eq ""} {
-        error "eco: no split buffer $buffer"
-    }
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $buffer/Y]]] {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
-    return $worst
-}
-
 proc split_detoured_nets {signatures} {
+    # The split buffer's sizes, smallest first.
+    set split_sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
     set block [ord::get_db_block]
     set target [expr {$::grade_data_slew_ps * (1.0 - $::env(ECO_SLEW_MARGIN_PCT) / 100.0)}]
     set_max_transition $target [current_design]
@@ -170,9 +172,8 @@ proc split_detoured_nets {signatures} {
         }
         set x [expr {($x0 + $sum_x / [llength $far]) / 2.0}]
         set y [expr {($y0 + $sum_y / [llength $far]) / 2.0}]
-        set cell [expr {[llength $loads] > 24 ? "BUFx12f_ASAP7_75t_L"
-                        : [llength $loads] > 3 ? "BUFx6f_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]
-        insert_buffer -load_pins $far -buffer_cell $cell -location [list $x $y] \
+        set first [expr {[llength $loads] > 24 ? 2 : [llength $loads] > 3 ? 1 : 0}]
+        insert_buffer -load_pins $far -buffer_cell [lindex $split_sizes $first] -location [list $x $y] \
             -buffer_name $::env(ECO_OUT)_split_$count -net_name $::env(ECO_OUT)_split_net_$count
         # insert_buffer appends a number to the names that it is given, so
         # the new buffer is found as the far loads' new driver.
@@ -183,14 +184,11 @@ proc split_detoured_nets {signatures} {
         # on its estimate (R37: a BUFx4f for three clock-gate SE pins in
         # three columns read 93 ps at the far one on the estimate and 80 ps
         # routed by sign-off).
-        set sizes {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-        foreach size [lrange $sizes [lsearch $sizes $cell] end] {
-            if {$size ne $cell} {
-                replace_cell [get_cells $buffer] [lindex [get_lib_cells */$size] 0]
-            }
+        foreach size [lrange $split_sizes [expr {$first + 1}] end] {
             if {[split_net_slew $buffer] <= $target} {
                 break
             }
+            replace_cell [get_cells $buffer] [lindex [get_lib_cells */$size] 0]
         }
         incr count
     }

@@ -57,10 +57,10 @@ last column.
 | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | met: `SIGNOFF PASS`, 28 passed | FAIL, 27 passed, electrical failed |
 | Throughput, C = 4 | 1,100 cycles an inversion | 1,037 (sign-off bench) | 1,037 |
-| Bench runs, bit-exact with the model | all | 16 of 16 bench items and 24 of 24 gate-level items pass, the `wideshift` test included | 15 of 15; 22 of 22 |
-| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | 99.5%, 98.5% |
+| Bench runs, bit-exact with the model | all | 16 of 16 bench items and 24 of 24 gate-level items pass, the `wideshift` test included | the same |
+| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | the same |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%); the survivors are each proved harmless (`tests/mutants/run.sh`) | the same |
-| Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.374 of the limit over every case set, `wideshift` and `wideshiftzero` included (`tests/review/error_limit.py`, CI at fcb2dd7) | 0.37 |
+| Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.374 of the limit over every case set, `wideshift` and `wideshiftzero` included (`tests/review/error_limit.py`, CI at fcb2dd7) | the same |
 | Cells | about 50,000 (specification, section 6.2) | missed: 85,747 synthesized, with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 111,950 in the final database, 15,772 um2 of cells (sign-off) | 85,747; 112,106 |
 | Die area | 34,000 um2 | 33,901 um2 (231.66 x 146.34 um) | the same |
 | Routed setup, both modes | no negative slack | +10.3 ps worst (sign-off, func SS) | +10.1 ps |
@@ -114,9 +114,10 @@ S42); a split buffer takes the next size up while its net reads over the
 target (S42b).
 
 The test command, `bash .ci/run`, passed in a clean clone with an empty
-HOME at commit 63d5d8e (9 passed, 0 failed), which holds every flow change
-of R38; the commits after it change `signoff/pending`, run records and this
-file.
+HOME at commit 16062dc (9 passed, 0 failed). That commit also rewrites the
+split's size list in `flow/eco.tcl` after R38 without a change of
+behaviour (trial S42b's session gives the same splits); the commit after
+it changes only this file.
 
 Open (each stands in `signoff/pending`, except the cell count, which no
 check judges):

@@ -188,7 +188,7 @@ $(FLOW_OUT)/tree_layers.odb: $(FLOW_OUT)/tree_layers.inputs | $(LOG_DIR)
 	    grep -v "^swig/python detected a memory leak" $(LOG_DIR)/tree_layers.raw > $(LOG_DIR)/tree_layers.log; \
 	    rm -f $(LOG_DIR)/tree_layers.raw; \
 	    [ $$status -eq 0 ] || (tail -20 $(LOG_DIR)/tree_layers.log; rm -f $@; exit 1)
-	grep "^tree_layers: \(before\|round\)\|Number of violations" $(LOG_DIR)/tree_layers.log | tail -8
+	grep "^tree_layers: \(before\|round\|kept\)\|Number of violations" $(LOG_DIR)/tree_layers.log | tail -8
 
 # ----------------------------------------------------------------------------
 # Threshold swap on the repaired or routed database

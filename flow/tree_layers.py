@@ -40,18 +40,27 @@
 # below the die's north edge). A barred leaf's guides are therefore replaced
 # by one box on M1 to M5 over its pins grown by LEAF_GUIDE_UM, within which
 # the router can go round the macro's end on the leaf layers.
-# A round's route stops after ROUTE_ITERATIONS passes. Violations that it
-# leaves are listed in the report and left to sign-off's routing check.
-# Rerouting their nets with the violation's box barred, two tracks wide, or
-# with wider guides did not move them (R36: a wire beside the end of a VDD
-# via pad over a register file's east edge, where the router's search does
-# not see the spacing that its check reports).
+# A round's route stops after ROUTE_ITERATIONS passes. Rerouting the nets
+# of a violation that it leaves with the violation's box barred, two tracks
+# wide, or with wider guides did not move it (R36: a wire beside the end of
+# a VDD via pad over a register file's east edge, where the router's search
+# does not see the spacing that its check reports). The router can also
+# stop in a pass with DRT-1231, a pin without an access point on a net that
+# the stage did not touch (R38: the SE pin of a mac_col flop, on round 3's
+# database of the ECO stage); taking that net's wires off as well and
+# routing again passed the stop but left 102 violations (trial S45).
+# A round is therefore taken only if its route ends without an error and
+# without a routing violation: the database is then written. Otherwise the
+# round's violations or error are listed in the report, and the stage keeps
+# the last round taken, or its input database if it took none, so that the
+# make goes on and the own clock report judges the layers that are left.
 #
 # Tree nets and pin access are read here as the own clock report reads them
 # (scripts/own/clock_report.py), but written again rather than imported, so
 # that the check does not share code with the stage that it judges.
 
 import re
+import shutil
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -392,6 +401,7 @@ def route(report):
 # Rounds
 # ----------------------------------------------------------------------------
 barred = {}
+taken = 0
 found = survey()
 say(f"before: {len(found)} tree nets off their layers, "
     f"{sum(len(item[2]) for item in found.values())} pieces, "
@@ -428,7 +438,11 @@ for round_index in range(1, ROUNDS + 1):
                 f"to ({box.xMax() / dbu:.2f}, {box.yMax() / dbu:.2f}) on {', '.join(GUIDE_LAYERS)}")
     say(f"round {round_index}: {len(barred)} nets routed again, bars "
         + ", ".join(f"{layer} {count}" for layer, count in sorted(per_layer.items())))
-    violations = route(Path(f"{drc_stem}_drc_{round_index}.rpt"))
+    try:
+        violations = route(Path(f"{drc_stem}_drc_{round_index}.rpt"))
+    except RuntimeError as error:
+        say(f"round {round_index}: not taken: the route stopped ({error})")
+        break
     for obstruction in created:
         odb.dbObstruction_destroy(obstruction)
     found = survey()
@@ -440,6 +454,15 @@ for round_index in range(1, ROUNDS + 1):
         say(f"  {kind} {name}: " + ", ".join(
             f"{layer} {(max(b.dx(), b.dy()) - min(b.dx(), b.dy())) / dbu:.3f} at ({b.xMin() / dbu:.2f}, {b.yMin() / dbu:.2f})"
             for layer, b in pieces))
+    if violations:
+        say(f"round {round_index}: not taken: it leaves routing violations")
+        break
+    tcl(f"write_db {output}")
+    taken = round_index
 
-tcl(f"write_db {output}")
+if taken:
+    say(f"kept: round {taken}")
+else:
+    shutil.copyfile(source, output)
+    say("kept: the input database, unchanged")
 Path(report_path).write_text("\n".join(lines) + "\n")

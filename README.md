@@ -176,8 +176,8 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, stitching, port buffers and the scan_en tree, placement |
 | `make final` | clock tree (with twins for slow trunks and for leaves that straddle a macro, and leaf buffers moved across a macro to their clock pins), shift-mode hold, global route with setup and hold repair on its parasitics, macros onto the M4 grid, detailed route, the clock-port stage (`make clock_ports`), the ECO stage (`make eco`), the tree-layer stage (`make tree_layers`), threshold swap (`make vt`), fill, final database, GDS and hand-off views (`build/views`) |
 | `make clock_ports` | each clock port whose net is over the placement repair's target on the placement estimate gets a BUFx24 at its pin; only the new buffers are legalized, and the changed nets are routed globally alone and in detail with every other wire kept (`flow/clock_ports.tcl`, from R36); it reads the route stage's database, and the ECO stage reads its own |
-| `make eco` | two rounds (`ECO_ROUNDS` in `flow/config.mk`, 2 from R30) of repair on the extracted routed database (slew, split of nets over the repair's target, setup with buffer removal, slew and setup again, hold), legalization of the changed cells and global route of the changed nets alone; the first round then routes every net in detail along the kept guides, the second only the changed nets with the other wires kept, at 8 threads; the tree-layer stage reads its database when `ECO_STAGE` is 1 (1 from R27) |
-| `make tree_layers` | the clock tree nets that the detailed router took off their layers (trunks off M6 and M7, leaves onto M6 or M7) lose their wires and are routed again in detail with every other wire kept and the layers they must not use barred along their paths by track-wide obstructions, removed before the database is written; a barred leaf is routed within one guide box over its pins, and each route stops after 10 passes (`flow/tree_layers.py`, from R34); the swap reads its database |
+| `make eco` | three rounds (`ECO_ROUNDS` in `flow/config.mk`, 3 from R38) of repair on the extracted routed database (slew, split of nets over the repair's target with the split buffer sized up while its net reads over it, setup with buffer removal, slew and setup again, hold), legalization of the changed cells (a new cell placed inside a sample fence joins its group) and global route of the changed nets alone; the first round then routes every net in detail along the kept guides, the second and third only the changed nets with the other wires kept, at 8 threads; the tree-layer stage reads its database when `ECO_STAGE` is 1 (1 from R27) |
+| `make tree_layers` | the clock tree nets that the detailed router took off their layers (trunks off M6 and M7, leaves onto M6 or M7) lose their wires and are routed again in detail with every other wire kept and the layers they must not use barred along their paths by track-wide obstructions, removed before the database is written; a barred leaf is routed within one guide box over its pins, and each route stops after 10 passes; a round is taken only if its route ends without an error and without a routing violation, else the stage keeps the last round taken, or its input database unchanged (`flow/tree_layers.py`, from R34); the swap reads its database |
 | `make -k own-checks` | the project's own checks on the final database and views, `own-views` included |
 | `make signoff` | every stage from a clean checkout, then the whole `signoff run` and the project's own checks |
 

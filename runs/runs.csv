@@ -65,3 +65,7 @@ S43,cb4b8bf,"trial, scratch, tree-layer stage on R37's eco2.odb with M2 to M5 ba
 S44,2264549,"trial, scratch, tree-layer stage on R37's eco2.odb with M2 and M3 barred only around the trunks' pieces on them, grown by 1 um: 0 violations and 8 tree nets off their layers after each of two rounds, as R37; not taken",,,,,,,s42_s44_eco_and_trunk_trials.rst
 R38,5fa4441,"closure run: R37's build folder through the clock-port stage, ECO stage's three rounds again (rounds 1-2 at cb4b8bf, round 3 at 5fa4441), tree-layer stage left out after DRT-1231 (VT_SOURCE=eco3), swap, finish, views; whole sign-off run with --record: SIGNOFF PASS, 28 passed; own clock report fails on tree layers (25 trunks, 2 leaves) and clk port registers at FF (25.9 ps)",+10.3,,+11.2,0,0,"15,772",r38_closure_run.rst
 S45,2264549,"trial, scratch, tree-layer stage on R38's eco3.odb with a DRT-1231 retry (the named pin's net loses its wires): passed the stop, 102 routing violations left after each round; not taken (runs/s45)",,,,,,,r38_closure_run.rst
+S46,0eb8233,"trial, scratch, tree-layer stage at 0eb8233 on R38's eco3.odb: DRT-1231 on the same SE pin in the second pass, round not taken, the input database written unchanged (cmp equal), exit 0 in 17 min; taken",,,,,,,s46_s49_tree_layer_trials.rst
+S47,0eb8233,"trial, scratch, trunk bars only within 2 um of the pieces off their layers (M4 7,509, M5 5,098): 256 then 67 violations, the same DRT-1231; not taken",,,,,,,s46_s49_tree_layer_trials.rst
+S48,0eb8233,"trial, scratch, S47 with the DRT-1231 retry: passed the stop, 62 violations after ten passes (60 against the bars), 7 tree nets off their layers; not taken",,,,,,,s46_s49_tree_layer_trials.rst
+S49,a471423,"trial, scratch, the flow's bars, the retry and a route without the bars: 102 violations with the bars (92 against an obstruction); the route without the bars was cut off when the machine was shut down; no result (runs/s49)",,,,,,,s46_s49_tree_layer_trials.rst

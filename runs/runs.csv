@@ -69,3 +69,5 @@ S46,0eb8233,"trial, scratch, tree-layer stage at 0eb8233 on R38's eco3.odb: DRT-
 S47,0eb8233,"trial, scratch, trunk bars only within 2 um of the pieces off their layers (M4 7,509, M5 5,098): 256 then 67 violations, the same DRT-1231; not taken",,,,,,,s46_s49_tree_layer_trials.rst
 S48,0eb8233,"trial, scratch, S47 with the DRT-1231 retry: passed the stop, 62 violations after ten passes (60 against the bars), 7 tree nets off their layers; not taken",,,,,,,s46_s49_tree_layer_trials.rst
 S49,a471423,"trial, scratch, the flow's bars, the retry and a route without the bars: 102 violations with the bars (92 against an obstruction); the route without the bars was cut off when the machine was shut down; no result (runs/s49)",,,,,,,s46_s49_tree_layer_trials.rst
+R39,a471423,"closure run: make final from an empty build folder in a clean clone (4 h 34 min), every ECO round and the tree-layer stage (two rounds taken, 28 tree nets off their layers before, 5 trunks after); whole sign-off run with --record: SIGNOFF PASS, 28 passed; own clock report fails on 5 trunks off M6/M7 and clk port registers at FF (25.2 ps)",+10.6,,+10.3,0,0,"15,772",r39_closure_run.rst
+S50,a471423,"trial, scratch, runs/s49 patch on a copy of R39's build at 6 threads: no DRT-1231 and no violation left, so neither addition ran; output equals R39's first tree-layer round byte for byte; decides nothing about the patch",,,,,,,r39_closure_run.rst

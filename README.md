@@ -11,7 +11,7 @@ passes through in exactly two cycles. The block is one flat level on ASAP7 at
 1.06 GHz with four multiply-accumulate columns and 12 SRAM macros, graded for
 end of life.
 
-![Routed layout of R38, M2 to M7](runs/layout.png)
+![Routed layout of R39, M2 to M7](runs/layout.png)
 
 ## Release 1.0
 
@@ -39,45 +39,39 @@ their table in `runs/runs.csv`. Timing is at SS (0.63 V, 100 C) with the
 1.1235 end-of-life late derate, 5% OCV and the specification's uncertainty,
 and at FF for hold.
 
-**R38 is signed off** (`runs/r38_closure_run.rst`): its whole `signoff run`
-(with `--record`) ended `SIGNOFF PASS canby_minv: 28 passed`. R38 took
-R37's build folder through the clock-port stage (those stages' stamps are
-those of the current flow) and ran the ECO stage's three rounds, the
-threshold swap, finish and views again in R37's clean clone with an empty
-HOME: rounds 1 and 2 at commit cb4b8bf, round 3 at 5fa4441 (the split's
-size, the only difference). The make ran with `VT_SOURCE=eco3`: the
-tree-layer stage stopped with DRT-1231 on round 3's database, so R38 has no
-tree-layer stage, and the own clock report fails on clock layers. A
-`make final` of the current commit from an empty build would run every
-round at 5fa4441 and the tree-layer stage; that run was not made. R37
-(`runs/r37_closure_run.rst`, SIGNOFF FAIL on data-net slew) stands in the
+**R39 is signed off** (`runs/r39_closure_run.rst`): `make final` of
+commit a471423, whose flow is the current commit's, from an empty build
+folder in a clean clone with an empty HOME, then the whole `signoff run`
+(with `--record`), which ended `SIGNOFF PASS canby_minv: 28 passed`. R38
+(`runs/r38_closure_run.rst`), the earlier signed-off layout of the current
+RTL, made from R37's build folder without a tree-layer stage, stands in the
 last column.
 
-| Target | Limit | Measured (R38, unless marked) | R37 |
+| Target | Limit | Measured (R39, unless marked) | R38 |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | met: `SIGNOFF PASS`, 28 passed | FAIL, 27 passed, electrical failed |
+| Sign-off verdict | SIGNOFF PASS | met: `SIGNOFF PASS`, 28 passed | PASS, 28 passed |
 | Throughput, C = 4 | 1,100 cycles an inversion | 1,037 (sign-off bench) | 1,037 |
 | Bench runs, bit-exact with the model | all | 16 of 16 bench items and 24 of 24 gate-level items pass, the `wideshift` test included | the same |
-| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | the same |
+| Coverage | 90% lines and branches | met (sign-off coverage, 3 of 3 items); 99.4% lines and 98.4% branches as read on R38, whose RTL and bench are the same | 99.4%, 98.4% |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%); the survivors are each proved harmless (`tests/mutants/run.sh`) | the same |
 | Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.374 of the limit over every case set, `wideshift` and `wideshiftzero` included (`tests/review/error_limit.py`, CI at fcb2dd7) | the same |
-| Cells | about 50,000 (specification, section 6.2) | missed: 85,747 synthesized, with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 111,950 in the final database, 15,772 um2 of cells (sign-off) | 85,747; 112,106 |
+| Cells | about 50,000 (specification, section 6.2) | missed: 85,747 synthesized, with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 111,947 in the final database, 15,772 um2 of cells (sign-off) | 85,747; 111,950 |
 | Die area | 34,000 um2 | 33,901 um2 (231.66 x 146.34 um) | the same |
-| Routed setup, both modes | no negative slack | +10.3 ps worst (sign-off, func SS) | +10.1 ps |
-| Routed hold, both modes | no negative slack | +11.2 ps worst (sign-off) | +9.6 ps at FF |
-| Data-net slew | 75 ps | met: worst 67.7 ps at SS, 60.8 ps at TT, 62.4 ps at FF | missed: 118 pins over at SS, 102.1 ps |
-| SLVT share | 32% of cells | 5.8% (165 cells swapped after the ECO) | 6.0% |
-| Clock skew | 80 ps (aim 50 ps) | clk 61.4 ps SS, 50.1 TT, 48.3 FF with the SRAM clock pins (own) | 62.6 ps SS |
-| Clock-pin slew | 40 ps at SS, TT and FF in both modes | met: worst 39.8 ps at SS, 37.8 at TT, 38.7 at FF in both modes (own) | 38.4 ps SS |
-| Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 23.2 ps SS, 24.5 TT, missed at FF: 25.9 ps, 23 of 1,201 beyond (own); sign-off passes | 25.4 ps FF |
-| Clock trunks on M6 and M7, leaves on M2 to M5 | every trunk segment, every leaf net | missed: 25 of 168 trunk nets and 2 of 819 leaf nets off their layers (R38 has no tree-layer stage) | 8 of 168; 0 |
-| Static IR drop | 3% a rail (2% design share) | VDD 2.23% (15.6 mV), within 3%; 2% design share missed (integration notes, section 6) | 2.23% |
-| Sample bus in its M6 band | the band | 49.6% of its wire at the route stage (R37's route, kept) | 49.6% |
+| Routed setup, both modes | no negative slack | +10.6 ps worst (sign-off) | +10.3 ps |
+| Routed hold, both modes | no negative slack | +10.3 ps worst (sign-off) | +11.2 ps |
+| Data-net slew | 75 ps | met: worst 67.6 ps at SS, 63.4 ps at TT, 65.9 ps at FF | 67.7, 60.8, 62.4 ps |
+| SLVT share | 32% of cells | 5.9% (191 cells swapped after the ECO) | 5.8% |
+| Clock skew | 80 ps (aim 50 ps) | clk 61.8 ps SS, 49.9 TT, 48.1 FF with the SRAM clock pins (own) | 61.4 ps SS |
+| Clock-pin slew | 40 ps at SS, TT and FF in both modes | met: worst 39.6 ps at SS, 37.7 at TT, 38.5 at FF in both modes (own) | 39.8 ps SS |
+| Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 22.3 ps SS, 23.7 TT, missed at FF: 25.2 ps, 7 of 1,201 beyond (own); sign-off passes | 25.9 ps FF |
+| Clock trunks on M6 and M7, leaves on M2 to M5 | every trunk segment, every leaf net | missed: 5 of 168 trunk nets off their layers; every leaf net on M2 to M5 (own) | 25 of 168; 2 of 819 |
+| Static IR drop | 3% a rail (2% design share) | VDD 2.23% (15.6 mV), VSS 2.10% (14.7 mV), within 3%; 2% design share missed (integration notes, section 6) | the same |
+| Sample bus in its M6 band | the band | 49.6% of its wire at the route stage | 49.6% (R37's route) |
 | Delivered SDCs read back | 1 ps of the project SDC | 6 of 6 mode and corner files agree | 6 of 6 |
-| End-of-life timing (own) | no negative slack | func SS setup +8.0 ps, FF hold +7.3 ps | +10.1 ps, +9.6 ps |
+| End-of-life timing (own) | no negative slack | func SS setup +10.6 ps, FF hold +7.5 ps | +8.0 ps, +7.3 ps |
 | DRC, LVS | clean | both pass (sign-off) | both pass |
-| Detailed-route violations | none | 0 (sign-off routing check passes; 6.3417e5 um) | 0 |
-| Power | | 144.07 mW (workload, func, TT) | 144.20 mW |
+| Detailed-route violations | none | 0 (sign-off routing check passes; 6.3411e5 um) | 0 |
+| Power | | 144.07 mW (workload, func, TT) | 144.07 mW |
 
 ## Status
 
@@ -95,10 +89,10 @@ The current commit changes the RTL and the flow after R34:
   SRAM clock pin gets a BUFx24, the tree stage's leaf target is 36 ps at
   SS, the threshold swap gives the driver of a leaf over the limit its
   SLVT twin, and the own clock report judges clock-pin slew at every
-  corner in both modes. R38 meets it (39.8 ps worst).
+  corner in both modes. R39 meets it (39.6 ps worst).
 - A clock-port stage (`flow/clock_ports.tcl`) after the detailed route
   gives a clock port whose net is slow a BUFx24 at its pin (clk: 101.6 ps
-  on the placement estimate, 43.8 ps after it, R36 and R37).
+  on the placement estimate, 43.8 ps after it, R36, R37 and R39).
 - The tree stage moves a leaf buffer whose clock pins all lie beyond a
   macro, and the tree-layer stage routes a barred leaf within one guide
   box over its pins (R36 kept an axi_clk leaf across a 256x34 bank on M6,
@@ -106,38 +100,41 @@ The current commit changes the RTL and the flow after R34:
 - The stage stamps hash files inside the clone by their relative names, so
   a build in another clone keeps the stages whose inputs are unchanged.
 
-Changed for R38: the ECO stage runs three rounds; a new cell that the
-repair places inside a sample fence joins its group, since legalization
-otherwise moved 132 of 140 such cells in R37's second round 5 to 29 um out
-of the fences, which left 118 pins over the slew limit at sign-off (trial
-S42); a split buffer takes the next size up while its net reads over the
-target (S42b).
+The ECO stage runs three rounds; a new cell that the repair places inside
+a sample fence joins its group, since legalization otherwise moved 132 of
+140 such cells in R37's second round 5 to 29 um out of the fences, which
+left 118 pins over the slew limit at sign-off (trial S42); a split buffer
+takes the next size up while its net reads over the target (S42b). The
+tree-layer stage takes a round only if its route ends without an error
+and without a routing violation, and otherwise keeps its input (trial
+S46, on R38's database, where the router stopped with DRT-1231). On R39
+its two rounds were taken: the router met no DRT-1231 there.
 
 The test command, `bash .ci/run`, passed in a clean clone with an empty
-HOME at commit 16062dc (9 passed, 0 failed). That commit also rewrites the
-split's size list in `flow/eco.tcl` after R38 without a change of
-behaviour (trial S42b's session gives the same splits); the commit after
-it changes only this file.
+HOME at commit b31f688 on the machine that built R39 (9 passed, 0 failed);
+the commits after it change only documents and run records.
 
 Open (each stands in `signoff/pending`, except the cell count, which no
 check judges):
 
-- the own clock report: 25 of 168 trunk nets and 2 of 819 leaf nets off
-  their layers, since R38 has no tree-layer stage (it stopped with
-  DRT-1231, and a retry left 102 routing violations, trial S45); clk's
-  port registers at FF, 25.9 ps from the mean against 25 ps;
+- the own clock report: 5 of 168 trunk nets keep wire off M6 and M7 after
+  the tree-layer stage's two rounds (longest 5.04 um on M4, in the grid
+  column 0 clock gate's tree); clk's port registers at FF lie within
+  25.2 ps of the mean against 25 ps (7 of 1,201 beyond, worst the west
+  sample flop `sample_west_data[48]`);
 - the cell count, about 50,000 in the requirements: 85,747 synthesized
   (C = 4 kept for the cycle limit, specification, section 6.1);
-- the sample bus keeps 49.6% of its wire in its M6 band (R37's route, which
-  R38 keeps); what limits it was not found (S39, `runs/s39/`);
+- the sample bus keeps 49.6% of its wire in its M6 band; what limits it
+  was not found (S39, `runs/s39/`);
 - two make sessions of R38's second ECO round returned a failing status
-  after a finished route, with nothing in their log; the same command by
-  hand succeeded. Cause not found.
+  after a finished route, with nothing in their log, and the same command
+  by hand succeeded; R39's make ran that round without it. Cause not found.
 
-Closed on R38: the sign-off verdict (SIGNOFF PASS), setup and hold in both
+Closed on R39: the sign-off verdict (SIGNOFF PASS), setup and hold in both
 modes at every corner, data-net slew and clock-pin slew at every corner,
-static IR drop within 3%, DRC, LVS and routing, scan shift, reset, design
-targets, end-of-life timing, ports and views read-back.
+every leaf net on its layers, static IR drop within 3%, DRC, LVS and
+routing, scan shift, reset, design targets, end-of-life timing, ports and
+views read-back.
 
 R36 (`runs/r36_closure_run.rst`), the first attempt at the current RTL,
 stopped in the tree-layer stage: on its second ECO round's database no
@@ -151,12 +148,17 @@ Scripts and patches kept for earlier layouts, outside the build and CI:
 `runs/s36/trunks_first.patch` applies to commit 2691908 (trial S36), and
 `runs/s39/*.py` read R33's final database of commit 2691908 (S39), and
 `runs/s45/tree_layers_access_retry.patch` applies to commit 2264549
-(trial S45).
+(trial S45), and `runs/s49/tree_layers_unbarred.patch` applies to commit
+a471423 (trials S49 and S50).
 
 Weaknesses written down and not changed: the tree-layer and clock-port
-stages are judged only by the runs that used them (S37, S37b, R34; S40,
-R36, R37, R38); the ECO's fence join is judged by R38 alone; the threshold swap's hold guard for a clock buffer reads the
-outputs of the registers that it clocks and not the paths into them.
+stages are judged only by the runs that used them (S37, S37b, R34, R37,
+R39; S40, R36, R37, R38, R39); the ECO's fence join is judged by R38 and
+R39 alone; the tree-layer stage's rule of keeping its input was seen only
+on R38's database (S46), and where the router stops with DRT-1231 again
+the stage leaves every tree net that it found off its layers, as R38 had
+them (25 trunks); the threshold swap's hold guard for a clock buffer reads
+the outputs of the registers that it clocks and not the paths into them.
 
 The `signoff` command served every check; no item stands as a fault of the
 command.

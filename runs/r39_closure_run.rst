@@ -16,11 +16,11 @@ tree-layer stage.
 1. Stages to the ECO stage
 ==========================
 
-Synthesis, scan, placement, the tree and the route gave: 85,747 cells
-synthesized, 14,137 scan flops in 8 chains, 27 leaves split or moved at a
-macro, clk's port net at 101.6 ps on the placement estimate and 43.8 ps
-after the clock-port stage's BUFx24, and 49.6% of the sample bus's routed
-wire on M6 in its band, each as in R37's record.
+Synthesis, scan, placement, the tree and the route gave 85,747 cells
+synthesized, 27 leaves split or moved at a macro, clk's port net at
+101.6 ps on the placement estimate and 43.8 ps after the clock-port
+stage's BUFx24, and 49.6% of the sample bus's routed wire on M6 in its
+band, each as in R37's record, and 14,137 scan flops in 8 chains.
 
 2. ECO rounds
 =============

@@ -111,7 +111,7 @@ S46, on R38's database, where the router stopped with DRT-1231). On R39
 its two rounds were taken: the router met no DRT-1231 there.
 
 The test command, `bash .ci/run`, passed in a clean clone with an empty
-HOME at commit b31f688 on the machine that built R39 (9 passed, 0 failed);
+HOME at commit 0906183 on the machine that built R39 (9 passed, 0 failed);
 the commits after it change only documents and run records.
 
 Open (each stands in `signoff/pending`, except the cell count, which no

@@ -55,6 +55,29 @@
 # the last round taken, or its input database if it took none, so that the
 # make goes on and the own clock report judges the layers that are left.
 #
+# Escalation. On R39's last ECO database the first round left 6 trunk nets
+# off their layers and the second 5, for three causes read off their wires
+# and guides:
+#   - a trunk whose own global route runs on M4 and M5 (clknet_5_16_0_clk_regs:
+#     M5 guides 5 to 7 um long east of a 34-row bank, made so by the route
+#     stage's global route); its bars lie along its M6 and M7 guides only,
+#     and the router follows the low guides;
+#   - a trunk under a crowded stretch of M6 (the grid column 0 clock gate's
+#     root: 32 signal nets on M6 over 2.5 um at x = 46 to 64 um), which runs
+#     16 um on M2 to M4 beside its M6 guide before it finds a track;
+#   - a trunk whose loads lie a few microns apart, which the router joins on
+#     M2 or M3 from one pin's via stack to the next (clknet_3_6 of that gate:
+#     2.7 um of M3 between two leaf buffers' inputs), a layer that the bars
+#     of a first round leave free.
+# A trunk net that a round leaves off its layers is therefore escalated for
+# every later round: each of its guides on M2 to M5 longer than LOW_GUIDE_UM
+# is replaced by guides on M6 and M7 over the same box; M2 to M5 are barred
+# within PIN_NEAR_UM of each of its pins (outside PIN_CLEAR_UM, as before);
+# and the signal nets with wire on M6 or M7 inside its M6 and M7 guides lose
+# their wires, so that the round routes them again around the trunk. The
+# bars are laid before those wires are taken off, so each such net keeps
+# the free tracks it used on the barred layers.
+#
 # Tree nets and pin access are read here as the own clock report reads them
 # (scripts/own/clock_report.py), but written again rather than imported, so
 # that the check does not share code with the stage that it judges.
@@ -78,13 +101,20 @@ TRUNK_LAYERS = ("M6", "M7")
 LEAF_LAYERS = ("M2", "M3", "M4", "M5")
 TRUNK_BARRED = ("M4", "M5")
 LEAF_BARRED = ("M6", "M7")
+# A trunk still off its layers after a round is escalated in the next one
+# (see "Escalation" above): M2 to M5 are barred within PIN_NEAR_UM of its
+# pins, its low guides are lifted, and the signal wires on its M6 and M7
+# guides are taken off.
+NEAR_BARRED = ("M2", "M3", "M4", "M5")
+PIN_NEAR_UM = 4.0
+LOW_GUIDE_UM = 0.6
 # The clock report allows 1 um of wire off the net's layers at each pin; the
 # bars stop short of that, so that the net's drop to a cell pin stays free.
 PIN_CLEAR_UM = 0.8
 ACCESS_UM = 1.0
 LEAF_GROW_UM = 1.0
 END_CLEAR_UM = 0.08
-ROUNDS = 2
+ROUNDS = 3
 LEAF_GUIDE_UM = 4.0
 GUIDE_LAYERS = ("M1",) + LEAF_LAYERS
 ROUTE_ITERATIONS = 10
@@ -300,7 +330,14 @@ def bars(layer, regions, clear_boxes, shapes):
         last = min(count - 1, (high - origin) // step)
         return range(first, last + 1)
 
+    # Only shapes near the regions can take a track inside them.
+    if not regions:
+        return []
+    hull = odb.Rect(min(r.xMin() for r in regions), min(r.yMin() for r in regions),
+                    max(r.xMax() for r in regions), max(r.yMax() for r in regions))
     for box in shapes:
+        if not touches(box, hull, across + along):
+            continue
         low, high = span_across(box)
         start, end = span_along(box)
         for index in tracks_of(low - across + 1, high + across - 1):
@@ -332,19 +369,58 @@ def grown(box, by):
     return odb.Rect(box.xMin() - by, box.yMin() - by, box.xMax() + by, box.yMax() + by)
 
 
-def regions_of(net, kind, pieces):
-    """Where the net's barred layers are barred, and the boxes kept clear."""
+def regions_of(net, kind, pieces, escalated):
+    """Where each barred layer of the net is barred, and the boxes kept clear."""
     if kind == "trunk":
-        regions = [odb.Rect(guide.getBox()) for guide in net.getGuides()
-                   if guide.getLayer().getName() in TRUNK_LAYERS]
-        regions += [grown(box, int(0.3 * dbu)) for _, box in pieces]
+        guides = [odb.Rect(guide.getBox()) for guide in net.getGuides()
+                  if guide.getLayer().getName() in TRUNK_LAYERS]
+        around = [grown(box, int(0.3 * dbu)) for _, box in pieces]
         clear = [grown(pin, int(PIN_CLEAR_UM * dbu)) for pin in pin_boxes(net)]
-        return TRUNK_BARRED, regions, clear
+        regions = {layer: guides + around for layer in TRUNK_BARRED}
+        if escalated:
+            near = [grown(pin, int(PIN_NEAR_UM * dbu)) for pin in pin_boxes(net)]
+            for layer in NEAR_BARRED:
+                regions[layer] = regions.get(layer, []) + near + around
+        return regions, clear
     pins = pin_boxes(net)
     box = odb.Rect(min(p.xMin() for p in pins), min(p.yMin() for p in pins),
                    max(p.xMax() for p in pins), max(p.yMax() for p in pins))
     regions = [grown(box, int(LEAF_GROW_UM * dbu))] + [grown(piece, int(0.3 * dbu)) for _, piece in pieces]
-    return LEAF_BARRED, regions, []
+    return {layer: regions for layer in LEAF_BARRED}, []
+
+
+def lift_low_guides(net):
+    """Replace a trunk's guides on M2 to M5 longer than LOW_GUIDE_UM by
+    guides on M6 and M7 over the same boxes; returns how many."""
+    lifted = 0
+    for guide in list(net.getGuides()):
+        box = odb.Rect(guide.getBox())
+        if guide.getLayer().getName() not in NEAR_BARRED or max(box.dx(), box.dy()) <= int(LOW_GUIDE_UM * dbu):
+            continue
+        odb.dbGuide.destroy(guide)
+        odb.dbGuide.create(net, layers["M6"], layers["M6"], box, False)
+        odb.dbGuide.create(net, layers["M6"], layers["M7"], box, False)
+        odb.dbGuide.create(net, layers["M7"], layers["M7"], box, False)
+        lifted += 1
+    return lifted
+
+
+def top_occupants(net, skip):
+    """Signal nets, other than those in skip, with wire on M6 or M7 inside
+    the trunk's M6 and M7 guides."""
+    boxes = defaultdict(list)
+    for guide in net.getGuides():
+        if guide.getLayer().getName() in TRUNK_LAYERS:
+            boxes[guide.getLayer().getName()].append(odb.Rect(guide.getBox()))
+    found = set()
+    for other in block.getNets():
+        if other.isSpecial() or other.getName() in skip or other.getSigType() == "CLOCK" or other.getWire() is None:
+            continue
+        for layer, box, is_via in wire_shapes(other):
+            if not is_via and any(touches(box, guide, 0) for guide in boxes.get(layer, ())):
+                found.add(other.getName())
+                break
+    return found
 
 
 def leaf_guides(net):
@@ -411,23 +487,40 @@ for name, (net, kind, pieces) in sorted(found.items()):
         f"{layer} {(max(b.dx(), b.dy()) - min(b.dx(), b.dy())) / dbu:.3f} at ({b.xMin() / dbu:.2f}, {b.yMin() / dbu:.2f})"
         for layer, b in pieces))
 
+escalated = set()
 for round_index in range(1, ROUNDS + 1):
     if not found:
         break
+    if round_index > 1:
+        escalated |= {name for name, (_, kind, _) in found.items() if kind == "trunk"}
+    # Guides are lifted before the regions read them.
+    for name in sorted(escalated):
+        lifted = lift_low_guides(block.findNet(name))
+        if lifted:
+            say(f"round {round_index}: trunk {name}: {lifted} guides on M2 to M5 lifted to M6 and M7")
     for name, (net, kind, pieces) in found.items():
-        previous = barred.get(name, (kind, [], []))
-        layer_names, regions, clear = regions_of(net, kind, pieces)
-        barred[name] = (kind, previous[1] + regions, clear)
+        previous = barred.get(name, (kind, {}, []))
+        regions, clear = regions_of(net, kind, pieces, name in escalated)
+        merged = {layer: previous[1].get(layer, []) + regions.get(layer, [])
+                  for layer in set(previous[1]) | set(regions)}
+        barred[name] = (kind, merged, clear)
     skip = set(barred)
-    shapes = blockages(TRUNK_BARRED + LEAF_BARRED, skip)
+    shapes = blockages(tuple(sorted({layer for _, regions, _ in barred.values() for layer in regions})), skip)
     created = []
     per_layer = defaultdict(int)
     for name, (kind, regions, clear) in barred.items():
-        layer_names = TRUNK_BARRED if kind == "trunk" else LEAF_BARRED
-        for layer in layer_names:
-            for rect in bars(layer, regions, clear, shapes[layer]):
+        for layer, layer_regions in sorted(regions.items()):
+            for rect in bars(layer, layer_regions, clear, shapes[layer]):
                 created.append(odb.dbObstruction_create(block, layers[layer], *rect))
                 per_layer[layer] += 1
+    occupants = set()
+    for name in sorted(escalated):
+        occupants |= top_occupants(block.findNet(name), skip)
+    for name in sorted(occupants):
+        odb.dbWire_destroy(block.findNet(name).getWire())
+    if escalated:
+        say(f"round {round_index}: {len(escalated)} trunk nets escalated, "
+            f"{len(occupants)} signal nets on their M6 and M7 guides lose their wires")
     for name, (kind, _, _) in barred.items():
         net = block.findNet(name)
         if net.getWire() is not None:

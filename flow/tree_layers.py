@@ -82,6 +82,7 @@
 # (scripts/own/clock_report.py), but written again rather than imported, so
 # that the check does not share code with the stage that it judges.
 
+import bisect
 import re
 import shutil
 import sys
@@ -241,17 +242,20 @@ def survey():
 # ----------------------------------------------------------------------------
 # Free tracks
 # ----------------------------------------------------------------------------
-def track_pattern(layer):
-    """(vertical, origin, count, step) of a layer's preferred-direction tracks."""
+def track_positions(layer):
+    """(vertical, sorted positions) of a layer's preferred-direction tracks,
+    every pattern of its grid merged (M2 has seven, one for each track of a
+    cell row)."""
     for grid in block.getTrackGrids():
         if grid.getTechLayer().getName() != layer:
             continue
         vertical = layers[layer].getDirection() == "VERTICAL"
-        if vertical and grid.getNumGridPatternsX() == 1:
-            return (True,) + tuple(grid.getGridPatternX(0))
-        if not vertical and grid.getNumGridPatternsY() == 1:
-            return (False,) + tuple(grid.getGridPatternY(0))
-    raise RuntimeError(f"no single track pattern on {layer}")
+        patterns = ([grid.getGridPatternX(i) for i in range(grid.getNumGridPatternsX())] if vertical
+                    else [grid.getGridPatternY(i) for i in range(grid.getNumGridPatternsY())])
+        positions = sorted({origin + index * step for origin, count, step in patterns for index in range(count)})
+        if positions:
+            return vertical, positions
+    raise RuntimeError(f"no track pattern on {layer}")
 
 
 def blockages(layer_names, skip_nets):
@@ -312,7 +316,7 @@ def bars(layer, regions, clear_boxes, shapes):
     shapes and of the clear boxes. A shape takes its own track and the
     tracks within the layer's spacing of it, with END_CLEAR_UM beyond its
     ends."""
-    vertical, origin, count, step = track_pattern(layer)
+    vertical, positions = track_positions(layer)
     width = layers[layer].getWidth()
     spacing = layers[layer].getSpacing()
     across = width // 2 + spacing
@@ -326,9 +330,7 @@ def bars(layer, regions, clear_boxes, shapes):
         return (box.yMin(), box.yMax()) if vertical else (box.xMin(), box.xMax())
 
     def tracks_of(low, high):
-        first = max(0, -(-(low - origin) // step))
-        last = min(count - 1, (high - origin) // step)
-        return range(first, last + 1)
+        return range(bisect.bisect_left(positions, low), bisect.bisect_right(positions, high))
 
     # Only shapes near the regions can take a track inside them.
     if not regions:
@@ -347,7 +349,7 @@ def bars(layer, regions, clear_boxes, shapes):
         low, high = span_across(region)
         start, end = span_along(region)
         for index in tracks_of(low, high):
-            position = origin + index * step
+            position = positions[index]
             free = [(start, end)]
             for cut in occupied[index]:
                 free = subtract(free, cut)
@@ -405,13 +407,14 @@ def lift_low_guides(net):
     return lifted
 
 
-def top_occupants(net, skip):
+def top_occupants(nets, skip):
     """Signal nets, other than those in skip, with wire on M6 or M7 inside
-    the trunk's M6 and M7 guides."""
+    the M6 and M7 guides of the trunks given."""
     boxes = defaultdict(list)
-    for guide in net.getGuides():
-        if guide.getLayer().getName() in TRUNK_LAYERS:
-            boxes[guide.getLayer().getName()].append(odb.Rect(guide.getBox()))
+    for net in nets:
+        for guide in net.getGuides():
+            if guide.getLayer().getName() in TRUNK_LAYERS:
+                boxes[guide.getLayer().getName()].append(odb.Rect(guide.getBox()))
     found = set()
     for other in block.getNets():
         if other.isSpecial() or other.getName() in skip or other.getSigType() == "CLOCK" or other.getWire() is None:
@@ -513,9 +516,7 @@ for round_index in range(1, ROUNDS + 1):
             for rect in bars(layer, layer_regions, clear, shapes[layer]):
                 created.append(odb.dbObstruction_create(block, layers[layer], *rect))
                 per_layer[layer] += 1
-    occupants = set()
-    for name in sorted(escalated):
-        occupants |= top_occupants(block.findNet(name), skip)
+    occupants = top_occupants([block.findNet(name) for name in sorted(escalated)], skip) if escalated else set()
     for name in sorted(occupants):
         odb.dbWire_destroy(block.findNet(name).getWire())
     if escalated:

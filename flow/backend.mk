@@ -203,7 +203,7 @@ VT_SOURCE := tree_layers
 export VT_SOURCE
 
 $(FLOW_OUT)/vt.inputs: $(FLOW_OUT)/$(VT_SOURCE).odb FORCE
-	@$(STAMP) $@ --value "$(VT_SETUP_TARGET_PS) $(VT_HOLD_FLOOR_PS) $(VT_SOURCE)" $(FLOW_OUT)/$(VT_SOURCE).odb flow/vt_swap.tcl $(BACKEND_COMMON) $(SDC_FILES)
+	@$(STAMP) $@ --value "$(VT_SETUP_TARGET_PS) $(VT_HOLD_FLOOR_PS) $(VT_PORT_LATE_PS) $(VT_SOURCE)" $(FLOW_OUT)/$(VT_SOURCE).odb flow/vt_swap.tcl $(BACKEND_COMMON) $(SDC_FILES)
 
 $(FLOW_OUT)/vt_swap_func.txt: $(FLOW_OUT)/vt.inputs | $(LOG_DIR)
 	VT_STEP=func $(RUN_BACKEND) -log $(LOG_DIR)/vt_func.log flow/vt_swap.tcl > /dev/null || (tail -20 $(LOG_DIR)/vt_func.log; exit 1)

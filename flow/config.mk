@@ -111,3 +111,8 @@ export ECO_TRUNK_TWINS = 0
 # cell's hold slack under the floor in either mode.
 export VT_SETUP_TARGET_PS = 10
 export VT_HOLD_FLOOR_PS   = 10
+# A register of clk that a timed path joins to a port and that arrives
+# later than this after clk's mean at FF, as this stage times it, has the
+# clock buffers above it swapped (flow/vt_swap.tcl); the specification holds
+# such registers to 25 ps.
+export VT_PORT_LATE_PS    = 20

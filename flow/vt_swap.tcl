@@ -14,8 +14,11 @@
 #     VT_SETUP_TARGET_PS, worst paths first, in rounds;
 #   - the driver of every net with a pin over its slew limit at SS: 75 ps
 #     on data nets, 40 ps at the clock pins of a leaf.
+#   - the clock buffers above a register of clk that a timed path joins to
+#     a port and that arrives more than VT_PORT_LATE_PS after clk's mean
+#     arrival at FF (see "Port registers" below).
 # Flops, clock gates and tie cells are never swapped, and clock-tree cells
-# only as drivers of slew misses. A leaf whose clock pins are over 40 ps has
+# only as drivers of slew misses or above late port registers. A leaf whose clock pins are over 40 ps has
 # a buffer at its root whose SLVT twin sharpens the edge by about a tenth
 # (BUFx16f at SS into 46 fF: 44.6 against 39.8 ps), and moves the leaf's
 # arrival by a few picoseconds. The hold guard below reads that on the paths
@@ -94,14 +97,30 @@ proc faster_master {inst {clock_buffers 0}} {
 
 # Worst hold slack at an instance's outputs. A clock buffer's own pins
 # carry the slack of the registers that it clocks, so for a buffer on a
-# clock net the outputs of those registers are read instead: a faster leaf
-# launches their paths earlier.
+# clock net the outputs of the registers below it are read instead, through
+# the buffers of the tree down to the leaves: a faster tree cell launches
+# their paths earlier.
 proc hold_slack_at {cell} {
-    set cells [list $cell]
-    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
-    set net [get_nets -quiet -of_objects $outputs]
-    if {[llength $net] == 1 && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-        set cells [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    set cells {}
+    set front [list $cell]
+    for {set depth 0} {$depth < 8 && [llength $front]} {incr depth} {
+        set next {}
+        foreach member $front {
+            set outputs [get_pins -quiet -of_objects $member -filter "direction == output"]
+            set net [get_nets -quiet -of_objects $outputs]
+            if {[llength $net] == 1 && [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+                foreach load [get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == input"]] {
+                    if {[regexp {^BUF} [get_property $load ref_name]]} {
+                        lappend next $load
+                    } else {
+                        lappend cells $load
+                    }
+                }
+            } else {
+                lappend cells $member
+            }
+        }
+        set front $next
     }
     set worst 1e9
     foreach pin [get_pins -quiet -of_objects $cells -filter "direction == output"] {
@@ -199,6 +218,131 @@ proc write_swaps {path swaps} {
 
 if {$step eq "func"} {
     vt_line routed
+
+    # ----------------------------------------------------------------------------
+    # Port registers
+    # ----------------------------------------------------------------------------
+    # The specification (section 10.1) holds clk's registers that a timed path
+    # joins to a port within 25 ps of the clock's mean arrival. R39 missed it
+    # at FF only: the west sample stage's 256 registers hang from leaves at the
+    # die's south-west corner, below clkbuf_5_1_0_clk_regs, and 7 of them
+    # arrived 25.2 ps after the mean (22.3 ps at SS; the far wires weigh more
+    # where the cells are fast). That buffer and the four leaf drivers above
+    # the late registers taken to SLVT on R39's final database gave 20.8 ps at
+    # FF, 17.1 at SS and 15.8 at TT, by the own clock report on the same wires.
+    # Here the late arrival of every clock pin of clk's registers is read at
+    # FF, the registers on port paths that arrive more than VT_PORT_LATE_PS
+    # after the mean are found, and the nearest buffer above each that is not
+    # yet SLVT takes its twin: the leaf drivers in the first round, the
+    # buffers above them in the next, at most three rounds. The hold guard
+    # reads every register below a swapped buffer. The offsets read here
+    # were within 0.2 ps of the report's on R39 (25.4 against 25.2 ps at the
+    # latest register). The rounds come before the setup rounds, which then
+    # take up what an earlier capture costs the input paths of these
+    # registers (on R39's database, four leaf swaps took smp_in_data[152] to
+    # sample_west_data[152] from -4.6 to -6.3 ps at SS before repair).
+    proc fast_late_arrival {pin clock} {
+        sta::redirect_string_begin
+        report_arrival -scene FF $pin
+        set text [sta::redirect_string_end]
+        if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+            return $late
+        }
+        return ""
+    }
+    set port_clock clk
+    set clock_sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_sources [get_full_name $source]
+        }
+    }
+    set data_inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $clock_sources} {
+            lappend data_inputs $port
+        }
+    }
+    set port_cells [dict create]
+    foreach path [find_timing_paths -from $data_inputs -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] {
+        set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+        if {[llength $cell] == 1} {
+            dict set port_cells [get_full_name $cell] 1
+        }
+    }
+    foreach path [find_timing_paths -to [all_outputs] -path_delay min_max -group_path_count 1000000 \
+            -endpoint_path_count 100 -unique_paths_to_endpoint] {
+        set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+        if {[llength $cell] == 1} {
+            dict set port_cells [get_full_name $cell] 1
+        }
+    }
+    set clock_pins [all_registers -clock $port_clock -clock_pins]
+    puts "vt: [dict size $port_cells] cells on port paths, [llength $clock_pins] clock pins of $port_clock"
+    for {set round 1} {$round <= 3} {incr round} {
+        set arrivals {}
+        set sum 0.0
+        foreach pin $clock_pins {
+            set late [fast_late_arrival $pin $port_clock]
+            if {$late ne ""} {
+                lappend arrivals [list $pin $late]
+                set sum [expr {$sum + $late}]
+            }
+        }
+        if {[llength $arrivals] == 0} {
+            error "vt: no arrival of $port_clock read at FF"
+        }
+        # After the reads above, worst_slack gave the negated arrival of the
+        # worst path (-1174.5 ps where its slack was -6.3 ps, on R39's
+        # tree-layer database) until the times were searched again.
+        sta::arrivals_invalid
+        set mean [expr {$sum / [llength $arrivals]}]
+        set worst -1e9
+        set worst_pin ""
+        set candidates [dict create]
+        foreach entry $arrivals {
+            lassign $entry pin late
+            if {![dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+                continue
+            }
+            if {$late - $mean > $worst} {
+                set worst [expr {$late - $mean}]
+                set worst_pin [get_full_name $pin]
+            }
+            if {$late - $mean <= $::env(VT_PORT_LATE_PS)} {
+                continue
+            }
+            # The nearest buffer above the register that is not yet SLVT.
+            set net [get_nets -of_objects $pin]
+            for {set depth 0} {$depth < 6} {incr depth} {
+                set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+                if {[llength $driver] != 1} {
+                    break
+                }
+                set buffer [get_cells -of_objects $driver]
+                if {![regexp {^BUF} [get_property $buffer ref_name]]} {
+                    break
+                }
+                if {![string match *_SL [get_property $buffer ref_name]]} {
+                    dict set candidates [get_full_name $buffer] $buffer
+                    break
+                }
+                set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+            }
+        }
+        puts [format "vt: port registers round %d, mean %.1f ps at FF, latest port register %.1f ps after it (%s), %d buffers above those over %s ps" \
+            $round $mean $worst $worst_pin [dict size $candidates] $::env(VT_PORT_LATE_PS)]
+        if {[dict size $candidates] == 0} {
+            break
+        }
+        set before [dict size $swapped]
+        swap_batch [dict values $candidates] "port registers round $round" 1
+        vt_line "ports $round"
+        if {[dict size $swapped] == $before} {
+            break
+        }
+    }
+
 
     # ----------------------------------------------------------------------------
     # Setup

@@ -72,11 +72,20 @@
 # A trunk net that a round leaves off its layers is therefore escalated for
 # every later round: each of its guides on M2 to M5 longer than LOW_GUIDE_UM
 # is replaced by guides on M6 and M7 over the same box; M2 to M5 are barred
-# within PIN_NEAR_UM of each of its pins (outside PIN_CLEAR_UM, as before);
-# and the signal nets with wire on M6 or M7 inside its M6 and M7 guides lose
-# their wires, so that the round routes them again around the trunk. The
-# bars are laid before those wires are taken off, so each such net keeps
-# the free tracks it used on the barred layers.
+# within PIECE_GROW_UM of each of its pieces (outside PIN_CLEAR_UM, as
+# before); and the signal nets with wire on M6 or M7 inside its M6 and M7
+# guides lose their wires, so that the round routes them again around the
+# trunk. The bars are laid before those wires are taken off, so each such
+# net keeps the free tracks it used on the barred layers. Trial on R40's
+# first round (the six trunks it left, alone): every trunk on its layers,
+# two leaves newly on M6 and two end-of-line violations against bars on M2.
+# M2 to M5 barred within 4 um of every pin of those trunks left 414
+# violations, most of them end-of-line keep-outs against bars, and bars
+# between pins under 6 um apart 38.
+# A violation whose sources are one net and bars only is gone once the bars
+# are: where a round leaves only such violations, and the database holds no
+# obstruction of its own, the block is routed once more without the bars
+# and that route's violations decide the round.
 #
 # Tree nets and pin access are read here as the own clock report reads them
 # (scripts/own/clock_report.py), but written again rather than imported, so
@@ -103,11 +112,11 @@ LEAF_LAYERS = ("M2", "M3", "M4", "M5")
 TRUNK_BARRED = ("M4", "M5")
 LEAF_BARRED = ("M6", "M7")
 # A trunk still off its layers after a round is escalated in the next one
-# (see "Escalation" above): M2 to M5 are barred within PIN_NEAR_UM of its
-# pins, its low guides are lifted, and the signal wires on its M6 and M7
+# (see "Escalation" above): M2 to M5 are barred within PIECE_GROW_UM of its
+# pieces, its low guides are lifted, and the signal wires on its M6 and M7
 # guides are taken off.
 NEAR_BARRED = ("M2", "M3", "M4", "M5")
-PIN_NEAR_UM = 4.0
+PIECE_GROW_UM = 1.0
 LOW_GUIDE_UM = 0.6
 # The clock report allows 1 um of wire off the net's layers at each pin; the
 # bars stop short of that, so that the net's drop to a cell pin stays free.
@@ -380,9 +389,9 @@ def regions_of(net, kind, pieces, escalated):
         clear = [grown(pin, int(PIN_CLEAR_UM * dbu)) for pin in pin_boxes(net)]
         regions = {layer: guides + around for layer in TRUNK_BARRED}
         if escalated:
-            near = [grown(pin, int(PIN_NEAR_UM * dbu)) for pin in pin_boxes(net)]
+            wide = [grown(box, int(PIECE_GROW_UM * dbu)) for _, box in pieces]
             for layer in NEAR_BARRED:
-                regions[layer] = regions.get(layer, []) + near + around
+                regions[layer] = regions.get(layer, []) + wide
         return regions, clear
     pins = pin_boxes(net)
     box = odb.Rect(min(p.xMin() for p in pins), min(p.yMin() for p in pins),
@@ -393,7 +402,11 @@ def regions_of(net, kind, pieces, escalated):
 
 def lift_low_guides(net):
     """Replace a trunk's guides on M2 to M5 longer than LOW_GUIDE_UM by
-    guides on M6 and M7 over the same boxes; returns how many."""
+    guides on M6 and M7 over the same boxes; returns how many. Its other
+    guides below M6 then go too, and each pin gets a stack of guides on M1
+    to M7 over the global-route cell that holds it: a cell-sized guide on M4
+    left without its long neighbour stopped the router (DRT-0229, trial on
+    R40's first round)."""
     lifted = 0
     for guide in list(net.getGuides()):
         box = odb.Rect(guide.getBox())
@@ -404,6 +417,23 @@ def lift_low_guides(net):
         odb.dbGuide.create(net, layers["M6"], layers["M7"], box, False)
         odb.dbGuide.create(net, layers["M7"], layers["M7"], box, False)
         lifted += 1
+    if not lifted:
+        return 0
+    for guide in list(net.getGuides()):
+        if guide.getLayer().getName() not in TRUNK_LAYERS:
+            odb.dbGuide.destroy(guide)
+    grid = block.getGCellGrid()
+    x_origin, _, x_step = grid.getGridPatternX(0)
+    y_origin, _, y_step = grid.getGridPatternY(0)
+    stack = ("M1",) + LEAF_LAYERS + TRUNK_LAYERS
+    for pin in pin_boxes(net):
+        x = x_origin + ((pin.xMin() + pin.xMax()) // 2 - x_origin) // x_step * x_step
+        y = y_origin + ((pin.yMin() + pin.yMax()) // 2 - y_origin) // y_step * y_step
+        box = odb.Rect(x, y, x + x_step, y + y_step)
+        for index, layer in enumerate(stack):
+            odb.dbGuide.create(net, layers[layer], layers[layer], box, False)
+            if index + 1 < len(stack):
+                odb.dbGuide.create(net, layers[layer], layers[stack[index + 1]], box, False)
     return lifted
 
 
@@ -467,6 +497,16 @@ def violations_in(report):
     return found
 
 
+def against_bars_only(text):
+    """Whether a violation's sources are one net and obstructions alone."""
+    match = re.search(r"srcs:(.*?)(;|$)", text)
+    if not match:
+        return False
+    sources = match.group(1).split()
+    others = [source for source in sources if source != "obstruction:"]
+    return len(others) <= 1 and all(source.startswith("net:") for source in others) and "obstruction:" in sources
+
+
 def route(report):
     tcl(f"detailed_route -output_drc {report} -drc_report_iter_step 5 -droute_end_iter {ROUTE_ITERATIONS} -verbose 1")
     if tcl("design_is_routed") != "1":
@@ -481,6 +521,7 @@ def route(report):
 # ----------------------------------------------------------------------------
 barred = {}
 taken = 0
+own_obstructions = len(list(block.getObstructions()))
 found = survey()
 say(f"before: {len(found)} tree nets off their layers, "
     f"{sum(len(item[2]) for item in found.values())} pieces, "
@@ -539,6 +580,13 @@ for round_index in range(1, ROUNDS + 1):
         break
     for obstruction in created:
         odb.dbObstruction_destroy(obstruction)
+    if violations and own_obstructions == 0 and all(against_bars_only(text) for text in violations):
+        say(f"round {round_index}: {len(violations)} routing violations against the bars alone; routed again without them")
+        try:
+            violations = route(Path(f"{drc_stem}_drc_{round_index}_unbarred.rpt"))
+        except RuntimeError as error:
+            say(f"round {round_index}: not taken: the route without the bars stopped ({error})")
+            break
     found = survey()
     say(f"round {round_index}: {len(violations)} routing violations left, {len(found)} tree nets off their layers, "
         f"{sum(len(item[2]) for item in found.values())} pieces")

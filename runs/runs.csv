@@ -71,3 +71,12 @@ S48,0eb8233,"trial, scratch, S47 with the DRT-1231 retry: passed the stop, 62 vi
 S49,a471423,"trial, scratch, the flow's bars, the retry and a route without the bars: 102 violations with the bars (92 against an obstruction); the route without the bars was cut off when the machine was shut down; no result (runs/s49)",,,,,,,s46_s49_tree_layer_trials.rst
 R39,a471423,"closure run: make final from an empty build folder in a clean clone (4 h 34 min), every ECO round and the tree-layer stage (two rounds taken, 28 tree nets off their layers before, 5 trunks after); whole sign-off run with --record: SIGNOFF PASS, 28 passed; own clock report fails on 5 trunks off M6/M7 and clk port registers at FF (25.2 ps)",+10.6,,+10.3,0,0,"15,772",r39_closure_run.rst
 S50,a471423,"trial, scratch, runs/s49 patch on a copy of R39's build at 6 threads: no DRT-1231 and no violation left, so neither addition ran; output equals R39's first tree-layer round byte for byte; decides nothing about the patch",,,,,,,r39_closure_run.rst
+S51,df34009,"trial, scratch, tree-layer escalation alone on R40's first-round database (6 trunks): M2 to M5 barred within 4 um of every pin, signal wires on the trunks' M6/M7 guides taken off, no guide lifted: 1,432 violations after the first pass, 414 after the sixth (most end-of-line keep-outs against bars); stopped by hand",,,,,,,r40_closure_run.rst
+S52,df34009,"trial, scratch, S51's bars with the trunks' long low guides lifted and no signal wire taken off: DRT-0229 at the start of the route (a cell-sized M4 guide left without its long neighbour)",,,,,,,r40_closure_run.rst
+S53,df34009,"trial, scratch, S51 with the guides lifted and each pin given a guide stack M1 to M7: 1,918 violations after the first pass; stopped by hand",,,,,,,r40_closure_run.rst
+S54,df34009,"trial, scratch, S53 with M2 to M5 barred within 1 um of the pieces only: every trunk on M6/M7, two leaves newly on M6, two end-of-line violations against M2 bars; not taken; decided 2f604e2",,,,,,,r40_closure_run.rst
+S55,df34009,"trial, scratch, S54 with M2 and M3 also barred between pins under 6 um apart: 38 violations after the fourth pass; stopped by hand",,,,,,,r40_closure_run.rst
+S57,d4cb1a6,"trial, scratch, clkbuf_5_1_0_clk_regs and four west-sample leaf drivers set to SLVT by hand on R39's final database: clk port registers within 20.8 ps at FF, 17.1 SS, 15.8 TT (own clock report on R39's SPEF)",,,,,,,r40_closure_run.rst
+S56,0bf29ae,"trial, scratch, the threshold swap with port-register rounds on R39's tree-layer database: four leaf drivers swapped; clk port registers within 23.1 ps at FF, 19.7 TT, 17.2 SS (own clock report on its extraction)",,,,,,,r40_closure_run.rst
+R40,2f604e2,"closure run: make final on a copy of R39's build folder, redoing the tree-layer stage (escalation, three rounds taken: 6, 4, 4 tree nets off) and every stage after it; whole sign-off run with --record: SIGNOFF PASS, 28 passed; own checks pass but the clock report (4 of 168 trunk nets off M6/M7); clk port registers 23.1 ps at FF; not signed off",+10.7,,+9.9,0,0,"15,772",r40_closure_run.rst
+S58,2f604e2,"trial, scratch, clknet_3_6 of the grid column 0 gate rerouted alone with its escalated bars on R40's tree-layer database: 0 violations, on its layers",,,,,,,r40_closure_run.rst

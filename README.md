@@ -11,7 +11,7 @@ passes through in exactly two cycles. The block is one flat level on ASAP7 at
 1.06 GHz with four multiply-accumulate columns and 12 SRAM macros, graded for
 end of life.
 
-![Routed layout of R39, M2 to M7](runs/layout.png)
+![Routed layout of R40, M2 to M7](runs/layout.png)
 
 ## Release 1.0
 
@@ -39,39 +39,42 @@ their table in `runs/runs.csv`. Timing is at SS (0.63 V, 100 C) with the
 1.1235 end-of-life late derate, 5% OCV and the specification's uncertainty,
 and at FF for hold.
 
-**R39 is signed off** (`runs/r39_closure_run.rst`): `make final` of
-commit a471423, whose flow is the current commit's, from an empty build
-folder in a clean clone with an empty HOME, then the whole `signoff run`
-(with `--record`), which ended `SIGNOFF PASS canby_minv: 28 passed`. R38
-(`runs/r38_closure_run.rst`), the earlier signed-off layout of the current
-RTL, made from R37's build folder without a tree-layer stage, stands in the
-last column.
+**The block is not signed off**: the whole `signoff run` passes on R40,
+but the project's own clock report fails, because 4 of 168 clock trunk
+nets keep wire off M6 and M7. R40 (`runs/r40_closure_run.rst`) is
+`make final` of commit 2f604e2, whose flow is the current commit's, in a
+clean clone whose build folder was a copy of R39's: the make redid the
+tree-layer stage on R39's ECO database and every stage after it. The whole
+`signoff run` (with `--record`) then ended
+`SIGNOFF PASS canby_minv: 28 passed`, and `make -k own-checks` failed on
+the clock report alone. R39 (`runs/r39_closure_run.rst`), `make final` of
+commit a471423 from an empty build folder, stands in the last column.
 
-| Target | Limit | Measured (R39, unless marked) | R38 |
+| Target | Limit | Measured (R40, unless marked) | R39 |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | met: `SIGNOFF PASS`, 28 passed | PASS, 28 passed |
+| Sign-off verdict | SIGNOFF PASS and every own check | missed: `SIGNOFF PASS`, 28 passed; the own clock report fails (trunk layers) | PASS, 28 passed; clock report failed |
 | Throughput, C = 4 | 1,100 cycles an inversion | 1,037 (sign-off bench) | 1,037 |
 | Bench runs, bit-exact with the model | all | 16 of 16 bench items and 24 of 24 gate-level items pass, the `wideshift` test included | the same |
-| Coverage | 90% lines and branches | met (sign-off coverage, 3 of 3 items); 99.4% lines and 98.4% branches as read on R38, whose RTL and bench are the same | 99.4%, 98.4% |
+| Coverage | 90% lines and branches | met: 99.4% lines, 98.4% branches (sign-off coverage) | the same |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%); the survivors are each proved harmless (`tests/mutants/run.sh`) | the same |
 | Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.374 of the limit over every case set, `wideshift` and `wideshiftzero` included (`tests/review/error_limit.py`, CI at fcb2dd7) | the same |
-| Cells | about 50,000 (specification, section 6.2) | missed: 85,747 synthesized, with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 111,947 in the final database, 15,772 um2 of cells (sign-off) | 85,747; 111,950 |
+| Cells | about 50,000 (specification, section 6.2) | missed: 85,747 synthesized, with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 111,947 in the final database, 15,772 um2 of cells (sign-off) | the same |
 | Die area | 34,000 um2 | 33,901 um2 (231.66 x 146.34 um) | the same |
-| Routed setup, both modes | no negative slack | +10.6 ps worst (sign-off) | +10.3 ps |
-| Routed hold, both modes | no negative slack | +10.3 ps worst (sign-off) | +11.2 ps |
-| Data-net slew | 75 ps | met: worst 67.6 ps at SS, 63.4 ps at TT, 65.9 ps at FF | 67.7, 60.8, 62.4 ps |
-| SLVT share | 32% of cells | 5.9% (191 cells swapped after the ECO) | 5.8% |
-| Clock skew | 80 ps (aim 50 ps) | clk 61.8 ps SS, 49.9 TT, 48.1 FF with the SRAM clock pins (own) | 61.4 ps SS |
-| Clock-pin slew | 40 ps at SS, TT and FF in both modes | met: worst 39.6 ps at SS, 37.7 at TT, 38.5 at FF in both modes (own) | 39.8 ps SS |
-| Port registers | 25 ps of the mean (sign-off: 5% of the period) | clk within 22.3 ps SS, 23.7 TT, missed at FF: 25.2 ps, 7 of 1,201 beyond (own); sign-off passes | 25.9 ps FF |
-| Clock trunks on M6 and M7, leaves on M2 to M5 | every trunk segment, every leaf net | missed: 5 of 168 trunk nets off their layers; every leaf net on M2 to M5 (own) | 25 of 168; 2 of 819 |
+| Routed setup, both modes | no negative slack | +10.7 ps worst (sign-off) | +10.6 ps |
+| Routed hold, both modes | no negative slack | +9.9 ps worst (sign-off) | +10.3 ps |
+| Data-net slew | 75 ps | met: worst 69.1 ps at SS, 63.4 ps at TT, 65.9 ps at FF | 67.6, 63.4, 65.9 ps |
+| SLVT share | 32% of cells | 5.9% (227 cells swapped after the ECO) | 5.9% |
+| Clock skew | 80 ps (aim 50 ps) | clk 61.7 ps SS, 47.6 TT, 46.0 FF with the SRAM clock pins (own) | 61.8 ps SS, 49.9 TT, 48.1 FF |
+| Clock-pin slew | 40 ps at SS, TT and FF in both modes | met: worst 39.6 ps at SS, 37.7 at TT, 38.5 at FF in both modes (own) | 39.6, 37.7, 38.5 ps |
+| Port registers | 25 ps of the mean (sign-off: 5% of the period) | met: clk within 17.2 ps SS, 19.7 TT, 23.1 FF, 0 of 1,201 beyond (own); sign-off passes | missed: 25.2 ps FF |
+| Clock trunks on M6 and M7, leaves on M2 to M5 | every trunk segment, every leaf net | missed: 4 of 168 trunk nets off their layers (66.2 um in 62 pieces, in the grid column 0 and reciprocal clock gates' trees); every leaf net on M2 to M5 (own) | 5 of 168; every leaf |
 | Static IR drop | 3% a rail (2% design share) | VDD 2.23% (15.6 mV), VSS 2.10% (14.7 mV), within 3%; 2% design share missed (integration notes, section 6) | the same |
-| Sample bus in its M6 band | the band | 49.6% of its wire at the route stage | 49.6% (R37's route) |
+| Sample bus in its M6 band | the band | 49.6% of its wire at the route stage (R39's route, which R40 keeps) | 49.6% |
 | Delivered SDCs read back | 1 ps of the project SDC | 6 of 6 mode and corner files agree | 6 of 6 |
-| End-of-life timing (own) | no negative slack | func SS setup +10.6 ps, FF hold +7.5 ps | +8.0 ps, +7.3 ps |
+| End-of-life timing (own) | no negative slack | func SS setup +10.0 ps, FF hold +9.8 ps | +10.6 ps, +7.5 ps |
 | DRC, LVS | clean | both pass (sign-off) | both pass |
-| Detailed-route violations | none | 0 (sign-off routing check passes; 6.3411e5 um) | 0 |
-| Power | | 144.07 mW (workload, func, TT) | 144.07 mW |
+| Detailed-route violations | none | 0 (sign-off routing check passes; 6.3416e5 um) | 0 (6.3411e5 um) |
+| Power | | 144.1 mW (workload, func, TT) | 144.07 mW |
 
 ## Status
 
@@ -89,7 +92,7 @@ The current commit changes the RTL and the flow after R34:
   SRAM clock pin gets a BUFx24, the tree stage's leaf target is 36 ps at
   SS, the threshold swap gives the driver of a leaf over the limit its
   SLVT twin, and the own clock report judges clock-pin slew at every
-  corner in both modes. R39 meets it (39.6 ps worst).
+  corner in both modes. R40 meets it (39.6 ps worst).
 - A clock-port stage (`flow/clock_ports.tcl`) after the detailed route
   gives a clock port whose net is slow a BUFx24 at its pin (clk: 101.6 ps
   on the placement estimate, 43.8 ps after it, R36, R37 and R39).
@@ -99,6 +102,18 @@ The current commit changes the RTL and the flow after R34:
   and the stage's route shorted it with a signal net).
 - The stage stamps hash files inside the clone by their relative names, so
   a build in another clone keeps the stages whose inputs are unchanged.
+- The tree-layer stage escalates a trunk that a round leaves off M6 and M7:
+  in the next round its long guides on M2 to M5 are lifted to M6 and M7,
+  M2 to M5 are barred within 1 um of its pieces, and the signal nets on its
+  M6 and M7 guides lose their wires and are routed again; it runs three
+  rounds, and a round whose only violations are against the bars is routed
+  once more without them (commit 2f604e2).
+- The threshold swap gives the nearest buffer above each of clk's port
+  registers that arrives more than 20 ps after the mean at FF its SLVT
+  twin, ahead of the setup rounds, and its hold guard for a clock buffer
+  reads every register below it (commit 0bf29ae). On R40 four leaf
+  drivers of the west sample stage took it: 25.2 ps at FF on R39, 23.1 ps
+  on R40.
 
 The ECO stage runs three rounds; a new cell that the repair places inside
 a sample fence joins its group, since legalization otherwise moved 132 of
@@ -107,21 +122,28 @@ left 118 pins over the slew limit at sign-off (trial S42); a split buffer
 takes the next size up while its net reads over the target (S42b). The
 tree-layer stage takes a round only if its route ends without an error
 and without a routing violation, and otherwise keeps its input (trial
-S46, on R38's database, where the router stopped with DRT-1231). On R39
-its two rounds were taken: the router met no DRT-1231 there.
+S46, on R38's database, where the router stopped with DRT-1231). On R40
+its three rounds were taken: the router met no DRT-1231 there.
 
 The test command, `bash .ci/run`, passed in a clean clone with an empty
-HOME at commit 0906183 on the machine that built R39 (9 passed, 0 failed);
-the commits after it change only documents and run records.
+HOME at commit 2f604e2, the flow of R40, on the machine that built it
+(9 passed, 0 failed); the commits after it change only documents and run
+records.
 
 Open (each stands in `signoff/pending`, except the cell count, which no
 check judges):
 
-- the own clock report: 5 of 168 trunk nets keep wire off M6 and M7 after
-  the tree-layer stage's two rounds (longest 5.04 um on M4, in the grid
-  column 0 clock gate's tree); clk's port registers at FF lie within
-  25.2 ps of the mean against 25 ps (7 of 1,201 beyond, worst the west
-  sample flop `sample_west_data[48]`);
+- the own clock report, and with it sign-off: 4 of 168 trunk nets keep
+  wire off M6 and M7 after the tree-layer stage's three rounds (66.2 um in
+  62 pieces, longest 4.85 um on M3; three in the grid column 0 clock
+  gate's tree, one in the reciprocal's). Three attempts missed it: the
+  stage's bars on M4 and M5 alone (R39, 5 trunks), the escalation with
+  M2 to M5 barred within 4 um of every pin (trial S51, 414 routing
+  violations left) and the escalation of R40. One of the four,
+  rerouted alone with its bars on R40's database, went onto its layers
+  (S58); why the stage's round, with 29 tree nets and 269 signal nets
+  rerouted together, keeps it off was not found, and the other three
+  were not tried alone;
 - the cell count, about 50,000 in the requirements: 85,747 synthesized
   (C = 4 kept for the cycle limit, specification, section 6.1);
 - the sample bus keeps 49.6% of its wire in its M6 band; what limits it
@@ -130,8 +152,9 @@ check judges):
   after a finished route, with nothing in their log, and the same command
   by hand succeeded; R39's make ran that round without it. Cause not found.
 
-Closed on R39: the sign-off verdict (SIGNOFF PASS), setup and hold in both
-modes at every corner, data-net slew and clock-pin slew at every corner,
+Closed on R40: the whole sign-off run (SIGNOFF PASS), setup and hold in
+both modes at every corner, data-net slew and clock-pin slew at every
+corner, clk's port registers within 25 ps of the mean at every corner,
 every leaf net on its layers, static IR drop within 3%, DRC, LVS and
 routing, scan shift, reset, design targets, end-of-life timing, ports and
 views read-back.
@@ -153,12 +176,19 @@ a471423 (trials S49 and S50).
 
 Weaknesses written down and not changed: the tree-layer and clock-port
 stages are judged only by the runs that used them (S37, S37b, R34, R37,
-R39; S40, R36, R37, R38, R39); the ECO's fence join is judged by R38 and
-R39 alone; the tree-layer stage's rule of keeping its input was seen only
-on R38's database (S46), and where the router stops with DRT-1231 again
-the stage leaves every tree net that it found off its layers, as R38 had
-them (25 trunks); the threshold swap's hold guard for a clock buffer reads
-the outputs of the registers that it clocks and not the paths into them.
+R39, R40; S40, R36, R37, R38, R39); the escalation is judged by R40 and
+trials S51 to S55 on one database, and its third round on R40 left the
+same four trunks as its second with more pieces (62 against 50) and was
+kept, since the stage keeps its last clean round; the ECO's fence join is
+judged by R38 and R39 alone; the tree-layer stage's rule of keeping its
+input was seen only on R38's database (S46), and where the router stops
+with DRT-1231 again the stage leaves every tree net that it found off its
+layers, as R38 had them (25 trunks); the threshold swap's hold guard reads
+hold at the outputs of the registers below a swapped clock buffer, not on
+the paths into them, and its timing line after the first port round
+repeated the routed figures on R40 (the same four swaps read -6.3 ps of
+setup in a session of their own on R39's database), so its hold reading
+there may lag the swaps as well; sign-off's hold check on R40 passes.
 
 The `signoff` command served every check; no item stands as a fault of the
 command.
@@ -176,10 +206,10 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | unit tests, the port-check and read-back test cases, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, stitching, port buffers and the scan_en tree, placement |
-| `make final` | clock tree (with twins for slow trunks and for leaves that straddle a macro, and leaf buffers moved across a macro to their clock pins), shift-mode hold, global route with setup and hold repair on its parasitics, macros onto the M4 grid, detailed route, the clock-port stage (`make clock_ports`), the ECO stage (`make eco`), the tree-layer stage (`make tree_layers`), threshold swap (`make vt`), fill, final database, GDS and hand-off views (`build/views`) |
+| `make final` | clock tree (with twins for slow trunks and for leaves that straddle a macro, and leaf buffers moved across a macro to their clock pins), shift-mode hold, global route with setup and hold repair on its parasitics, macros onto the M4 grid, detailed route, the clock-port stage (`make clock_ports`), the ECO stage (`make eco`), the tree-layer stage (`make tree_layers`), threshold swap (`make vt`, with clk's late port registers' buffers), fill, final database, GDS and hand-off views (`build/views`) |
 | `make clock_ports` | each clock port whose net is over the placement repair's target on the placement estimate gets a BUFx24 at its pin; only the new buffers are legalized, and the changed nets are routed globally alone and in detail with every other wire kept (`flow/clock_ports.tcl`, from R36); it reads the route stage's database, and the ECO stage reads its own |
 | `make eco` | three rounds (`ECO_ROUNDS` in `flow/config.mk`, 3 from R38) of repair on the extracted routed database (slew, split of nets over the repair's target with the split buffer sized up while its net reads over it, setup with buffer removal, slew and setup again, hold), legalization of the changed cells (a new cell placed inside a sample fence joins its group) and global route of the changed nets alone; the first round then routes every net in detail along the kept guides, the second and third only the changed nets with the other wires kept, at 8 threads; the tree-layer stage reads its database when `ECO_STAGE` is 1 (1 from R27) |
-| `make tree_layers` | the clock tree nets that the detailed router took off their layers (trunks off M6 and M7, leaves onto M6 or M7) lose their wires and are routed again in detail with every other wire kept and the layers they must not use barred along their paths by track-wide obstructions, removed before the database is written; a barred leaf is routed within one guide box over its pins, and each route stops after 10 passes; a round is taken only if its route ends without an error and without a routing violation, else the stage keeps the last round taken, or its input database unchanged (`flow/tree_layers.py`, from R34); the swap reads its database |
+| `make tree_layers` | the clock tree nets that the detailed router took off their layers (trunks off M6 and M7, leaves onto M6 or M7) lose their wires and are routed again in detail with every other wire kept and the layers they must not use barred along their paths by track-wide obstructions, removed before the database is written; a barred leaf is routed within one guide box over its pins, and each route stops after 10 passes; a trunk that a round leaves off its layers is escalated in the next (its long guides on M2 to M5 lifted to M6 and M7, M2 to M5 barred within 1 um of its pieces, the signal wires on its M6 and M7 guides taken off and routed again), three rounds; a round whose only violations are against the bars is routed once more without them; a round is taken only if its route ends without an error and without a routing violation, else the stage keeps the last round taken, or its input database unchanged (`flow/tree_layers.py`, from R34); the swap reads its database |
 | `make -k own-checks` | the project's own checks on the final database and views, `own-views` included |
 | `make signoff` | every stage from a clean checkout, then the whole `signoff run` and the project's own checks |
 

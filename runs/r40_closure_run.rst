@@ -173,11 +173,30 @@ gate was given the escalated bars of its piece (1,265 bars on M2 to M5)
 and routed again alone, every other wire kept: 0 violations, and the net
 left its layers nowhere. In the stage's second and third rounds the same
 net, routed with 28 other tree nets and the signal nets freed from the
-trunks' top guides, came back with the same M3 piece. What in the joint
-round keeps it there was not found, and the three other trunks were not
-tried alone.
+trunks' top guides, came back with the same M3 piece. Trial S59 (below)
+routed the four left alone.
 
-7. Verdict
+7. Trial S59: a fourth round with the trunks alone
+==================================================
+
+After S58, a fourth round was added to the stage that routes only the nets
+still off their layers, each with every bar it has gathered, with every
+other wire kept (``runs/s59/tree_layers_alone_round.patch``, which applies
+to commit 2f604e2). ``make final`` of that form ran in a clone whose build
+folder was a copy of R40's; its first three rounds repeated R40's line for
+line, and the fourth routed the four trunks alone::
+
+    round 4: 4 nets routed again alone, bars M2 5338, M3 6114, M4 5763, M5 10108
+    round 4: 0 routing violations left, 4 tree nets off their layers, 57 pieces
+
+The same four trunks stayed off, ``clknet_3_6`` with the same M3 piece. S58
+had cleared it with only the bars of its current piece and the net routed
+alone; the fourth round had the bars gathered over the earlier rounds (the
+M4 and M5 bars along its guides among them) and routed four nets. Which
+difference keeps it off was not found. The make was stopped after the
+stage, and the fourth round is not in the flow.
+
+8. Verdict
 ==========
 
 R40 is the layout of the current commit. The whole sign-off run passes,

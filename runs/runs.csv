@@ -80,3 +80,4 @@ S57,d4cb1a6,"trial, scratch, clkbuf_5_1_0_clk_regs and four west-sample leaf dri
 S56,0bf29ae,"trial, scratch, the threshold swap with port-register rounds on R39's tree-layer database: four leaf drivers swapped; clk port registers within 23.1 ps at FF, 19.7 TT, 17.2 SS (own clock report on its extraction)",,,,,,,r40_closure_run.rst
 R40,2f604e2,"closure run: make final on a copy of R39's build folder, redoing the tree-layer stage (escalation, three rounds taken: 6, 4, 4 tree nets off) and every stage after it; whole sign-off run with --record: SIGNOFF PASS, 28 passed; own checks pass but the clock report (4 of 168 trunk nets off M6/M7); clk port registers 23.1 ps at FF; not signed off",+10.7,,+9.9,0,0,"15,772",r40_closure_run.rst
 S58,2f604e2,"trial, scratch, clknet_3_6 of the grid column 0 gate rerouted alone with its escalated bars on R40's tree-layer database: 0 violations, on its layers",,,,,,,r40_closure_run.rst
+S59,96edb6e,"trial, make final of 2f604e2 with a fourth tree-layer round routing only the trunks still off, alone, with every bar they gathered (runs/s59/tree_layers_alone_round.patch), on a copy of R40's build: rounds 1 to 3 as R40's, round 4 0 violations and the same 4 trunks off (57 pieces); stopped after the stage; not taken",,,,,,,r40_closure_run.rst

@@ -141,9 +141,10 @@ check judges):
   M2 to M5 barred within 4 um of every pin (trial S51, 414 routing
   violations left) and the escalation of R40. One of the four,
   rerouted alone with its bars on R40's database, went onto its layers
-  (S58); why the stage's round, with 29 tree nets and 269 signal nets
-  rerouted together, keeps it off was not found, and the other three
-  were not tried alone;
+  (S58), but a fourth round that routed the four alone with every bar
+  they had gathered over the rounds left all four off (S59); the two
+  differ in the bars and in routing four nets against one, and which of
+  them keeps it off was not found;
 - the cell count, about 50,000 in the requirements: 85,747 synthesized
   (C = 4 kept for the cycle limit, specification, section 6.1);
 - the sample bus keeps 49.6% of its wire in its M6 band; what limits it
@@ -171,8 +172,9 @@ Scripts and patches kept for earlier layouts, outside the build and CI:
 `runs/s36/trunks_first.patch` applies to commit 2691908 (trial S36), and
 `runs/s39/*.py` read R33's final database of commit 2691908 (S39), and
 `runs/s45/tree_layers_access_retry.patch` applies to commit 2264549
-(trial S45), and `runs/s49/tree_layers_unbarred.patch` applies to commit
-a471423 (trials S49 and S50).
+(trial S45), `runs/s49/tree_layers_unbarred.patch` applies to commit
+a471423 (trials S49 and S50), and `runs/s59/tree_layers_alone_round.patch`
+applies to commit 2f604e2 (trial S59).
 
 Weaknesses written down and not changed: the tree-layer and clock-port
 stages are judged only by the runs that used them (S37, S37b, R34, R37,

@@ -201,7 +201,7 @@ stage, and the fourth round is not in the flow.
 
 R40 is the layout of the current commit. The whole sign-off run passes,
 and clk's port registers now meet 25 ps at every corner, but the block is
-not signed off: the own clock report fails on 4 trunk nets off M6 and M7,
-the third attempt at that item (R39's stage, trial S51's escalation and
-R40's). It stands in ``signoff/pending`` with its figure and what is known
-of its cause.
+not signed off: the own clock report fails on 4 trunk nets off M6 and M7
+after four attempts at that item (R39's stage, trial S51's escalation,
+R40's escalation and trial S59's fourth round). It stands in
+``signoff/pending`` with its figure and what is known of its cause.

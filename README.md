@@ -136,15 +136,15 @@ check judges):
 - the own clock report, and with it sign-off: 4 of 168 trunk nets keep
   wire off M6 and M7 after the tree-layer stage's three rounds (66.2 um in
   62 pieces, longest 4.85 um on M3; three in the grid column 0 clock
-  gate's tree, one in the reciprocal's). Three attempts missed it: the
+  gate's tree, one in the reciprocal's). Four attempts missed it: the
   stage's bars on M4 and M5 alone (R39, 5 trunks), the escalation with
   M2 to M5 barred within 4 um of every pin (trial S51, 414 routing
-  violations left) and the escalation of R40. One of the four,
-  rerouted alone with its bars on R40's database, went onto its layers
-  (S58), but a fourth round that routed the four alone with every bar
-  they had gathered over the rounds left all four off (S59); the two
-  differ in the bars and in routing four nets against one, and which of
-  them keeps it off was not found;
+  violations left), the escalation of R40, and a fourth round that
+  routed the four alone with every bar they had gathered over the
+  rounds (S59, all four left off). One of
+  them, rerouted alone with only its current piece's bars, went onto its
+  layers (S58); the two differ in the bars and in routing four nets
+  against one, and which of them keeps it off was not found;
 - the cell count, about 50,000 in the requirements: 85,747 synthesized
   (C = 4 kept for the cycle limit, specification, section 6.1);
 - the sample bus keeps 49.6% of its wire in its M6 band; what limits it

@@ -400,6 +400,15 @@ def regions_of(net, kind, pieces, escalated):
     return {layer: regions for layer in LEAF_BARRED}, []
 
 
+def stack_guides(net, box, names):
+    """Guides over one box on each of the layers named, bottom up, each with
+    a via guide to the next."""
+    for index, layer in enumerate(names):
+        odb.dbGuide.create(net, layers[layer], layers[layer], box, False)
+        if index + 1 < len(names):
+            odb.dbGuide.create(net, layers[layer], layers[names[index + 1]], box, False)
+
+
 def lift_low_guides(net):
     """Replace a trunk's guides on M2 to M5 longer than LOW_GUIDE_UM by
     guides on M6 and M7 over the same boxes; returns how many. Its other
@@ -430,10 +439,7 @@ def lift_low_guides(net):
         x = x_origin + ((pin.xMin() + pin.xMax()) // 2 - x_origin) // x_step * x_step
         y = y_origin + ((pin.yMin() + pin.yMax()) // 2 - y_origin) // y_step * y_step
         box = odb.Rect(x, y, x + x_step, y + y_step)
-        for index, layer in enumerate(stack):
-            odb.dbGuide.create(net, layers[layer], layers[layer], box, False)
-            if index + 1 < len(stack):
-                odb.dbGuide.create(net, layers[layer], layers[stack[index + 1]], box, False)
+        stack_guides(net, box, stack)
     return lifted
 
 
@@ -476,10 +482,7 @@ def leaf_guides(net):
     box = odb.Rect(x_low, y_low, x_high, y_high)
     for guide in list(net.getGuides()):
         odb.dbGuide.destroy(guide)
-    for index, layer in enumerate(GUIDE_LAYERS):
-        odb.dbGuide.create(net, layers[layer], layers[layer], box, False)
-        if index + 1 < len(GUIDE_LAYERS):
-            odb.dbGuide.create(net, layers[layer], layers[GUIDE_LAYERS[index + 1]], box, False)
+    stack_guides(net, box, GUIDE_LAYERS)
     return box
 
 

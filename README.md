@@ -42,13 +42,16 @@ and at FF for hold.
 **The block is not signed off**: the whole `signoff run` passes on R40,
 but the project's own clock report fails, because 4 of 168 clock trunk
 nets keep wire off M6 and M7. R40 (`runs/r40_closure_run.rst`) is
-`make final` of commit 2f604e2, whose flow is the current commit's, in a
-clean clone whose build folder was a copy of R39's: the make redid the
-tree-layer stage on R39's ECO database and every stage after it. The whole
+`make final` of commit 2f604e2 in a clean clone whose build folder was a
+copy of R39's: the make redid the tree-layer stage on R39's ECO database
+and every stage after it. The whole
 `signoff run` (with `--record`) then ended
 `SIGNOFF PASS canby_minv: 28 passed`, and `make -k own-checks` failed on
-the clock report alone. R39 (`runs/r39_closure_run.rst`), `make final` of
-commit a471423 from an empty build folder, stands in the last column.
+the clock report alone. The flow since then differs only in one helper of
+the tree-layer stage (commit bd9a057), which writes the same guides as
+2f604e2's two copies of its loop on R40's first-round database. R39
+(`runs/r39_closure_run.rst`), `make final` of commit a471423 from an
+empty build folder, stands in the last column.
 
 | Target | Limit | Measured (R40, unless marked) | R39 |
 | --- | --- | --- | --- |
@@ -126,12 +129,11 @@ S46, on R38's database, where the router stopped with DRT-1231). On R40
 its three rounds were taken: the router met no DRT-1231 there.
 
 The test command, `bash .ci/run`, passed in a clean clone with an empty
-HOME at commit 2f604e2, the flow of R40, on the machine that built it
-(9 passed, 0 failed); the commits after it change only documents and run
-records.
+HOME at commit bd9a057, whose flow acts as R40's, on the machine that
+built R40 (9 passed, 0 failed; also at 2f604e2); the commits after it
+change only documents and run records.
 
-Open (each stands in `signoff/pending`, except the cell count, which no
-check judges):
+Open (each stands in `signoff/pending`):
 
 - the own clock report, and with it sign-off: 4 of 168 trunk nets keep
   wire off M6 and M7 after the tree-layer stage's three rounds (66.2 um in
@@ -141,10 +143,10 @@ check judges):
   M2 to M5 barred within 4 um of every pin (trial S51, 414 routing
   violations left), the escalation of R40, and a fourth round that
   routed the four alone with every bar they had gathered over the
-  rounds (S59, all four left off). One of
-  them, rerouted alone with only its current piece's bars, went onto its
-  layers (S58); the two differ in the bars and in routing four nets
-  against one, and which of them keeps it off was not found;
+  rounds (S59, all four left off). One of them, rerouted alone with only
+  its current piece's bars, went onto its layers (S58); the two differ in
+  the bars and in routing four nets against one, and which of them keeps
+  it off was not found;
 - the cell count, about 50,000 in the requirements: 85,747 synthesized
   (C = 4 kept for the cycle limit, specification, section 6.1);
 - the sample bus keeps 49.6% of its wire in its M6 band; what limits it

@@ -229,6 +229,65 @@ proc twin_slow_trunks {limit_ps tag inst_stem net_stem} {
     return $count
 }
 
+# ----------------------------------------------------------------------------
+# Slew on the clock nets
+# ----------------------------------------------------------------------------
+# The 40 ps clock limit (grade_clock_slew_ps) holds on every pin of a clock
+# net: the inputs of the tree cells as well as the clock pins of the
+# registers and macros. The timer's limit check does not apply the SDC's
+# clock limit (set_max_transition -clock_path) to them: on the small block
+# of the check tests, with propagated clocks and a 10 ps clock limit,
+# report_check_types -max_slew listed data pins only, while the leaf
+# buffers' inputs read 23 to 26 ps. The clock nets are read here directly.
+# Returns the input pins of the CLOCK nets whose slew is over limit_ps, as
+# {pin slew_ps net driver} lists, worst first; driver is the net's driving
+# instance, or {} for a port.
+proc clock_net_slews {limit_ps} {
+    set block [ord::get_db_block]
+    set over {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        set driver {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [[$iterm getInst] getName]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        foreach name $loads {
+            # Database names carry their escapes, which the timer reads as they are.
+            set pin [get_pins -quiet $name]
+            if {[llength $pin] != 1} {
+                error "clock_net_slews: pin $name of [$net getName] not found by the timer"
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew > $limit_ps} {
+                lappend over [list $name $slew [$net getName] $driver]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 1 $over]
+}
+
+# One line on the clock nets' slew against the clock limit and a target.
+proc clock_slew_line {tag target_ps} {
+    set over_target [clock_net_slews $target_ps]
+    set over_limit 0
+    foreach entry $over_target {
+        if {[lindex $entry 1] > $::grade_clock_slew_ps} {
+            incr over_limit
+        }
+    }
+    set worst [expr {[llength $over_target] ? [format "%.1f ps on %s" [lindex $over_target 0 1] [lindex $over_target 0 0]] : "none"}]
+    puts [format "%s: clock nets %d pins over %.1f ps, %d over the %g ps limit, worst %s" \
+        $tag [llength $over_target] $target_ps $over_limit $::grade_clock_slew_ps $worst]
+    return $over_target
+}
+
 # Cells outside the movable set are locked while detailed placement runs,
 # so that only the movable ones find new sites.
 proc legalize_only {movable} {

@@ -26,10 +26,27 @@ set dbu   [$block getDbUnitsPerMicron]
 # axi_clk's (axi_clk to clk hold at FF from +0.6 to -6.9 ps on the
 # estimate, trial S40), so the stage runs before the ECO stage, whose
 # repairs then time it.
+#
+# A clock port's net is a clock net, held to the 40 ps clock limit, so the
+# target is that limit less SLEW_MARGIN_PCT. The port buffer's own net runs
+# to the tree's root: on R39 clk's read 43.8 ps on the estimate after its
+# BUFx24, over the clock limit. While the last buffer's net is over the
+# target, a further BUFx24 goes halfway from that buffer to the centre of
+# its loads, up to MAX_CHAIN buffers a port.
 estimate_parasitics -placement
-set target [expr {$::grade_data_slew_ps * (1.0 - $::env(SLEW_MARGIN_PCT) / 100.0)}]
+set target [expr {$::grade_clock_slew_ps * (1.0 - $::env(SLEW_MARGIN_PCT) / 100.0)}]
+set MAX_CHAIN 3
 set core_box   [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "clock_ports: [$inst getName] has no output net"
+}
 
 proc worst_load_slew {net_name} {
     set worst 0.0
@@ -60,13 +77,40 @@ foreach clock [all_clocks] {
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name ${name}_port_buffer -net_name ${name}_port_net
         set buffer [[lindex [[[$block findBTerm $name] getNet] getITerms] 0] getInst]
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set buffer_net [$iterm getNet]
-                $buffer_net setSigType CLOCK
-            }
-        }
+        set buffer_net [output_net $buffer]
+        $buffer_net setSigType CLOCK
         lappend buffered [list $name $worst $buffer $buffer_net]
+        for {set index 1} {$index < $MAX_CHAIN} {incr index} {
+            estimate_parasitics -placement
+            set net_slew [worst_load_slew [$buffer_net getName]]
+            if {$net_slew <= $target} {
+                break
+            }
+            lassign [$buffer getLocation] x0 y0
+            set sum_x 0.0
+            set sum_y 0.0
+            set count 0
+            foreach iterm [$buffer_net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lassign [[$iterm getInst] getLocation] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
+            }
+            set x [expr {($x0 + $sum_x / $count) / 2.0 / $dbu}]
+            set y [expr {($y0 + $sum_y / $count) / 2.0 / $dbu}]
+            insert_buffer -net [$buffer_net getName] -buffer_cell BUFx24_ASAP7_75t_L -location [list $x $y] \
+                -buffer_name ${name}_port_buffer_$index -net_name ${name}_port_net_$index
+            set next [$block findInst ${name}_port_buffer_$index]
+            set next_net [output_net $next]
+            $next_net setSigType CLOCK
+            puts [format "clock_ports: %-8s buffer net %s at %5.1f ps, %s at (%.1f, %.1f)" \
+                $name [$buffer_net getName] $net_slew [$next getName] $x $y]
+            lappend buffered [list $name $net_slew $next $next_net]
+            set buffer $next
+            set buffer_net $next_net
+        }
     }
 }
 
@@ -123,8 +167,9 @@ if {[llength $buffered]} {
     estimate_parasitics -placement
     foreach entry $buffered {
         lassign $entry name worst buffer buffer_net
-        puts [format "clock_ports: %-8s net at %5.1f ps, buffered at its pin by %s (%s), %.1f ps after it" \
+        puts [format "clock_ports: %-8s net at %5.1f ps, buffered by %s (%s), %.1f ps after it" \
             $name $worst [$buffer getName] [$buffer getLocation] [worst_load_slew [$buffer_net getName]]]
     }
 }
+clock_slew_line clock_ports $target
 write_db $::env(PORTS_OUT)

@@ -73,8 +73,10 @@ export SLEW_MARGIN_PCT         = 20
 export HOLD_SETUP_MARGIN_PS = 20
 export LEAF_SLEW_PS         = 36
 # Trunk nets over this slew at SS on the tree stage's estimate get a twin of
-# their driver (flow/cts.tcl).
-export TRUNK_SLEW_PS        = 50
+# their driver (flow/cts.tcl). A trunk is a clock net, held to the 40 ps
+# clock limit, and its routed loads read up to a fifth slower than this
+# estimate, so the target is 40 ps less a fifth.
+export TRUNK_SLEW_PS        = 32
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -328,19 +328,23 @@ estimate_parasitics -placement
 # the SRAM hook-up above adds the macros' buffers to them: on R26's tree
 # seven of these nets read over the 75 ps data slew limit at a load on this
 # stage's own estimate (up to 102.9 ps on clknet_4_10__leaf_clk_regs), and
-# sign-off read 33 leaf-buffer inputs over it on the routed block. The
-# drivers are BUFx24 already. A trunk whose worst load slew at SS is over
-# TRUNK_SLEW_PS gets a twin of its driver, fed from the same net and placed
-# halfway to the loads in the far half, which it then drives. No stage is
-# added, so arrivals move by a few picoseconds, and the repairs below time
-# the tree as it is. The target leaves room for the routed wire, which read
-# up to 10% slower than this estimate on R27's trunks. The twins are made by
+# sign-off read 33 leaf-buffer inputs over it on the routed block. A trunk
+# is a clock net, so its loads are held to the 40 ps clock limit, not the
+# data limit. The drivers are BUFx24 already. A trunk whose worst load slew
+# at SS is over TRUNK_SLEW_PS gets a twin of its driver, fed from the same
+# net and placed halfway to the loads in the far half, which it then drives.
+# No stage is added, so arrivals move by a few picoseconds, and the repairs
+# below time the tree as it is. The target leaves room for the routed wire:
+# on R40 the trunks were sized to 50 ps here and their loads read up to
+# 59.6 ps at SS on the extracted wire (267 pins over 40 ps at SS, 32 at TT,
+# 30 at FF), a fifth slower. A round splits each slow trunk once, so a trunk
+# far over the target takes several rounds. The twins are made by
 # twin_slow_trunks (flow/backend_common.tcl).
 
 # Rounds until no trunk is over the target; returns the number of twins.
 proc twin_rounds {tag} {
     set total 0
-    for {set round 0} {$round < 3} {incr round} {
+    for {set round 0} {$round < 6} {incr round} {
         set twins [twin_slow_trunks $::env(TRUNK_SLEW_PS) cts clock_twin_${tag}_${round}_ clock_twin_net_${tag}_${round}_]
         puts "cts: trunk round $tag $round, $twins twins"
         estimate_parasitics -placement
@@ -351,7 +355,9 @@ proc twin_rounds {tag} {
     }
     return $total
 }
+clock_slew_line "cts: built tree" $::env(TRUNK_SLEW_PS)
 twin_rounds a
+clock_slew_line "cts: after trunk round a" $::env(TRUNK_SLEW_PS)
 
 # ----------------------------------------------------------------------------
 # Port registers against the mean
@@ -621,11 +627,18 @@ for {set round 0} {$round < 3} {incr round} {
     legalize leaves_$round
 }
 
+# A larger leaf buffer loads its trunk more, so the trunks are checked once
+# more after the leaves are sized.
+if {[twin_rounds c]} {
+    legalize trunks_c
+}
+
 # ----------------------------------------------------------------------------
 # Write
 # ----------------------------------------------------------------------------
 check_placement -verbose
 estimate_parasitics -placement
+clock_slew_line "cts: written" $::env(TRUNK_SLEW_PS)
 report_clock_skew -setup
 lassign [port_register_spread $port_pins [mean_clock_arrival clk SS]] early late
 puts [format "cts: after repair, clk port registers %.1f to %.1f ps from the mean at SS" $early $late]

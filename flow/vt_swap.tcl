@@ -13,7 +13,7 @@
 #   - every combinational cell on a func path at SS whose slack is under
 #     VT_SETUP_TARGET_PS, worst paths first, in rounds;
 #   - the driver of every net with a pin over its slew limit at SS: 75 ps
-#     on data nets, 40 ps at the clock pins of a leaf.
+#     on data nets, 40 ps on every pin of a clock net.
 #   - the clock buffers above a register of clk that a timed path joins to
 #     a port and that arrives more than VT_PORT_LATE_PS after clk's mean
 #     arrival at FF (see "Port registers" below).
@@ -393,9 +393,18 @@ if {$step eq "func"} {
                 lappend names [sta::Pin_instance $driver]
             }
         }
+        # The timer's check leaves the tree cells' inputs to the data limit
+        # (see clock_net_slews), so the clock nets are read apart.
+        foreach entry [clock_net_slews $::grade_clock_slew_ps] {
+            set driver [lindex $entry 3]
+            if {$driver ne {}} {
+                lappend names [get_cells $driver]
+            }
+        }
         return $names
     }
 
+    clock_slew_line "vt: before the slew rounds" $::grade_clock_slew_ps
     for {set round 1} {$round <= 3} {incr round} {
         set before [dict size $swapped]
         swap_batch [slew_drivers] "slew round $round" 1
@@ -404,6 +413,7 @@ if {$step eq "func"} {
             break
         }
     }
+    clock_slew_line "vt: after the slew rounds" $::grade_clock_slew_ps
 
     write_swaps $::env(FLOW_OUT)/vt_swap_func.txt $swapped
 } else {

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# clock_report.py : clock skew, port-register arrival and tree layers
+# clock_report.py : clock skew, port-register arrival, clock slew and tree layers
 # ============================================================================
 
 import argparse
@@ -21,6 +21,9 @@ PORT_TARGET_PS = 25.0
 # Sign-off holds port registers to 5% of their clock's period from the mean.
 PORT_SIGNOFF_SHARE = 0.05
 LEAF_SLEW_MAX_PS = 40.0
+# The clock limit holds on every input pin of a clock net: the sinks, the
+# tree cells' inputs and the clock gates' CLK pins.
+CLOCK_SLEW_MAX_PS = 40.0
 TRUNK_LAYERS = ("M6", "M7")
 LEAF_LAYERS = ("M2", "M3", "M4", "M5")
 CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
@@ -217,7 +220,8 @@ def measure(args):
     tree = clock_tree(design, block, clock_ports)
     fanout = tree_fanout(tree)
     result = {"corner": args.corner, "tree": fanout <= TREE_FANOUT_MAX, "fanout": fanout, "clocks": {},
-              "design_clocks": design_clock_ports(block), "routing": None, "slews": None, "nets": {},
+              "design_clocks": design_clock_ports(block), "routing": None, "slews": None, "net_slews": None,
+              "nets": {},
               "sdc_error": None}
 
     # Net classes as the tree and the global router see them
@@ -294,6 +298,18 @@ def measure(args):
                 worst = max(slews, key=slews.get)
                 result["slews"].append([port, part["net"].getName(), part["kind"], len(slews), round(slews[worst], 2),
                                         worst])
+        # Worst slew at any input pin of each net of the tree
+        result["net_slews"] = []
+        for port, nets in tree.items():
+            for part in nets:
+                loads = part["sinks"] + part["cells"] + part["loads"]
+                if not loads:
+                    continue
+                slews = {f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}":
+                         timing.getPinSlew(iterm, Timing.Max) * 1e12 for iterm in loads}
+                worst = max(slews, key=slews.get)
+                result["net_slews"].append([port, part["net"].getName(), part["kind"], len(slews),
+                                            round(slews[worst], 2), worst])
     return result
 
 
@@ -304,7 +320,7 @@ def layer_text(lengths, digits=1):
     return " ".join(f"{layer} {length:.{digits}f}" for layer, length in sorted(lengths.items())) or "-"
 
 
-def write_report(path, odb_path, parasitics, results, slews, routing):
+def write_report(path, odb_path, parasitics, results, slews, net_slews, routing):
     lines = ["Clock tree report", "=================", "",
              f"Database     {odb_path}", f"Parasitics   {parasitics}", "",
              CLASSES.format(access=ACCESS_UM), "",
@@ -357,6 +373,20 @@ def write_report(path, odb_path, parasitics, results, slews, routing):
               f"{'clock':8s} {'net':70s} {'kind':6s} {'sinks':>6s} {'slew (ps)':>9s}  worst pin"]
     for port, net, kind, count, slew, pin in sorted(slews["func"]["slow"], key=lambda row: -row[4]):
         lines.append(f"{port:8s} {net:70s} {kind:6s} {count:6d} {slew:9.1f}  {pin}")
+    lines += ["", f"Worst slew at every input pin of each clock net (sinks, tree-cell inputs and clock-gate CLK",
+              f"pins; limit {CLOCK_SLEW_MAX_PS:g} ps).", "",
+              f"{'mode':6s} {'corner':6s} {'nets':>5s} {'over':>5s} {'worst (ps)':>10s}  worst pin"]
+    for mode in MODES:
+        for corner, name in CORNERS.items():
+            rows = net_slews[mode][corner]
+            worst = max(rows, key=lambda row: row[4])
+            over = sum(1 for row in rows if row[4] > CLOCK_SLEW_MAX_PS)
+            lines.append(f"{mode:6s} {name:6s} {len(rows):5d} {over:5d} {worst[4]:10.1f}  {worst[5]}")
+    lines += ["", f"Clock nets over {CLOCK_SLEW_MAX_PS:g} ps at SS in func.", "",
+              f"{'clock':8s} {'net':70s} {'kind':6s} {'loads':>6s} {'slew (ps)':>9s}  worst pin"]
+    for port, net, kind, count, slew, pin in sorted(net_slews["func"]["slow"], key=lambda row: -row[4]):
+        if slew > CLOCK_SLEW_MAX_PS:
+            lines.append(f"{port:8s} {net:70s} {kind:6s} {count:6d} {slew:9.1f}  {pin}")
 
     lines += ["", "5 Trunk routing", "---------------", ""]
     if routing is None:
@@ -488,16 +518,20 @@ def main():
                 verdict.stop(f"{mode_sdc.name} not read at {CORNERS[corner]}: {result['sdc_error']}")
     slews = {"func": {corner: results[corner]["slews"] for corner in CORNERS},
              "shift": {corner: shift_results[corner]["slews"] for corner in CORNERS}}
+    net_slews = {"func": {corner: results[corner]["net_slews"] for corner in CORNERS},
+                 "shift": {corner: shift_results[corner]["net_slews"] for corner in CORNERS}}
     for mode in MODES:
         for corner in CORNERS:
             if not slews[mode][corner]:
                 verdict.stop(f"no clock-pin slew read in {mode} at {CORNERS[corner]}")
+            if not net_slews[mode][corner]:
+                verdict.stop(f"no clock-net slew read in {mode} at {CORNERS[corner]}")
 
     routing = results["typical"]["routing"]
     routed = routing if routing["routed_nets"] else None
     parasitics = f"SPEF {spef}" if spef else "estimated from placement"
     report.parent.mkdir(parents=True, exist_ok=True)
-    write_report(report, odb_path, parasitics, results, slews, routed)
+    write_report(report, odb_path, parasitics, results, slews, net_slews, routed)
     (report.with_suffix(".json")).write_text(json.dumps({"database": str(odb_path), "sdc": str(sdc),
                                                         "shift_sdc": str(shift_sdc), "parasitics": parasitics,
                                                         "corners": results, "shift_corners": shift_results},
@@ -547,6 +581,18 @@ def main():
             worst = max(rows, key=lambda row: row[4])
             verdict.judge(not slow_nets, f"clock-pin slew in {mode} at {name} at most {LEAF_SLEW_MAX_PS:g} ps "
                           f"({len(slow_nets)} of {len(rows)} leaf and mixed nets above, worst {worst[4]:.1f} ps "
+                          f"on {worst[5]})")
+
+    # Clock-net slew at every input pin of the tree in each mode and corner
+    for mode in MODES if tree else ():
+        for corner, name in CORNERS.items():
+            rows = net_slews[mode][corner]
+            slow_nets = sorted((row for row in rows if row[4] > CLOCK_SLEW_MAX_PS), key=lambda row: -row[4])
+            for port, net, kind, count, slew, pin in slow_nets[:10]:
+                verdict.say(f"FAIL  {kind} net {net}: clock-net slew {slew:.1f} ps in {mode} at {name} on {pin}")
+            worst = max(rows, key=lambda row: row[4])
+            verdict.judge(not slow_nets, f"clock-net slew in {mode} at {name} at most {CLOCK_SLEW_MAX_PS:g} ps "
+                          f"({len(slow_nets)} of {len(rows)} clock nets above, worst {worst[4]:.1f} ps "
                           f"on {worst[5]})")
 
     # Trunk layers

@@ -87,12 +87,34 @@ def edit_database(kind, source, target):
         if not best[0].swapMaster(slow):
             sys.exit(f"plant_fault: {best[0].getName()} could not take {slow.getName()}")
         print(f"plant_fault: {best[0].getName()} ({best[1]} clock pins) swapped from {old} to {slow.getName()}")
+    elif kind == "slow-trunk":
+        # The buffer driving the most tree buffers is swapped for a small hold
+        # buffer, whose weak drive leaves a slow edge at those buffers' inputs
+        # while their own clock pins keep theirs.
+        slow = db.findMaster("HB1xp67_ASAP7_75t_R")
+        best = None
+        for inst in block.getInsts():
+            if not re.match(r"BUFx\d+", inst.getMaster().getName()):
+                continue
+            output = inst.findITerm("Y").getNet()
+            if output is None:
+                continue
+            buffers = sum(1 for iterm in output.getITerms()
+                          if iterm.getMTerm().getName() == "A" and re.match(r"BUFx\d+", iterm.getInst().getMaster().getName()))
+            if buffers and (best is None or buffers > best[1]):
+                best = (inst, buffers)
+        if best is None or slow is None:
+            sys.exit("plant_fault: no trunk clock buffer or no hold buffer master")
+        old = best[0].getMaster().getName()
+        if not best[0].swapMaster(slow):
+            sys.exit(f"plant_fault: {best[0].getName()} could not take {slow.getName()}")
+        print(f"plant_fault: {best[0].getName()} ({best[1]} tree buffers) swapped from {old} to {slow.getName()}")
     design.evalTclString(f"write_db {target}")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["cut-chain", "drop-reset", "rotate-macro", "slow-leaf"])
+    parser.add_argument("kind", choices=["cut-chain", "drop-reset", "rotate-macro", "slow-leaf", "slow-trunk"])
     parser.add_argument("source")
     parser.add_argument("target")
     args = parser.parse_args()

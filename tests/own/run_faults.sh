@@ -50,6 +50,7 @@ if [[ ! -f $case_dir/routed_low.odb || -n $(find tests/own/clock_case -newer "$c
     bash tests/own/clock_case/build.sh > "$out/clock_case_build.log" 2>&1 || echo "clock case build failed, see $out/clock_case_build.log"
 fi
 python3 tests/own/plant_fault.py slow-leaf "$case_dir/routed_good.odb" "$out/clock_slow_leaf.odb" > "$out/plant_slow_leaf.log" 2>&1
+python3 tests/own/plant_fault.py slow-trunk "$case_dir/routed_good.odb" "$out/clock_slow_trunk.odb" > "$out/plant_slow_trunk.log" 2>&1
 
 # Placed design, the best stage present
 placed=""
@@ -115,6 +116,8 @@ run_case clock_slow_leaf bad "FAIL  clk slow: skew" python3 scripts/own/clock_re
     --odb "$out/clock_slow_leaf.odb" --sdc "$case_sdc" --shift-sdc "$case_shift_sdc" --work "$out/clock_slow"
 run_case clock_slow_leaf_slew bad "FAIL  clock-pin slew in shift at SS" python3 scripts/own/clock_report.py \
     --odb "$out/clock_slow_leaf.odb" --sdc "$case_sdc" --shift-sdc "$case_shift_sdc" --work "$out/clock_slow_slew"
+run_case clock_slow_trunk bad "FAIL  clock-net slew in func at SS" python3 scripts/own/clock_report.py \
+    --odb "$out/clock_slow_trunk.odb" --sdc "$case_sdc" --shift-sdc "$case_shift_sdc" --work "$out/clock_slow_trunk"
 run_case clock_unrouted bad "no routed database" python3 scripts/own/clock_report.py \
     --odb "$case_dir/cts.odb" --sdc "$case_sdc" --shift-sdc "$case_shift_sdc" --work "$out/clock_unrouted"
 

@@ -321,41 +321,45 @@ read_sdc $sdc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Slow trunks
+# Slow clock ports and trunks
 # ----------------------------------------------------------------------------
+# Every pin of a clock net is held to the 40 ps clock limit. A clock port
+# whose net is over the limit less SLEW_MARGIN_PCT gets a chain of BUFx24
+# from its pin (buffer_clock_ports, flow/backend_common.tcl), before axi_clk
+# is balanced against clk below, so that the balance counts them.
+#
 # A trunk net drives tree cells only. The builder leaves the nets from its
-# last level to the leaf buffers with up to 27 loads over 50 to 80 um, and
-# the SRAM hook-up above adds the macros' buffers to them: on R26's tree
-# seven of these nets read over the 75 ps data slew limit at a load on this
-# stage's own estimate (up to 102.9 ps on clknet_4_10__leaf_clk_regs), and
-# sign-off read 33 leaf-buffer inputs over it on the routed block. A trunk
-# is a clock net, so its loads are held to the 40 ps clock limit, not the
-# data limit. The drivers are BUFx24 already. A trunk whose worst load slew
-# at SS is over TRUNK_SLEW_PS gets a twin of its driver, fed from the same
-# net and placed halfway to the loads in the far half, which it then drives.
-# No stage is added, so arrivals move by a few picoseconds, and the repairs
-# below time the tree as it is. The target leaves room for the routed wire:
-# on R40 the trunks were sized to 50 ps here and their loads read up to
-# 59.6 ps at SS on the extracted wire (267 pins over 40 ps at SS, 32 at TT,
-# 30 at FF), a fifth slower. A round splits each slow trunk once, so a trunk
-# far over the target takes several rounds. The twins are made by
-# twin_slow_trunks (flow/backend_common.tcl).
+# last levels to the leaf buffers with up to 17 loads over 30 to 55 um,
+# many on a BUFx16f, and some with every load far from the driver. A trunk
+# whose worst load slew at SS is over TRUNK_SLEW_PS is mended by
+# twin_slow_trunks (flow/backend_common.tcl): its driver takes the next size
+# up, or gets a twin for the far half of its loads, or moves halfway to its
+# loads; a clock gate driving a trunk takes the next size up. No stage is
+# added, so arrivals move by a few picoseconds, and the repairs below time
+# the tree as it is. Each call mends each slow trunk once and reads the tree
+# again, so a trunk far over the target takes several rounds. The target
+# leaves room for the routed wire, which reads slower than this estimate
+# (see flow/config.mk).
 
-# Rounds until no trunk is over the target; returns the number of twins.
+# Rounds until no trunk is over the target; returns the number of nets
+# mended.
 proc twin_rounds {tag} {
     set total 0
     for {set round 0} {$round < 6} {incr round} {
-        set twins [twin_slow_trunks $::env(TRUNK_SLEW_PS) cts clock_twin_${tag}_${round}_ clock_twin_net_${tag}_${round}_]
-        puts "cts: trunk round $tag $round, $twins twins"
+        set mended [twin_slow_trunks $::env(TRUNK_SLEW_PS) cts clock_twin_${tag}_${round}_ clock_twin_net_${tag}_${round}_]
+        puts "cts: trunk round $tag $round, $mended nets mended"
         estimate_parasitics -placement
-        incr total $twins
-        if {!$twins} {
+        incr total $mended
+        if {!$mended} {
             break
         }
     }
     return $total
 }
+set clock_target [expr {$::grade_clock_slew_ps * (1.0 - $::env(SLEW_MARGIN_PCT) / 100.0)}]
 clock_slew_line "cts: built tree" $::env(TRUNK_SLEW_PS)
+set port_buffers [buffer_clock_ports $clock_target tree_port cts]
+puts "cts: [llength $port_buffers] clock port buffers"
 twin_rounds a
 clock_slew_line "cts: after trunk round a" $::env(TRUNK_SLEW_PS)
 

@@ -162,8 +162,9 @@ proc make_twin {driver source loads x y inst_name net_name} {
 # pins. Each trunk whose worst load slew is over limit_ps is mended once a
 # call, by the first of these that applies:
 #   - a driver below the largest size of its kind takes the next size up
-#     (BUFx12f, BUFx16f, BUFx24; ICGx1 to ICGx5), which loads the net above
-#     a little more and is read again by the next call;
+#     (BUFx12f, BUFx16f, BUFx24; ICGx1 to ICGx5, ICGx6p67DC, ICGx8DC, which
+#     have the same function and pins), which loads the net above a little
+#     more and is read again by the next call;
 #   - a buffer driver gets a twin: the same cell on the driver's input net,
 #     placed halfway to the loads in the far half, which it then drives;
 #   - a buffer driver whose loads all lie in the far half, so that no twin
@@ -182,7 +183,8 @@ proc make_twin {driver source loads x y inst_name net_name} {
 # caller's legalization. Returns the number of nets mended (see
 # flow/cts.tcl and flow/eco.tcl for why).
 set ::trunk_driver_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set ::trunk_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
+set ::trunk_gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R
+    ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
 set ::trunk_move_min_um 5.0
 
 # Centre of the given pins, in um.
@@ -361,8 +363,8 @@ proc twin_slow_trunks {limit_ps tag inst_stem net_stem} {
             continue
         }
         # A twin loads its driver's input net. A driver fed by a port gets
-        # none. Under a clock gate, whose largest size drives two BUFx24 at
-        # over 40 ps when they stand 20 um apart, the twin goes beside the
+        # none. Under a clock gate, the root of a gated tree, which the
+        # builder places 10 to 30 um from the gate, the twin goes beside the
         # driver, so that the gate drives two adjacent buffers; elsewhere it
         # goes halfway to its loads' centre, or to the nearest point on the
         # way that is off the macros.

@@ -345,7 +345,7 @@ estimate_parasitics -placement
 # mended.
 proc twin_rounds {tag} {
     set total 0
-    for {set round 0} {$round < 6} {incr round} {
+    for {set round 0} {$round < 12} {incr round} {
         set mended [twin_slow_trunks $::env(TRUNK_SLEW_PS) cts clock_twin_${tag}_${round}_ clock_twin_net_${tag}_${round}_]
         puts "cts: trunk round $tag $round, $mended nets mended"
         estimate_parasitics -placement

@@ -404,11 +404,14 @@ proc twin_slow_trunks {limit_ps tag inst_stem net_stem} {
 # ----------------------------------------------------------------------------
 # The 40 ps clock limit (grade_clock_slew_ps) holds on every pin of a clock
 # net: the inputs of the tree cells as well as the clock pins of the
-# registers and macros. The timer's limit check does not apply the SDC's
-# clock limit (set_max_transition -clock_path) to them: on the small block
-# of the check tests, with propagated clocks and a 10 ps clock limit,
-# report_check_types -max_slew listed data pins only, while the leaf
-# buffers' inputs read 23 to 26 ps. The clock nets are read here directly.
+# registers and macros. The timer applies the SDC's clock limit
+# (set_max_transition -clock_path) to no pin in the flow's sessions: on the
+# clock-port database of R41, extracted, with that limit set to 25 ps,
+# report_check_types -max_slew listed data pins only. The register and
+# macro clock pins are held to 40 ps by the graded Liberty views, which give
+# every Liberty clock pin that limit (scripts/grade.py), but a tree cell's
+# input is a data pin to Liberty and is judged against 75 ps. The clock
+# nets are therefore read here directly.
 # Returns the input pins of the CLOCK nets whose slew is over limit_ps, as
 # {pin slew_ps net driver} lists, worst first; driver is the net's driving
 # instance, or {} for a port.

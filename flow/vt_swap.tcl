@@ -393,8 +393,8 @@ if {$step eq "func"} {
                 lappend names [sta::Pin_instance $driver]
             }
         }
-        # The timer's check leaves the tree cells' inputs to the data limit
-        # (see clock_net_slews), so the clock nets are read apart.
+        # The timer's check judges the tree cells' inputs against the data
+        # limit (see clock_net_slews), so the clock nets are read apart.
         foreach entry [clock_net_slews $::grade_clock_slew_ps] {
             set driver [lindex $entry 3]
             if {$driver ne {}} {

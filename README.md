@@ -69,6 +69,7 @@ empty build folder, stands in the last column.
 | SLVT share | 32% of cells | 5.9% (227 cells swapped after the ECO) | 5.9% |
 | Clock skew | 80 ps (aim 50 ps) | clk 61.7 ps SS, 47.6 TT, 46.0 FF with the SRAM clock pins (own) | 61.8 ps SS, 49.9 TT, 48.1 FF |
 | Clock-pin slew | 40 ps at SS, TT and FF in both modes | met: worst 39.6 ps at SS, 37.7 at TT, 38.5 at FF in both modes (own) | 39.6, 37.7, 38.5 ps |
+| Clock-net slew | 40 ps at every pin of a clock net, tree-cell inputs included, at SS, TT and FF in both modes | missed: 267 pins over at SS, 32 at TT, 30 at FF in `func`, 267 at SS in `shift`, worst 59.6 ps at `clkbuf_leaf_226_clk_regs/A` (a run of commit 714502f, R40's flow, from a clean checkout); not judged by R40's own clock report | not measured |
 | Port registers | 25 ps of the mean (sign-off: 5% of the period) | met: clk within 17.2 ps SS, 19.7 TT, 23.1 FF, 0 of 1,201 beyond (own); sign-off passes | missed: 25.2 ps FF |
 | Clock trunks on M6 and M7, leaves on M2 to M5 | every trunk segment, every leaf net | missed: 4 of 168 trunk nets off their layers (66.2 um in 62 pieces, in the grid column 0 and reciprocal clock gates' trees); every leaf net on M2 to M5 (own) | 5 of 168; every leaf |
 | Static IR drop | 3% a rail (2% design share) | VDD 2.23% (15.6 mV), VSS 2.10% (14.7 mV), within 3%; 2% design share missed (integration notes, section 6) | the same |
@@ -91,14 +92,22 @@ The current commit changes the RTL and the flow after R34:
   `wideshiftzero` cover both cases, and the bench test `wideshift` checks
   element (14,14) against the exact inverse; it fails on the RTL before the
   fix and passes after it. The cycle counts are unchanged (1,037).
-- Every clock pin is held to the 40 ps clock limit at SS, TT and FF: each
-  SRAM clock pin gets a BUFx24, the tree stage's leaf target is 36 ps at
-  SS, the threshold swap gives the driver of a leaf over the limit its
-  SLVT twin, and the own clock report judges clock-pin slew at every
-  corner in both modes. R40 meets it (39.6 ps worst).
+- Every pin of a clock net is held to the 40 ps clock limit at SS, TT and
+  FF, the tree cells' inputs as well as the clock pins (commits 7d65cb4,
+  49e9672, 066d65f, a1aab2e). The timer's limit check, as the flow runs
+  it, does not apply the SDC's clock limit to the tree, so the flow reads
+  the clock nets' pins directly. The tree stage's trunk target is 32 ps at
+  SS; a slow trunk's driver takes the next size up (to BUFx24, or to
+  ICGx8DC for a clock gate), or gets a twin for part of its loads, or
+  moves towards them, in up to twelve rounds a call; a slow clock port
+  gets a BUFx24 chain from its pin before axi_clk is balanced. Each SRAM
+  clock pin gets a BUFx24, a leaf over 36 ps at SS gets a larger buffer,
+  the threshold swap gives the driver of any clock net with a pin over
+  40 ps its SLVT twin, and the own clock report judges clock-pin slew and
+  clock-net slew at every corner in both modes.
 - A clock-port stage (`flow/clock_ports.tcl`) after the detailed route
-  gives a clock port whose net is slow a BUFx24 at its pin (clk: 101.6 ps
-  on the placement estimate, 43.8 ps after it, R36, R37 and R39).
+  judges the clock ports again on the routed block and buffers any that
+  the route made slow.
 - The tree stage moves a leaf buffer whose clock pins all lie beyond a
   macro, and the tree-layer stage routes a barred leaf within one guide
   box over its pins (R36 kept an axi_clk leaf across a 256x34 bank on M6,
@@ -155,6 +164,21 @@ Open (each stands in `signoff/pending`):
   after a finished route, with nothing in their log, and the same command
   by hand succeeded; R39's make ran that round without it. Cause not found.
 
+Known issues (misses that the `signoff` command does not show, kept out of
+`signoff/pending` by their names there):
+
+- `canby_minv:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
+  `slew/shift/SS`, and the two further electrical items of the same
+  report: pins on clock paths over the SDC's 40 ps limit. A run of commit
+  714502f (R40's flow) from a clean checkout read 267 pins over at SS,
+  32 at TT and 30 at FF in `func`, and 267 at SS in `shift`, worst
+  59.6 ps at `clkbuf_leaf_226_clk_regs/A` (TT 55.7 ps, FF 56.1 ps), all
+  inputs of clock tree cells. The flow from commit a1aab2e holds every
+  clock-net pin to the limit (Status, above), and the own clock report
+  judges it. R41, `make final` of a1aab2e, is the run that measures it
+  (`runs/r41_closure_run.rst`); it has not finished at this commit, so
+  the item stands as missed with the figures above.
+
 Closed on R40: the whole sign-off run (SIGNOFF PASS), setup and hold in
 both modes at every corner, data-net slew and clock-pin slew at every
 corner, clk's port registers within 25 ps of the mean at every corner,
@@ -210,8 +234,8 @@ The ASAP7 kit is used as installed under `$FLOW_HOME/platforms/asap7`.
 | `bash .ci/run` | the test command: installs what is missing and runs `make ci` |
 | `make ci` | unit tests, the port-check and read-back test cases, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff --early` and the floorplan check |
 | `make place` | synthesis, floorplan, power grid, scan swap, global placement, stitching, port buffers and the scan_en tree, placement |
-| `make final` | clock tree (with twins for slow trunks and for leaves that straddle a macro, and leaf buffers moved across a macro to their clock pins), shift-mode hold, global route with setup and hold repair on its parasitics, macros onto the M4 grid, detailed route, the clock-port stage (`make clock_ports`), the ECO stage (`make eco`), the tree-layer stage (`make tree_layers`), threshold swap (`make vt`, with clk's late port registers' buffers), fill, final database, GDS and hand-off views (`build/views`) |
-| `make clock_ports` | each clock port whose net is over the placement repair's target on the placement estimate gets a BUFx24 at its pin; only the new buffers are legalized, and the changed nets are routed globally alone and in detail with every other wire kept (`flow/clock_ports.tcl`, from R36); it reads the route stage's database, and the ECO stage reads its own |
+| `make final` | clock tree (slow trunks' drivers sized up, twinned, moved or split, slow clock ports buffered from their pins, twins for leaves that straddle a macro, and leaf buffers moved across a macro to their clock pins), shift-mode hold, global route with setup and hold repair on its parasitics, macros onto the M4 grid, detailed route, the clock-port stage (`make clock_ports`), the ECO stage (`make eco`), the tree-layer stage (`make tree_layers`), threshold swap (`make vt`, with clk's late port registers' buffers), fill, final database, GDS and hand-off views (`build/views`) |
+| `make clock_ports` | each clock port whose net is over the 40 ps clock limit less the margin on the placement estimate gets a BUFx24 at its pin, and a further BUFx24 halfway to its loads while that buffer's net is over it (up to three a port); only the new buffers are legalized, and the changed nets are routed globally alone and in detail with every other wire kept (`flow/clock_ports.tcl`, from R36); it reads the route stage's database, and the ECO stage reads its own |
 | `make eco` | three rounds (`ECO_ROUNDS` in `flow/config.mk`, 3 from R38) of repair on the extracted routed database (slew, split of nets over the repair's target with the split buffer sized up while its net reads over it, setup with buffer removal, slew and setup again, hold), legalization of the changed cells (a new cell placed inside a sample fence joins its group) and global route of the changed nets alone; the first round then routes every net in detail along the kept guides, the second and third only the changed nets with the other wires kept, at 8 threads; the tree-layer stage reads its database when `ECO_STAGE` is 1 (1 from R27) |
 | `make tree_layers` | the clock tree nets that the detailed router took off their layers (trunks off M6 and M7, leaves onto M6 or M7) lose their wires and are routed again in detail with every other wire kept and the layers they must not use barred along their paths by track-wide obstructions, removed before the database is written; a barred leaf is routed within one guide box over its pins, and each route stops after 10 passes; a trunk that a round leaves off its layers is escalated in the next (its long guides on M2 to M5 lifted to M6 and M7, M2 to M5 barred within 1 um of its pieces, the signal wires on its M6 and M7 guides taken off and routed again), three rounds; a round whose only violations are against the bars is routed once more without them; a round is taken only if its route ends without an error and without a routing violation, else the stage keeps the last round taken, or its input database unchanged (`flow/tree_layers.py`, from R34); the swap reads its database |
 | `make -k own-checks` | the project's own checks on the final database and views, `own-views` included |

@@ -655,3 +655,25 @@ Each is listed with its fix and the run that shows it.
        the named nets again with the violation's box barred and wider
        guides around it.
      - R36 (tree-layer stage), R37 (tree stage)
+   * - F23
+     - The 40 ps clock limit holds on every pin of a clock net, but the tree
+       stage sized trunks to 50 ps, a margin under the data limit, and the
+       timer judges a tree cell's input against the 75 ps data limit (the
+       graded Liberty gives 40 ps to register and SRAM clock pins only, and
+       the SDC's clock limit is applied to no pin). A run of commit 714502f
+       from a clean checkout read 267 tree-cell inputs over 40 ps at SS
+       (worst 59.6 ps), 32 at TT and 30 at FF, while the sign-off run and
+       the own clock report passed them.
+     - Serious
+     - The flow reads every input pin of the clock nets directly. The tree
+       stage mends each trunk over 32 ps at SS on its estimate in up to
+       twelve rounds a call (driver sized up, to ICGx8DC for a clock gate;
+       twin; move towards the loads; median split), buffers a slow clock
+       port from its pin before axi_clk is balanced, and the threshold swap
+       gives the driver of a clock net with a pin over 40 ps its SLVT twin.
+       The own clock report judges clock-net slew at every corner in both
+       modes. R41: one pin at 41.8 ps at SS, none at TT or FF; the sizing
+       of four clock gates came with clk's skew at SS going from 61.7 ps to
+       91.4 ps, over the 80 ps target, which stays open.
+     - Clock report (its fault case ``clock_slow_trunk``); S60, S61a to
+       S61f, R41

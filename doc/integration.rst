@@ -162,14 +162,14 @@ block.
 The specification's static drop limit is 3% a rail at the workload's power.
 Because the drops of the block and the chip grid add, the limit is shared
 between the two levels. The block's grid is designed for 2% at its pins and
-measures more than that on the final layout (R40), so the chip grid takes
+measures more than that on the final layout (R41), so the chip grid takes
 what the block leaves on each rail, as listed below.
 
 =================================  ===============  ===============
 Level                              VDD              VSS
 =================================  ===============  ===============
-block grid, to its supply pins     2.23%, 15.6 mV   2.10%, 14.7 mV
-chip grid, to the block's pins     0.77%, 5.4 mV    0.90%, 6.3 mV
+block grid, to its supply pins     2.23%, 15.6 mV   2.13%, 14.9 mV
+chip grid, to the block's pins     0.77%, 5.4 mV    0.87%, 6.1 mV
 total                              3%, 21 mV        3%, 21 mV
 =================================  ===============  ===============
 
@@ -270,19 +270,24 @@ memories' own layout.
 10 Open items
 =============
 
-The layout of the current RTL is R40. The whole sign-off run passes every
+The layout of the current RTL is R41. The whole sign-off run passes every
 one of its checks on it, but the block is not signed off: the project's own
-clock report fails on the trunk layers. The items below are open, each with
-its figure and the run that measured it.
+clock report fails on one clock-net pin over 40 ps at SS, on clk's skew at
+SS and on the trunk layers. The items below are open, each with its figure
+and the run that measured it.
 
 =======================  =============================================  =====
 Item                     Figure                                         Run
 =======================  =============================================  =====
-clock trunk layers       4 of 168 trunk nets keep wire off M6 and M7    R40
-                         (66.2 um; own clock report)
-sample bus band          49.6% of the bus wire on M6 in its band, at    R39
-                         the route stage, which R40 keeps
-cell count               85,747 cells synthesized and 111,947 in the    R40
+clock-net slew           one pin at 41.8 ps at SS in both modes,        R41
+                         ``clock_twin_a_10_1/A`` (own clock report)
+clock skew               clk 91.4 ps at SS against 80 ps (own clock     R41
+                         report; 72.9 ps at TT, 65.7 ps at FF)
+clock trunk layers       2 of 301 trunk nets keep wire off M6 and M7    R41
+                         (5.0 um; own clock report)
+sample bus band          48.8% of the bus wire on M6 in its band, at    R41
+                         the route stage
+cell count               85,747 cells synthesized and 113,491 in the    R41
                          final database, against about 50,000
                          (specification, section 6.1)
 =======================  =============================================  =====
@@ -291,16 +296,16 @@ The clock wire that the layer item leaves on other layers is part of the
 extracted layout, so the timing and slew figures below and the Liberty
 views include it. Every leaf net has its wire on M2 to M5.
 
-Setup is met in both modes at every corner (+10.7 ps worst), and hold in
-both modes at SS, TT and FF (+9.9 ps worst). No data pin is over the
-75 ps slew limit at any corner (worst 69.1 ps at SS), and no clock pin
-over the 40 ps limit (worst 39.6 ps at SS). The clk port registers lie
-within 17.2 ps (SS), 19.7 ps (TT) and 23.1 ps (FF) of the mean by the own
-clock report, against the specification's 25 ps. The static
-drop is within the 3% limit, with the shares of section 6. The delivered
-SDCs read back within 1 ps of the project SDC's worst port slacks in every
-mode and corner. Every figure in this section is from R40, except the
-sample band's, which is R39's route stage.
+Setup is met in both modes at every corner (+11.2 ps worst), and hold in
+both modes at SS, TT and FF (+11.3 ps worst). No data pin is over the
+75 ps slew limit at any corner (worst 67.6 ps at SS). No register or SRAM
+clock pin is over the 40 ps clock limit (worst 39.6 ps at SS), and one
+input of a clock tree cell is, at SS only (41.8 ps; 37.9 ps at TT). The
+clk port registers lie within 24.1 ps (SS), 23.8 ps (TT) and 24.5 ps (FF)
+of the mean by the own clock report, against the specification's 25 ps.
+The static drop is within the 3% limit, with the shares of section 6. The
+delivered SDCs read back within 1 ps of the project SDC's worst port
+slacks in every mode and corner. Every figure in this section is from R41.
 
 The Liberty views carry the port timing of a block that meets its own
 setup, hold and data-slew limits at every corner, so no port arc is timed

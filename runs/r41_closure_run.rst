@@ -7,8 +7,8 @@ held a copy of trial S60's synthesis, scan and placement, which are those of
 the current commit (none of their inputs changed), so the make started at
 the tree stage and redid every stage from there: tree, shift-mode hold,
 global route, detailed route, clock ports, three ECO rounds, tree layers,
-threshold swap, finish, GDS and views. It ran from 12:57 UTC, the stages at
-the thread counts that the flow pins. The whole ``signoff run`` (8 jobs,
+threshold swap, finish, GDS and views. It ran from 12:57 to 17:00 UTC
+(4 h 3 min), the stages at the thread counts that the flow pins. The whole ``signoff run`` (8 jobs,
 with ``--record``) and ``make -k own-checks`` then judged the result.
 
 1. What changed
@@ -113,3 +113,77 @@ stage found clk's and axi_clk's port nets at 21.8 and 22.5 ps and left
 them. On the first ECO round's extraction of the clock-port database, 2
 clock-net pins read over 40 ps at SS (43.1 ps at ``clock_twin_a_10_1/A``,
 41.7 ps at ``clock_leaf_twin_10/A``) and 4 over 36 ps.
+
+ECO rounds (each round's repair log; ``routed`` is the round's input on
+its extraction)::
+
+    round 1  routed 1,010 pins over, setup +5.0 ps; 711 cells added, 156 join a fence;
+             repaired setup +10.9 ps, hold +1.2 ps, 0 over
+    round 2  routed 59 pins over, setup -6.8 ps; 142 cells added;
+             repaired setup +5.2 ps, hold +2.0 ps, 13 over
+    round 3  routed 16 pins over, setup -0.5 ps; repaired setup +5.6 ps,
+             hold +2.4 ps, 13 over
+
+The 13 pins left are clock pins of the west sample leaf
+``clknet_leaf_3_clk_regs`` (BUFx16f), up to 41.4 ps, against the 40 ps
+that the graded Liberty gives every register clock pin, as on R39. Every
+route of the stage ended with 0 violations.
+
+Tree-layer stage (``runs/r41/tree_layers_report.txt``)::
+
+    before:  31 tree nets off their layers, 57 pieces, 29.6 um
+    round 1: 31 nets routed again; 0 routing violations left, 2 tree nets off their layers
+    round 2: 2 trunks escalated; 0 routing violations left, 2 tree nets off their layers
+    round 3: 2 trunks escalated; 0 routing violations left, 2 tree nets off their layers
+    kept: round 3
+
+The two left are trunks with one M3 piece each (2.66 um on
+``clknet_5_14_0_clk_regs``, 2.34 um on ``clock_twin_net_a_2_2``).
+
+Threshold swap::
+
+    vt: routed   setup -10.7 ps, hold 1.3 ps, 13 pins over the slew limit
+    vt: port registers, three rounds: latest port register 29.6, 27.9, 25.8 ps after the mean at FF; 40 swaps kept
+    vt: setup 1  setup 10.4 ps, hold 2.9 ps, 0 pins over the slew limit
+    vt: before the slew rounds: clock nets 1 pin over 40 ps, worst 43.9 ps on clock_twin_a_10_1/A
+    vt: slew round 1, 1 swapped
+    vt: after the slew rounds: clock nets 1 pin over 40 ps, worst 41.8 ps on clock_twin_a_10_1/A
+    vt: 101 cells swapped to SLVT; SLVT share 6.1% (6893 of 113491 cells)
+
+4. Sign-off and own checks
+==========================
+
+The whole ``signoff run`` ended ``SIGNOFF PASS canby_minv: 28 passed``
+(``runs/r41/signoff_excerpt.txt``): setup +11.2 ps and hold +11.3 ps
+worst, data-net slew 67.6, 63.3 and 65.3 ps at SS, TT and FF, static drop
+2.23% on VDD and 2.13% on VSS, 146.5 mW, 6.3997e5 um of wire and
+15,982 um2 of cells.
+
+``make -k own-checks`` (``runs/r41/own_checks_excerpt.txt``): scan shift,
+reset, design targets (SLVT 6.07%), end-of-life timing (func SS setup
++10.0 ps, FF hold +11.3 ps), ports and views read-back pass. The clock
+report fails on four lines, three items:
+
+- clock-net slew at SS in ``func`` and in ``shift``: 1 of 1,120 tree nets
+  over 40 ps, 41.8 ps at ``clock_twin_a_10_1/A`` on
+  ``clock_twin_net_b_4_0``; at TT 37.9 ps and at FF 38.5 ps, both within;
+- clk's skew at SS, 91.4 ps against 80 ps (TT 72.9 ps, FF 65.7 ps): the
+  earliest clock pin is in the out_pass clock gate's tree (285.6 ps), the
+  latest the gram_input low register file's read clock (377.0 ps), mean
+  330.5 ps. R40 read 61.7 ps at SS. The tree stage sized the out_pass,
+  reciprocal and grid column 1 gates from ICGx1 to ICGx8DC and grid
+  column 0's to ICGx6p67DC after the builder had balanced the tree, and
+  moved and twinned trunks; it does not balance the arrivals again. The
+  cause of the two ends was not traced further;
+- 2 of 301 trunk nets off M6 and M7, as above.
+
+Clock-pin slew (39.6, 37.7 and 38.5 ps at SS, TT and FF) and clk's port
+registers (24.1, 23.8 and 24.5 ps from the mean) pass.
+
+5. What R41 decided
+===================
+
+The clock-net slew at SS went from 267 pins over 40 ps (714502f) to one
+at 41.8 ps, and TT and FF are within the limit. The tree stage's changes
+cost clk's skew at SS 29.7 ps, past the 80 ps target, which the flow did
+not guard; it stands open with the trunk layers and the one pin.

@@ -81,3 +81,6 @@ S56,0bf29ae,"trial, scratch, the threshold swap with port-register rounds on R39
 R40,2f604e2,"closure run: make final on a copy of R39's build folder, redoing the tree-layer stage (escalation, three rounds taken: 6, 4, 4 tree nets off) and every stage after it; whole sign-off run with --record: SIGNOFF PASS, 28 passed; own checks pass but the clock report (4 of 168 trunk nets off M6/M7); clk port registers 23.1 ps at FF; not signed off",+10.7,,+9.9,0,0,"15,772",r40_closure_run.rst
 S58,2f604e2,"trial, scratch, clknet_3_6 of the grid column 0 gate rerouted alone with its escalated bars on R40's tree-layer database: 0 violations, on its layers",,,,,,,r40_closure_run.rst
 S59,96edb6e,"trial, make final of 2f604e2 with a fourth tree-layer round routing only the trunks still off, alone, with every bar they gathered (runs/s59/tree_layers_alone_round.patch), on a copy of R40's build: rounds 1 to 3 as R40's, round 4 0 violations and the same 4 trunks off (57 pieces); stopped after the stage; not taken",,,,,,,r40_closure_run.rst
+S60,7d65cb4,"trial, scratch, make final from an empty build folder (synthesis to placement in 18 min, reused by R41): tree stage wrote 113 clock-net pins over 40 ps on its estimate (worst 182.8 ps at a clock gate's output); route extracted: tree pins at 0.95 of the estimate on average, 1.40 at most, none at or under 32 ps read over 40 ps; stopped at the clock-port stage by a fault of its own (a buffer's name looked up)",,,,0,,,r41_closure_run.rst
+S61,49e9672,"trials, scratch, tree stage alone on S60's placement, a to f: sizes, twins, moves and median splits; clock-net pins over 40 ps as written 33 (a, first call), 14 (b), 25 (c), 9 (d, 49e9672), gate loads 24.1 to 33.1 ps with ICGx8DC (e), 3 (f, 066d65f); decided 49e9672, 066d65f and a1aab2e",,,,,,,r41_closure_run.rst
+R41,a1aab2e,"closure run: make final from the tree stage on, on S60's placement (4 h 3 min); whole sign-off run with --record: SIGNOFF PASS, 28 passed; own checks pass but the clock report: clock-net slew 41.8 ps at SS (1 pin; 267 at SS on 714502f), clk skew 91.4 ps at SS, 2 of 301 trunk nets off M6/M7; not signed off",+11.2,,+11.3,0,0,"15,982",r41_closure_run.rst

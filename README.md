@@ -11,7 +11,7 @@ passes through in exactly two cycles. The block is one flat level on ASAP7 at
 1.06 GHz with four multiply-accumulate columns and 12 SRAM macros, graded for
 end of life.
 
-![Routed layout of R40, M2 to M7](runs/layout.png)
+![Routed layout of R41, M2 to M7](runs/layout.png)
 
 ## Release 1.0
 
@@ -39,46 +39,46 @@ their table in `runs/runs.csv`. Timing is at SS (0.63 V, 100 C) with the
 1.1235 end-of-life late derate, 5% OCV and the specification's uncertainty,
 and at FF for hold.
 
-**The block is not signed off**: the whole `signoff run` passes on R40,
-but the project's own clock report fails, because 4 of 168 clock trunk
-nets keep wire off M6 and M7. R40 (`runs/r40_closure_run.rst`) is
-`make final` of commit 2f604e2 in a clean clone whose build folder was a
-copy of R39's: the make redid the tree-layer stage on R39's ECO database
-and every stage after it. The whole
-`signoff run` (with `--record`) then ended
-`SIGNOFF PASS canby_minv: 28 passed`, and `make -k own-checks` failed on
-the clock report alone. The flow since then differs only in one helper of
-the tree-layer stage (commit bd9a057), which writes the same guides as
-2f604e2's two copies of its loop on R40's first-round database. R39
-(`runs/r39_closure_run.rst`), `make final` of commit a471423 from an
-empty build folder, stands in the last column.
+**The block is not signed off**: the whole `signoff run` passes on R41,
+but the project's own clock report fails on three items: one clock-net pin
+at 41.8 ps at SS against the 40 ps clock limit, clk's skew at SS (91.4 ps
+against 80 ps), and 2 of 301 clock trunk nets with wire off M6 and M7.
+R41 (`runs/r41_closure_run.rst`) is `make final` of commit a1aab2e in a
+clean clone whose build folder held a copy of trial S60's synthesis, scan
+and placement, which are the current commit's: the make redid the tree
+stage and every stage after it (4 h 3 min). The whole `signoff run` (with
+`--record`) then ended `SIGNOFF PASS canby_minv: 28 passed`, and
+`make -k own-checks` failed on the clock report alone. The commits after
+a1aab2e change only comments, documents and run records. R40
+(`runs/r40_closure_run.rst`), `make final` of commit 2f604e2 on a copy of
+R39's build folder, stands in the last column.
 
-| Target | Limit | Measured (R40, unless marked) | R39 |
+| Target | Limit | Measured (R41, unless marked) | R40 |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS and every own check | missed: `SIGNOFF PASS`, 28 passed; the own clock report fails (trunk layers) | PASS, 28 passed; clock report failed |
+| Sign-off verdict | SIGNOFF PASS and every own check | missed: `SIGNOFF PASS`, 28 passed; the own clock report fails (clock-net slew at SS, skew at SS, trunk layers) | PASS, 28 passed; clock report failed (trunk layers) |
 | Throughput, C = 4 | 1,100 cycles an inversion | 1,037 (sign-off bench) | 1,037 |
 | Bench runs, bit-exact with the model | all | 16 of 16 bench items and 24 of 24 gate-level items pass, the `wideshift` test included | the same |
 | Coverage | 90% lines and branches | met: 99.4% lines, 98.4% branches (sign-off coverage) | the same |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30 (96.7%), 18 of 20 control (90%); the survivors are each proved harmless (`tests/mutants/run.sh`) | the same |
 | Element error against double precision | the limit of the arithmetic specification, section 7.2 | at most 0.374 of the limit over every case set, `wideshift` and `wideshiftzero` included (`tests/review/error_limit.py`, CI at fcb2dd7) | the same |
-| Cells | about 50,000 (specification, section 6.2) | missed: 85,747 synthesized, with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 111,947 in the final database, 15,772 um2 of cells (sign-off) | the same |
+| Cells | about 50,000 (specification, section 6.2) | missed: 85,747 synthesized, with C = 4 grid columns kept for the cycle limit (specification, section 6.1); 113,491 in the final database, 15,982 um2 of cells (sign-off) | 85,747; 111,947; 15,772 um2 |
 | Die area | 34,000 um2 | 33,901 um2 (231.66 x 146.34 um) | the same |
-| Routed setup, both modes | no negative slack | +10.7 ps worst (sign-off) | +10.6 ps |
-| Routed hold, both modes | no negative slack | +9.9 ps worst (sign-off) | +10.3 ps |
-| Data-net slew | 75 ps | met: worst 69.1 ps at SS, 63.4 ps at TT, 65.9 ps at FF | 67.6, 63.4, 65.9 ps |
-| SLVT share | 32% of cells | 5.9% (227 cells swapped after the ECO) | 5.9% |
-| Clock skew | 80 ps (aim 50 ps) | clk 61.7 ps SS, 47.6 TT, 46.0 FF with the SRAM clock pins (own) | 61.8 ps SS, 49.9 TT, 48.1 FF |
+| Routed setup, both modes | no negative slack | +11.2 ps worst (sign-off) | +10.7 ps |
+| Routed hold, both modes | no negative slack | +11.3 ps worst (sign-off) | +9.9 ps |
+| Data-net slew | 75 ps | met: worst 67.6 ps at SS, 63.3 ps at TT, 65.3 ps at FF (sign-off) | 69.1, 63.4, 65.9 ps |
+| SLVT share | 32% of cells | 6.1% (101 cells swapped after the ECO) | 5.9% |
+| Clock skew | 80 ps (aim 50 ps) | missed: clk 91.4 ps SS; 72.9 TT, 65.7 FF with the SRAM clock pins (own) | 61.7 ps SS, 47.6 TT, 46.0 FF |
 | Clock-pin slew | 40 ps at SS, TT and FF in both modes | met: worst 39.6 ps at SS, 37.7 at TT, 38.5 at FF in both modes (own) | 39.6, 37.7, 38.5 ps |
-| Clock-net slew | 40 ps at every pin of a clock net, tree-cell inputs included, at SS, TT and FF in both modes | missed: 267 pins over at SS, 32 at TT, 30 at FF in `func`, 267 at SS in `shift`, worst 59.6 ps at `clkbuf_leaf_226_clk_regs/A` (a run of commit 714502f, R40's flow, from a clean checkout); not judged by R40's own clock report | not measured |
-| Port registers | 25 ps of the mean (sign-off: 5% of the period) | met: clk within 17.2 ps SS, 19.7 TT, 23.1 FF, 0 of 1,201 beyond (own); sign-off passes | missed: 25.2 ps FF |
-| Clock trunks on M6 and M7, leaves on M2 to M5 | every trunk segment, every leaf net | missed: 4 of 168 trunk nets off their layers (66.2 um in 62 pieces, in the grid column 0 and reciprocal clock gates' trees); every leaf net on M2 to M5 (own) | 5 of 168; every leaf |
-| Static IR drop | 3% a rail (2% design share) | VDD 2.23% (15.6 mV), VSS 2.10% (14.7 mV), within 3%; 2% design share missed (integration notes, section 6) | the same |
-| Sample bus in its M6 band | the band | 49.6% of its wire at the route stage (R39's route, which R40 keeps) | 49.6% |
+| Clock-net slew | 40 ps at every pin of a clock net, tree-cell inputs included, at SS, TT and FF in both modes | missed at SS: 1 pin over, 41.8 ps at `clock_twin_a_10_1/A`, in both modes; met at TT (37.9 ps) and FF (38.5 ps) (own) | missed: 267 pins over at SS, 32 at TT, 30 at FF in `func`, worst 59.6 ps (a run of commit 714502f from a clean checkout; R40's own report did not judge it) |
+| Port registers | 25 ps of the mean (sign-off: 5% of the period) | met: clk within 24.1 ps SS, 23.8 TT, 24.5 FF, 0 of 1,201 beyond (own); sign-off passes | 17.2, 19.7, 23.1 ps |
+| Clock trunks on M6 and M7, leaves on M2 to M5 | every trunk segment, every leaf net | missed: 2 of 301 trunk nets off their layers (M3 2.66 um and 2.34 um); every leaf net on M2 to M5 (own) | 4 of 168; every leaf |
+| Static IR drop | 3% a rail (2% design share) | VDD 2.23% (15.6 mV), VSS 2.13% (14.9 mV), within 3%; 2% design share missed (integration notes, section 6) | 2.23%, 2.10% |
+| Sample bus in its M6 band | the band | 48.8% of its wire at the route stage | 49.6% (R39's route) |
 | Delivered SDCs read back | 1 ps of the project SDC | 6 of 6 mode and corner files agree | 6 of 6 |
-| End-of-life timing (own) | no negative slack | func SS setup +10.0 ps, FF hold +9.8 ps | +10.6 ps, +7.5 ps |
+| End-of-life timing (own) | no negative slack | func SS setup +10.0 ps, FF hold +11.3 ps | +10.0 ps, +9.8 ps |
 | DRC, LVS | clean | both pass (sign-off) | both pass |
-| Detailed-route violations | none | 0 (sign-off routing check passes; 6.3416e5 um) | 0 (6.3411e5 um) |
-| Power | | 144.1 mW (workload, func, TT) | 144.07 mW |
+| Detailed-route violations | none | 0 (sign-off routing check passes; 6.3997e5 um) | 0 (6.3416e5 um) |
+| Power | | 146.5 mW (workload, func, TT) | 144.1 mW |
 
 ## Status
 
@@ -123,9 +123,9 @@ The current commit changes the RTL and the flow after R34:
 - The threshold swap gives the nearest buffer above each of clk's port
   registers that arrives more than 20 ps after the mean at FF its SLVT
   twin, ahead of the setup rounds, and its hold guard for a clock buffer
-  reads every register below it (commit 0bf29ae). On R40 four leaf
-  drivers of the west sample stage took it: 25.2 ps at FF on R39, 23.1 ps
-  on R40.
+  reads every register below it (commit 0bf29ae). On R41 it kept 40
+  such swaps from three rounds (24.5 ps at FF by the own report; R40
+  23.1 ps).
 
 The ECO stage runs three rounds; a new cell that the repair places inside
 a sample fence joins its group, since legalization otherwise moved 132 of
@@ -134,31 +134,41 @@ left 118 pins over the slew limit at sign-off (trial S42); a split buffer
 takes the next size up while its net reads over the target (S42b). The
 tree-layer stage takes a round only if its route ends without an error
 and without a routing violation, and otherwise keeps its input (trial
-S46, on R38's database, where the router stopped with DRT-1231). On R40
+S46, on R38's database, where the router stopped with DRT-1231). On R41
 its three rounds were taken: the router met no DRT-1231 there.
 
 The test command, `bash .ci/run`, passed in a clean clone with an empty
-HOME at commit bd9a057, whose flow acts as R40's, on the machine that
-built R40 (9 passed, 0 failed; also at 2f604e2); the commits after it
-change only documents and run records.
+HOME at commit a1aab2e, R41's, on the machine that built R41 (9 passed,
+0 failed); the commits after it change only comments, documents and run
+records. `tests/own/run_faults.sh`, run at 49e9672's own checks on S60's
+placement, ended 14 passed, 2 failed: the new case `clock_slow_trunk`
+and every clock case passed, and `reset_rtl_good` and `reset_rtl_drop`
+failed because Icarus cannot read the engine's RTL (the note on the
+reset check in `checks.mk`); they stay in as listed misses.
 
 Open (each stands in `signoff/pending`):
 
-- the own clock report, and with it sign-off: 4 of 168 trunk nets keep
-  wire off M6 and M7 after the tree-layer stage's three rounds (66.2 um in
-  62 pieces, longest 4.85 um on M3; three in the grid column 0 clock
-  gate's tree, one in the reciprocal's). Four attempts missed it: the
-  stage's bars on M4 and M5 alone (R39, 5 trunks), the escalation with
-  M2 to M5 barred within 4 um of every pin (trial S51, 414 routing
-  violations left), the escalation of R40, and a fourth round that
-  routed the four alone with every bar they had gathered over the
-  rounds (S59, all four left off). One of them, rerouted alone with only
-  its current piece's bars, went onto its layers (S58); the two differ in
-  the bars and in routing four nets against one, and which of them keeps
-  it off was not found;
+- the own clock report, and with it sign-off, on three items:
+  - 2 of 301 trunk nets keep wire off M6 and M7 after the tree-layer
+    stage's three rounds on R41 (M3 2.66 um on `clknet_5_14_0_clk_regs`,
+    M3 2.34 um on `clock_twin_net_a_2_2`); on R40, 4 of 168 after four
+    attempts: the stage's bars on M4 and M5 alone (R39, 5 trunks), the
+    escalation with M2 to M5 barred within 4 um of every pin (trial S51,
+    414 routing violations left), the escalation of R40, and a fourth
+    round that routed the four alone with every bar they had gathered
+    (S59, all four left off); one of them, rerouted alone with only its
+    current piece's bars, went onto its layers (S58), and what keeps a
+    trunk off in the stage's rounds was not found;
+  - clk's skew at SS, 91.4 ps against 80 ps on R41 (R40: 61.7 ps), from
+    the out_pass gate's registers at 285.6 ps to the gram_input low
+    register file's read clock at 377.0 ps; the tree stage of a1aab2e
+    sized four clock gates up to ICGx6p67DC and ICGx8DC, the out_pass
+    gate among them, after the builder had balanced the tree, and does
+    not balance the arrivals again; the cause was not traced further;
+  - one clock-net pin over 40 ps at SS (below, under known issues);
 - the cell count, about 50,000 in the requirements: 85,747 synthesized
   (C = 4 kept for the cycle limit, specification, section 6.1);
-- the sample bus keeps 49.6% of its wire in its M6 band; what limits it
+- the sample bus keeps 48.8% of its wire in its M6 band (R41); what limits it
   was not found (S39, `runs/s39/`);
 - two make sessions of R38's second ECO round returned a failing status
   after a finished route, with nothing in their log, and the same command
@@ -167,22 +177,29 @@ Open (each stands in `signoff/pending`):
 Known issues (misses that the `signoff` command does not show, kept out of
 `signoff/pending` by their names there):
 
-- `canby_minv:electrical:slew/func/SS`, `slew/func/TT`, `slew/func/FF`,
-  `slew/shift/SS`, and the two further electrical items of the same
-  report: pins on clock paths over the SDC's 40 ps limit. A run of commit
-  714502f (R40's flow) from a clean checkout read 267 pins over at SS,
-  32 at TT and 30 at FF in `func`, and 267 at SS in `shift`, worst
-  59.6 ps at `clkbuf_leaf_226_clk_regs/A` (TT 55.7 ps, FF 56.1 ps), all
-  inputs of clock tree cells. The flow from commit a1aab2e holds every
-  clock-net pin to the limit (Status, above), and the own clock report
-  judges it. R41, `make final` of a1aab2e, is the run that measures it
-  (`runs/r41_closure_run.rst`); it has not finished at this commit, so
-  the item stands as missed with the figures above.
+- `canby_minv:electrical:slew/func/SS` and `slew/shift/SS`: missed.
+  On R41 one clock-net pin reads over the 40 ps clock limit at SS in
+  both modes by the own clock report: `clock_twin_a_10_1/A`, 41.8 ps, a
+  BUFx24 input on the trunk `clock_twin_net_b_4_0`, whose driver, a
+  BUFx24, the threshold swap had given its SLVT twin (43.9 ps before it
+  on the swap stage's extraction). The tree stage wrote no clock-net pin
+  over 40 ps on its estimate (worst 34.4 ps); on the extraction of the
+  clock-port stage's database this pin read 43.1 ps.
+  A run of commit 714502f (R40's flow) from a clean checkout read 267
+  pins over at SS in each mode, worst 59.6 ps at
+  `clkbuf_leaf_226_clk_regs/A`, all inputs of clock tree cells.
+- `canby_minv:electrical:slew/func/TT`, `slew/func/FF`, and the two
+  further electrical items of the same report (taken to be `slew/shift/TT`
+  and `slew/shift/FF`): met on R41 by the own clock report, worst 37.9 ps
+  at TT and 38.5 ps at FF in both modes (714502f: 32 pins over at TT and
+  30 at FF, worst 55.7 and 56.1 ps). The sign-off command does not judge
+  these pins, so the own clock report's clock-net slew check stands in
+  for them.
 
-Closed on R40: the whole sign-off run (SIGNOFF PASS), setup and hold in
+Closed on R41: the whole sign-off run (SIGNOFF PASS), setup and hold in
 both modes at every corner, data-net slew and clock-pin slew at every
-corner, clk's port registers within 25 ps of the mean at every corner,
-every leaf net on its layers, static IR drop within 3%, DRC, LVS and
+corner, clock-net slew at TT and FF, clk's port registers within 25 ps of
+the mean at every corner, every leaf net on its layers, static IR drop within 3%, DRC, LVS and
 routing, scan shift, reset, design targets, end-of-life timing, ports and
 views read-back.
 
@@ -217,9 +234,19 @@ the paths into them, and its timing line after the first port round
 repeated the routed figures on R40 (the same four swaps read -6.3 ps of
 setup in a session of their own on R39's database), so its hold reading
 there may lag the swaps as well; sign-off's hold check on R40 passes.
+The tree stage's trunk mending (sizes, twins, moves, median splits, clock
+gates up to ICGx8DC) is judged by R41 and trials S60 and S61a to S61f on
+one placement; its clock-net lines read the worst of SS and FF on the
+placement estimate, which on S60's route read the extracted tree pins at
+0.95 of the estimate on average and 1.40 at most; it adds no stage and
+does not balance the arrivals again, which R41's skew at SS shows; and the
+own clock report reads the flow's final extraction, not sign-off's.
 
-The `signoff` command served every check; no item stands as a fault of the
-command.
+The `signoff` command does not judge the inputs of clock tree cells
+against the 40 ps clock limit (R40 passed it with 267 such pins over at
+SS); the own clock report's clock-net slew check stands in, and the misses
+are listed under known issues, not in `signoff/pending`. It served every
+other check.
 
 ## Building and checking
 

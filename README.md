@@ -140,13 +140,13 @@ its three rounds were taken: the router met no DRT-1231 there.
 The test command, `bash .ci/run`, passed in a clean clone with an empty
 HOME at commit a1aab2e, R41's, on the machine that built R41 (9 passed,
 0 failed); the commits after it change only comments, documents and run
-records. `tests/own/run_faults.sh`, run at 49e9672's own checks on S60's
-placement, ended 14 passed, 2 failed: the new case `clock_slow_trunk`
+records. `tests/own/run_faults.sh`, run at a1aab2e on S60's placement,
+ended 14 passed, 2 failed: the new case `clock_slow_trunk`
 and every clock case passed, and `reset_rtl_good` and `reset_rtl_drop`
 failed because Icarus cannot read the engine's RTL (the note on the
 reset check in `checks.mk`); they stay in as listed misses.
 
-Open (each stands in `signoff/pending`):
+Open (each stands in `signoff/pending`, but for the one known issue named):
 
 - the own clock report, and with it sign-off, on three items:
   - 2 of 301 trunk nets keep wire off M6 and M7 after the tree-layer
@@ -165,7 +165,8 @@ Open (each stands in `signoff/pending`):
     sized four clock gates up to ICGx6p67DC and ICGx8DC, the out_pass
     gate among them, after the builder had balanced the tree, and does
     not balance the arrivals again; the cause was not traced further;
-  - one clock-net pin over 40 ps at SS (below, under known issues);
+  - one clock-net pin over 40 ps at SS, which stands under known issues
+    below by the report's names, not in `signoff/pending`;
 - the cell count, about 50,000 in the requirements: 85,747 synthesized
   (C = 4 kept for the cycle limit, specification, section 6.1);
 - the sample bus keeps 48.8% of its wire in its M6 band (R41); what limits it

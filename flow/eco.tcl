@@ -339,8 +339,11 @@ if {$step eq "repair"} {
     # again: the new nets and the shortened trunks take placement
     # estimates, every other net its extracted wire.
     # The twins are off in the chain (ECO_TRUNK_TWINS = 0): the tree stage
-    # makes them on its own estimates (flow/cts.tcl), where every later
-    # repair and route sees them.
+    # mends the trunks on its own estimates (flow/cts.tcl), where every
+    # later repair and route sees them. twin_slow_trunks now also sizes
+    # drivers up and moves them, and this path's limit is the data limit
+    # less the margin, not the clock limit; it has not been run since
+    # either change.
     if {$::env(ECO_TRUNK_TWINS)} {
         set twins [twin_slow_trunks $trunk_limit eco eco_clock_twin_ eco_clock_net_]
         puts "eco: $twins clock trunks split"

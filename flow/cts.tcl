@@ -335,8 +335,8 @@ estimate_parasitics -placement
 # twin_slow_trunks (flow/backend_common.tcl): its driver takes the next size
 # up, or gets a twin for the far half of its loads, or moves halfway to its
 # loads; a clock gate driving a trunk takes the next size up. No stage is
-# added, so arrivals move by a few picoseconds, and the repairs below time
-# the tree as it is. Each call mends each slow trunk once and reads the tree
+# added, and the arrivals are not balanced again; the repairs below time the
+# tree as it is. Each call mends each slow trunk once and reads the tree
 # again, so a trunk far over the target takes several rounds. The target
 # leaves room for the routed wire, which reads slower than this estimate
 # (see flow/config.mk).

@@ -286,31 +286,30 @@ def measure(args):
             "port_registers": ports, "untimed": untimed[:5],
         }
 
-    # Worst clock-pin slew of each net that drives sinks
     if args.slews:
-        result["slews"] = []
-        for port, nets in tree.items():
-            for part in nets:
-                if not part["sinks"]:
-                    continue
-                slews = {f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}":
-                         timing.getPinSlew(iterm, Timing.Max) * 1e12 for iterm in part["sinks"]}
-                worst = max(slews, key=slews.get)
-                result["slews"].append([port, part["net"].getName(), part["kind"], len(slews), round(slews[worst], 2),
-                                        worst])
-        # Worst slew at any input pin of each net of the tree
-        result["net_slews"] = []
-        for port, nets in tree.items():
-            for part in nets:
-                loads = part["sinks"] + part["cells"] + part["loads"]
-                if not loads:
-                    continue
-                slews = {f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}":
-                         timing.getPinSlew(iterm, Timing.Max) * 1e12 for iterm in loads}
-                worst = max(slews, key=slews.get)
-                result["net_slews"].append([port, part["net"].getName(), part["kind"], len(slews),
-                                            round(slews[worst], 2), worst])
+        # Worst clock-pin slew of each net that drives sinks, and worst slew
+        # at any input pin of each net of the tree
+        result["slews"] = worst_slews(timing, tree, lambda part: part["sinks"])
+        result["net_slews"] = worst_slews(timing, tree, lambda part: part["sinks"] + part["cells"] + part["loads"])
     return result
+
+
+def worst_slews(timing, tree, pins_of):
+    """[clock, net, kind, pins, worst slew (ps), worst pin] for each net of
+    the tree with at least one of the pins that pins_of picks from it."""
+    from openroad import Timing
+
+    rows = []
+    for port, nets in tree.items():
+        for part in nets:
+            pins = pins_of(part)
+            if not pins:
+                continue
+            slews = {f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}":
+                     timing.getPinSlew(iterm, Timing.Max) * 1e12 for iterm in pins}
+            worst = max(slews, key=slews.get)
+            rows.append([port, part["net"].getName(), part["kind"], len(slews), round(slews[worst], 2), worst])
+    return rows
 
 
 # ----------------------------------------------------------------------------
@@ -318,6 +317,19 @@ def measure(args):
 # ----------------------------------------------------------------------------
 def layer_text(lengths, digits=1):
     return " ".join(f"{layer} {length:.{digits}f}" for layer, length in sorted(lengths.items())) or "-"
+
+
+def slew_summary(rows_by_mode, limit):
+    """Report lines: nets, nets over the limit and the worst pin in each mode
+    and corner."""
+    lines = []
+    for mode in MODES:
+        for corner, name in CORNERS.items():
+            rows = rows_by_mode[mode][corner]
+            worst = max(rows, key=lambda row: row[4])
+            over = sum(1 for row in rows if row[4] > limit)
+            lines.append(f"{mode:6s} {name:6s} {len(rows):5d} {over:5d} {worst[4]:10.1f}  {worst[5]}")
+    return lines
 
 
 def write_report(path, odb_path, parasitics, results, slews, net_slews, routing):
@@ -363,12 +375,7 @@ def write_report(path, odb_path, parasitics, results, slews, net_slews, routing)
               f"Worst slew at the sinks of the leaf and mixed nets in each mode and corner (limit "
               f"{LEAF_SLEW_MAX_PS:g} ps).", "",
               f"{'mode':6s} {'corner':6s} {'nets':>5s} {'over':>5s} {'worst (ps)':>10s}  worst pin"]
-    for mode in MODES:
-        for corner, name in CORNERS.items():
-            rows = slews[mode][corner]
-            worst = max(rows, key=lambda row: row[4])
-            over = sum(1 for row in rows if row[4] > LEAF_SLEW_MAX_PS)
-            lines.append(f"{mode:6s} {name:6s} {len(rows):5d} {over:5d} {worst[4]:10.1f}  {worst[5]}")
+    lines += slew_summary(slews, LEAF_SLEW_MAX_PS)
     lines += ["", "Worst slew of each net at SS in func.", "",
               f"{'clock':8s} {'net':70s} {'kind':6s} {'sinks':>6s} {'slew (ps)':>9s}  worst pin"]
     for port, net, kind, count, slew, pin in sorted(slews["func"]["slow"], key=lambda row: -row[4]):
@@ -376,12 +383,7 @@ def write_report(path, odb_path, parasitics, results, slews, net_slews, routing)
     lines += ["", f"Worst slew at every input pin of each clock net (sinks, tree-cell inputs and clock-gate CLK",
               f"pins; limit {CLOCK_SLEW_MAX_PS:g} ps).", "",
               f"{'mode':6s} {'corner':6s} {'nets':>5s} {'over':>5s} {'worst (ps)':>10s}  worst pin"]
-    for mode in MODES:
-        for corner, name in CORNERS.items():
-            rows = net_slews[mode][corner]
-            worst = max(rows, key=lambda row: row[4])
-            over = sum(1 for row in rows if row[4] > CLOCK_SLEW_MAX_PS)
-            lines.append(f"{mode:6s} {name:6s} {len(rows):5d} {over:5d} {worst[4]:10.1f}  {worst[5]}")
+    lines += slew_summary(net_slews, CLOCK_SLEW_MAX_PS)
     lines += ["", f"Clock nets over {CLOCK_SLEW_MAX_PS:g} ps at SS in func.", "",
               f"{'clock':8s} {'net':70s} {'kind':6s} {'loads':>6s} {'slew (ps)':>9s}  worst pin"]
     for port, net, kind, count, slew, pin in sorted(net_slews["func"]["slow"], key=lambda row: -row[4]):
@@ -436,6 +438,21 @@ def write_report(path, odb_path, parasitics, results, slews, net_slews, routing)
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+def judge_slews(verdict, rows_by_mode, limit, what, nets_text):
+    """A verdict in each mode and corner on the worst slew of each net, with
+    up to ten of the nets over the limit."""
+    for mode in MODES:
+        for corner, name in CORNERS.items():
+            rows = rows_by_mode[mode][corner]
+            slow_nets = sorted((row for row in rows if row[4] > limit), key=lambda row: -row[4])
+            for port, net, kind, count, slew, pin in slow_nets[:10]:
+                verdict.say(f"FAIL  {kind} net {net}: {what} slew {slew:.1f} ps in {mode} at {name} on {pin}")
+            worst = max(rows, key=lambda row: row[4])
+            verdict.judge(not slow_nets, f"{what} slew in {mode} at {name} at most {limit:g} ps "
+                          f"({len(slow_nets)} of {len(rows)} {nets_text} above, worst {worst[4]:.1f} ps "
+                          f"on {worst[5]})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="database with a built clock tree, routed for the layer report")
@@ -571,29 +588,11 @@ def main():
             verdict.say(f"info  {corner} mean arrivals " + ", ".join(f"{clock} {mean:.1f} ps" for clock, mean in means.items())
                         + f", apart by {max(means.values()) - min(means.values()):.1f} ps")
 
-    # Clock-pin slew in each mode and corner
-    for mode in MODES if tree else ():
-        for corner, name in CORNERS.items():
-            rows = slews[mode][corner]
-            slow_nets = sorted((row for row in rows if row[4] > LEAF_SLEW_MAX_PS), key=lambda row: -row[4])
-            for port, net, kind, count, slew, pin in slow_nets[:10]:
-                verdict.say(f"FAIL  {kind} net {net}: clock-pin slew {slew:.1f} ps in {mode} at {name} on {pin}")
-            worst = max(rows, key=lambda row: row[4])
-            verdict.judge(not slow_nets, f"clock-pin slew in {mode} at {name} at most {LEAF_SLEW_MAX_PS:g} ps "
-                          f"({len(slow_nets)} of {len(rows)} leaf and mixed nets above, worst {worst[4]:.1f} ps "
-                          f"on {worst[5]})")
-
-    # Clock-net slew at every input pin of the tree in each mode and corner
-    for mode in MODES if tree else ():
-        for corner, name in CORNERS.items():
-            rows = net_slews[mode][corner]
-            slow_nets = sorted((row for row in rows if row[4] > CLOCK_SLEW_MAX_PS), key=lambda row: -row[4])
-            for port, net, kind, count, slew, pin in slow_nets[:10]:
-                verdict.say(f"FAIL  {kind} net {net}: clock-net slew {slew:.1f} ps in {mode} at {name} on {pin}")
-            worst = max(rows, key=lambda row: row[4])
-            verdict.judge(not slow_nets, f"clock-net slew in {mode} at {name} at most {CLOCK_SLEW_MAX_PS:g} ps "
-                          f"({len(slow_nets)} of {len(rows)} clock nets above, worst {worst[4]:.1f} ps "
-                          f"on {worst[5]})")
+    if tree:
+        # Clock-pin slew, then clock-net slew at every input pin of the
+        # tree, in each mode and corner
+        judge_slews(verdict, slews, LEAF_SLEW_MAX_PS, "clock-pin", "leaf and mixed nets")
+        judge_slews(verdict, net_slews, CLOCK_SLEW_MAX_PS, "clock-net", "clock nets")
 
     # Trunk layers
     if routed is None:

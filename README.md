@@ -140,11 +140,14 @@ its three rounds were taken: the router met no DRT-1231 there.
 The test command, `bash .ci/run`, passed in a clean clone with an empty
 HOME at commit a1aab2e, R41's, and at 9b608e1 and 89f4508, whose flows
 differ from it in comments only, on the machine that built R41 (9 passed,
-0 failed each). `tests/own/run_faults.sh`, run at a1aab2e on S60's placement,
-ended 14 passed, 2 failed: the new case `clock_slow_trunk`
-and every clock case passed, and `reset_rtl_good` and `reset_rtl_drop`
-failed because Icarus cannot read the engine's RTL (the note on the
-reset check in `checks.mk`); they stay in as listed misses.
+0 failed each). `tests/own/run_faults.sh`, run at a1aab2e and again at
+36a66d0 on S60's placement, ended 14 passed, 2 failed each time: the case
+`clock_slow_trunk` and every clock case passed, and `reset_rtl_good` and
+`reset_rtl_drop` failed because Icarus cannot read the engine's RTL (the
+note on the reset check in `checks.mk`); they stay in as listed misses.
+Commit 36a66d0 shares the clock report's slew loops between its clock-pin
+and clock-net checks; run at 36a66d0 on R41's final database, the report
+printed and wrote the same lines as at a1aab2e.
 
 Open (each stands in `signoff/pending`, but for the one known issue named):
 

@@ -138,10 +138,12 @@ S46, on R38's database, where the router stopped with DRT-1231). On R41
 its three rounds were taken: the router met no DRT-1231 there.
 
 The test command, `bash .ci/run`, passed in a clean clone with an empty
-HOME at commit a1aab2e, R41's, and at 9b608e1 and 89f4508, whose flows
-differ from it in comments only, on the machine that built R41 (9 passed,
-0 failed each). `tests/own/run_faults.sh`, run at a1aab2e and again at
-36a66d0 on S60's placement, ended 14 passed, 2 failed each time: the case
+HOME on the machine that built R41 (9 passed, 0 failed each time) at
+commit a1aab2e, R41's; at 9b608e1 and 89f4508, whose flows differ from it
+in comments only; and at 9b00e9a, after the clock report's change below.
+The commit after 9b00e9a changes only this paragraph.
+`tests/own/run_faults.sh`, run at a1aab2e and again at 36a66d0 on S60's
+placement, ended 14 passed, 2 failed each time: the case
 `clock_slow_trunk` and every clock case passed, and `reset_rtl_good` and
 `reset_rtl_drop` failed because Icarus cannot read the engine's RTL (the
 note on the reset check in `checks.mk`); they stay in as listed misses.
